@@ -1,0 +1,511 @@
+Interface
+=========
+
+Klaipeda-GBX converts eight host lanes of 120-bit SerDes words into four line lanes of 240-bit words and back. This
+document specifies what is seen at the ports of the top ``klaipeda_gbx`` and of the port partition ``gbx_port``, and
+at every register, fully enough to build a checking model from. Numbers that a bench needs are given here once.
+
+Framing
+-------
+
+A symbol is 10 bits. Symbol ``k`` of a word occupies bits ``10k+9`` to ``10k``, and symbol 0 is the earliest. Within
+a symbol, bit 0 is the earliest bit. A host lane is therefore a bit stream in which bit ``i`` of word ``w`` is stream
+bit ``120w + i``. The symbol boundary of a host lane may sit at any bit offset (0 to 9) and the marker block at any
+symbol position, and both are found by the line-bound path.
+
+A host lane carries four FEC lanes, interleaved symbol by symbol. Counting symbols from the first symbol of a marker
+block, symbol ``j`` belongs to FEC lane ``j mod 4``.
+
+Marker block
+~~~~~~~~~~~~
+
+Every marker period, a host lane carries one marker block of 12 symbols, three for each of its FEC lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block symbols
+     - Content
+   * - 0 to 3
+     - ``AM0`` = 10'h2D1
+   * - 4 to 7
+     - ``AM1`` = 10'h0E6
+   * - 8 to 11
+     - lane symbol ``LS(n)`` of FEC lane ``n``
+
+``LS(n)`` = ``{4'b1001, ~n[2:0], n[2:0]}``. On the lower host lane of a port (host lane ``2p``, ``hrx_data_0`` of the
+partition) the FEC lanes are numbered 0 to 3, so block symbol ``8+f`` is ``LS(f)``. On the upper host lane (``2p+1``)
+they are numbered 4 to 7, so block symbol ``8+f`` is ``LS(f+4)``. The 8 symbols ``AM0`` and ``AM1`` are the fixed part
+of the marker.
+
+The marker period ``P`` is the number of host words from the first word of one marker block to the first word of the
+next, held in the port register ``AM_PERIOD``. Its reset value is the production period, 16,384 words. Values from
+256 to 1,048,575 are supported. A shorter period can put two marker pairs inside the deskew window (124 entries), and
+the deskew may then pair the wrong markers.
+
+Line word
+~~~~~~~~~
+
+Toward the line, symbol ``2k`` of a line word is symbol ``k`` of the port's lower host lane, and symbol ``2k+1`` is
+symbol ``k`` of the upper host lane, both after alignment and deskew. Each line word carries one word of each host
+lane, and a marker block of each host lane lies in the same line word, starting at line symbol 0. The line marker
+block is therefore 24 symbols: ``AM0`` eight times, ``AM1`` eight times, then ``LS(0)``, ``LS(4)``, ``LS(1)``,
+``LS(5)``, ``LS(2)``, ``LS(6)``, ``LS(3)``, ``LS(7)``. Its first 16 symbols are the fixed part of the line marker.
+
+Line receive words arrive symbol-aligned (bit 0 of ``lrx_data`` is bit 0 of a symbol), with the line marker block at
+any symbol position 0 to 23 and either host lane on the even symbols. The host-bound path finds both.
+
+Line-bound path
+---------------
+
+Per host lane, the port moves each word into the core clock, finds the symbol boundary and the marker block, shifts
+the stream so that every marker block starts at symbol 0 of a word, and locks the marker. Both aligned lanes go to the
+top's deskew buffer, which starts them at a pair of markers and reads them in lockstep. The port interleaves the pair
+into a line word and sends it on the line clock.
+
+Marker search
+~~~~~~~~~~~~~
+
+While a lane is not locked, its aligner searches the word pair (previous and current valid word, 240 bits) for the
+fixed part of the marker at every symbol position 0 to 11 of the previous word and at each bit offset of the current
+candidate set. The search takes exact matches only. ``BOUNDARY_CANDIDATES`` (``C``, 5 to 10, set in the RTL) offsets
+are tested per cycle. At ``C`` = 10 there is one set, offsets 0 to 9. Below 10 there are ``ceil(10/C)`` sets of ``C``
+consecutive offsets, the last one wrapping to offset 0. The search dwells on one set for ``P + 1`` valid words before
+it moves to the next, so a marker is never missed because of the cycle on which it falls.
+
+A match is a sighting. It sets the lane's bit offset and symbol position, and from the next valid word on, the lane's
+output words are shifted so that the sighted marker block starts at symbol 0. The lane then expects the next marker
+exactly ``P`` words after the sighted one.
+
+Marker lock
+~~~~~~~~~~~
+
+A marker at an expected position is good when at most 2 of its 8 fixed symbols differ from ``AM0`` or ``AM1`` (any
+number of bit errors in one symbol count as one). The first expected marker after a sighting confirms it and gives
+lock if it is good, and returns the lane to search otherwise. While locked, every expected marker is checked. Three
+bad markers in a row end the lock and return the lane to search. A bad marker that does not end the lock is still
+flagged as a marker, so a single corrupted marker never disturbs the deskew pair.
+
+Lock therefore takes at most two marker periods at ``C`` = 10 and at most ``ceil(10/C) + 1`` periods below 10 (three
+at ``C`` = 5), plus the pipeline, counted from the first valid word after search starts.
+
+Deskew
+~~~~~~
+
+Each host lane's aligned words are written into a 128-entry ring in the top. The words carry tags: bit 120 flags the
+first word of a marker block, and bits 127 to 121 hold the word's index within its marker period, modulo 128 (0 on a
+marker word). The deskew of a port has three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - idle
+     - not armed
+     - both lanes are locked and the port is active: to armed
+   * - armed
+     - waiting for a marker pair
+     - a marker is written on one lane while the other lane's last marker was written at most 124 of that lane's
+       entries earlier (or in the same cycle): to running
+   * - running
+     - both lanes read in lockstep
+     - a restart cause: to idle
+
+When running starts, both read pointers are set to the two markers' entries. The pair is then read, one entry of
+each lane per cycle, whenever both rings hold an entry and the port's ``dsk_rd_ready`` is high. An entry is never read
+in the cycle in which it is written.
+
+The port is active when its gate and its macro group's gate are both enabled. The activity is registered on the
+ungated core clock one cycle after the enable register, so that the last word launched before the port's gate closes
+is taken exactly once, and the port's frozen outputs are ignored while the gate is closed and in the first cycle after
+it reopens.
+
+Restart causes, each of which sets its bit in ``DESKEW_RESTART`` (see Registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Condition
+   * - overrun
+     - a word is written to a ring that holds 128 entries
+   * - pair
+     - the words read together differ in their marker flag or index
+   * - lock
+     - either lane's lock is low while armed or running (this includes an hrx reset or hrx FIFO overflow)
+   * - inactive
+     - the port is not active while armed or running
+   * - transmit
+     - the port reports ``dsk_rd_error``: an ltx reset, or an ltx FIFO overflow or underflow
+
+A restart empties both rings, pulses ``dsk_rd_flush`` to the port, which resets ``gbx_ltx_fifo`` from its core side,
+and returns the deskew to idle. Words written while idle or armed are kept in the ring only as candidates for the
+start and are never read from before the start.
+
+Line transmit FIFO
+~~~~~~~~~~~~~~~~~~
+
+``gbx_ltx_fifo`` holds 16 line words. Its read side starts once its synchronized fill reaches 2, and then reads on
+every ``ltx_clk`` edge. Reading an empty FIFO after the start is an underflow. The write side drives ``dsk_rd_ready``
+low while the fill it sees (its write pointer less the synchronized read pointer) is 10 or more. A word that arrives
+with 16 entries full is dropped as an overflow. Both are reported as ``dsk_rd_error`` and set a sticky bit. The stop
+level is derived in the specification, section Line transmit FIFO.
+
+Until its read side has started, and while in reset, ``ltx_data`` is all zeros.
+
+Host-bound path
+---------------
+
+``gbx_lrx_fifo`` (8 line words) moves line words into the core clock. ``gbx_line_lock`` searches each word pair
+(480 bits) for the fixed part of the line marker at every symbol position 0 to 23, with an exact match, and takes the
+lane order from bit 2 of the lane number in the symbol that follows the fixed part. Lock follows the rule of Marker
+lock, with a period of ``AM_PERIOD`` line words: the first expected marker confirms, and three bad ones in a row end
+the lock. A line marker is good when at most 4 of its 16 fixed symbols differ.
+
+Once a marker is sighted, ``gbx_demux`` shifts the stream so that the line marker block starts at symbol 0 and sends
+the even symbols to the host lane whose lane numbers are 0 to 3 (``htx_data_0``) and the odd symbols to the other.
+``gbx_htx_fifo`` (8 words of both host lanes) starts reading at a synchronized fill of 2 and then reads on every
+``htx_clk`` edge. A loss of line lock resets ``gbx_htx_fifo`` from its core side. While it is in reset or not yet
+started, ``htx_data_0`` and ``htx_data_1`` are all zeros. Words are written into it only while the line is locked
+(from the confirming marker on).
+
+Latency
+-------
+
+From the host FIFO read to the line FIFO write, a word takes at most 14 core cycles, not counting the time it is held
+in a ring for deskew. The stages are listed in the specification, section Latency.
+
+Clocks and resets
+-----------------
+
+All clocks are mutually asynchronous. ``ltx_clk_<p>`` must be frequency-locked to the host lanes of port p, and
+``htx_clk_<p>`` to ``lrx_clk_<p>``. Each clock domain has its own active-low reset, asserted asynchronously and
+released two clock edges after its input rises. No port accepts a transfer while the logic behind it is in reset:
+such words are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - What is seen
+   * - ``core_rst_n``
+     - ``cfg_in_ready`` falls at once. All core logic, every register and every FIFO returns to its reset state (the
+       FIFOs' other sides are reset by the carried reset). Deskew goes idle without setting a restart bit. After the
+       release the decoder discards input through the next word marked last (see Configuration).
+   * - ``hrx_rst_n_<l>``
+     - host lane l's FIFO empties on both sides and its aligner returns to search. Its lock falls, so the port's
+       deskew restarts with cause lock. The other lane of the port keeps its lock.
+   * - ``lrx_rst_n_<p>``
+     - the line FIFO empties and the line lock is lost, which resets the host transmit FIFO: ``htx_data_*`` of the
+       port fall to zeros until the line locks again.
+   * - ``htx_rst_n_<p>``
+     - the host transmit FIFO empties on both sides and ``htx_data_*`` are zeros. After the release it refills and
+       starts again at a fill of 2. Line lock is unaffected.
+   * - ``ltx_rst_n_<p>``
+     - the line transmit FIFO empties on both sides and ``ltx_data`` is zeros. The port reports ``dsk_rd_error``, so
+       the deskew restarts with cause transmit and runs again from the next marker pair.
+
+A FIFO whose core side is reset by logic (a deskew restart, a loss of line lock) resets its other side in the same
+way, and comes back empty.
+
+An hrx or lrx FIFO that overflows (a word arrives while it holds 8) drops the word. The lane's aligner, or the line
+lock, then returns to search, and the overflow bit in ``STICKY`` is set.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - core clock (1.0 GHz) and its reset
+   * - ``hrx_clk_<l>``, ``hrx_rst_n_<l>``
+     - in
+     - 1
+     -
+     - host receive clock and reset, l = 0 to 7
+   * - ``hrx_data_<l>``
+     - in
+     - 120
+     - ``hrx_clk_<l>``
+     - host receive word, one on every rising edge, valid 450 ps after it
+   * - ``htx_clk_<p>``, ``htx_rst_n_<p>``
+     - in
+     - 1
+     -
+     - host transmit clock and reset, p = 0 to 3
+   * - ``htx_data_<l>``
+     - out
+     - 120
+     - ``htx_clk_<l/2>``
+     - host transmit word, due 450 ps before the edge
+   * - ``lrx_clk_<p>``, ``lrx_rst_n_<p>``
+     - in
+     - 1
+     -
+     - line receive clock and reset
+   * - ``lrx_data_<p>``
+     - in
+     - 240
+     - ``lrx_clk_<p>``
+     - line receive word, symbol-aligned
+   * - ``ltx_clk_<p>``, ``ltx_rst_n_<p>``
+     - in
+     - 1
+     -
+     - line transmit clock and reset
+   * - ``ltx_data_<p>``
+     - out
+     - 240
+     - ``ltx_clk_<p>``
+     - line transmit word
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``
+     - in
+     - 1, 32, 1
+     - ``core_clk``
+     - configuration input stream
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - low during core reset
+   * - ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
+     - out
+     - 1, 32, 1
+     - ``core_clk``
+     - configuration response stream
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     -
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - test clock (100 MHz)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - static in function, both 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 72
+     - ``scan_clk``
+     - bits ``16p+c`` are chain c of port p, bits 64 to 71 the top's own chains
+
+Port partition ports
+--------------------
+
+Host and line ports keep the top's meaning, for lanes 0 and 1 of the port (``hrx_data_0``, ``hrx_data_1``,
+``htx_data_0``, ``htx_data_1``, ``lrx_data``, ``ltx_data``) with clocks ``hrx_clk_0``, ``hrx_clk_1``, ``htx_clk``,
+``lrx_clk``, ``ltx_clk`` and resets ``hrx_rst_n_0``, ``hrx_rst_n_1``, ``htx_rst_n``, ``lrx_rst_n``, ``ltx_rst_n``,
+``core_rst_n``. ``core_clk`` is the port's gated core clock. The test ports are ``scan_clk``, ``test_mode``,
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. The rest run on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dsk_wr_valid_0``, ``dsk_wr_valid_1``
+     - out
+     - 1
+     - an aligned word of lane 0 or 1 this cycle
+   * - ``dsk_wr_data_0``, ``dsk_wr_data_1``
+     - out
+     - 128
+     - data in bits 119 to 0, marker flag in bit 120, index in bits 127 to 121
+   * - ``dsk_wr_locked_0``, ``dsk_wr_locked_1``
+     - out
+     - 1
+     - the lane's marker lock
+   * - ``dsk_rd_valid``
+     - in
+     - 1
+     - a deskewed pair this cycle
+   * - ``dsk_rd_data_0``, ``dsk_rd_data_1``
+     - in
+     - 128
+     - the pair, as written
+   * - ``dsk_rd_ready``
+     - out
+     - 1
+     - the line FIFO can take the pair (see Line transmit FIFO)
+   * - ``dsk_rd_error``
+     - out
+     - 1
+     - one-cycle pulse: ltx reset seen, ltx FIFO overflow or underflow
+   * - ``dsk_rd_flush``
+     - in
+     - 1
+     - one-cycle pulse: the deskew restarted; reset the line FIFO
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1
+     - register request, held until acknowledged; write when ``reg_write`` is high
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 8, 32
+     - held with ``reg_req``
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - one-cycle acknowledge, with read data
+   * - ``reg_ready``
+     - out
+     - 1
+     - the port's core logic is out of reset
+
+The decoder raises ``reg_req`` with address and data, and holds them until ``reg_ack`` is high for one cycle. It then
+lowers ``reg_req`` for at least one cycle. The port answers each request exactly once, at most four cycles after it
+sees it.
+
+Configuration
+-------------
+
+Configuration packets arrive on the ``cfg_in`` stream, and each packet gets one response on ``cfg_out``. Both streams
+move a word on a rising edge of ``core_clk`` where valid and ready are both high. ``cfg_out_valid`` never waits for
+``cfg_out_ready``, and once raised stays high with its word until taken. ``last`` marks the final word of every
+packet and response.
+
+A packet is a header followed, for a write, by its data words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31 to 28
+     - operation: 1 read, 2 write
+   * - 27 to 24
+     - target: 0 to 3 the port, 4 the top
+   * - 23 to 16
+     - count ``N``, 1 to 255: registers read or written
+   * - 15 to 8
+     - zero
+   * - 7 to 0
+     - first register address; the packet covers addresses ``A`` to ``A+N-1``
+
+A read packet is its header alone, marked last. A write packet has ``N`` data words after its header, the last one
+marked last. The response header repeats bits 31 to 8 of the request (with the count set to the number of data words
+that follow) and carries a status in bits 3 to 0, and bits 7 to 4 are zero. A read that succeeds is answered by the
+header and ``N`` data words, the last marked last. Every other response is its header alone, marked last, with a
+count of zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - When
+   * - 0
+     - OK
+     - done
+   * - 1
+     - HEADER
+     - unknown operation, target above 4, count 0, bits 15 to 8 not zero, or an address in the range that is not in
+       the target's map; nothing is read or written
+   * - 2
+     - UNAVAILABLE
+     - the target port's gate or its macro group's gate is closed, or its core logic is in reset (``reg_ready`` low);
+       nothing reaches the port
+   * - 3
+     - RESET
+     - the packet was discarded after a core reset (see below); nothing is read or written
+   * - 4
+     - LENGTH
+     - a read packet with more than one word, or a write packet whose data words do not number ``N``
+
+Input words that follow a header with last, or data words beyond ``N``, are discarded up to and including the next
+word marked last, and a write whose last comes early keeps the words written before it. Writes are applied in order,
+one register per data word, as the words arrive. Requests are served one at a time, in the order received, so two
+packets to one address take effect in that order, and a read returns the value after every earlier write.
+
+After the release of a core reset, the decoder discards input up to and including the next word marked last, because
+a packet that the reset cut can't be told from a new one. It then answers with one response of status RESET. A user
+must therefore repeat the first packet sent after a reset, even one that the reset did not cut. ``cfg_in_ready`` is
+low while the core reset is asserted.
+
+Registers
+---------
+
+Top registers (target 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``GATE_ENABLE``
+     - RW
+     - 0x3F
+     - bit p: port p's gate (p = 0 to 3); bit 4: the north macro group (ports 0 and 1); bit 5: the south group
+       (ports 2 and 3)
+   * - 0x01
+     - ``DESKEW_STATE``
+     - RO
+     - 0
+     - bits ``2p+1:2p``: port p's deskew state (0 idle, 1 armed, 2 running)
+   * - 0x02
+     - ``DESKEW_RESTART``
+     - RW1C
+     - 0
+     - bits ``5p+4:5p``, one per cause of port p: overrun (``5p``), pair, lock, inactive, transmit (``5p+4``)
+   * - 0x03
+     - ``DESKEW_SKEW``
+     - RO
+     - 0
+     - bits ``7p+6:7p``: at the last start of port p, the leading lane's entries written from its marker to the
+       other lane's marker (0 to 124)
+
+Port registers (target p):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``AM_PERIOD``
+     - RW
+     - 16384
+     - bits 19:0: marker period in words
+   * - 0x01
+     - ``LOCK_STATUS``
+     - RO
+     - 0
+     - bit 0 lane 0 locked, bit 1 lane 1 locked, bit 2 line locked, bit 3 line lanes swapped (upper lane on even
+       symbols), bits 8:4 line marker position, bits 12:9 lane 0 bit offset, bits 16:13 lane 0 symbol position,
+       bits 20:17 lane 1 bit offset, bits 24:21 lane 1 symbol position
+   * - 0x02
+     - ``STICKY``
+     - RW1C
+     - 0
+     - bit 0 lane 0 lock lost, 1 lane 1 lock lost, 2 line lock lost, 3 hrx 0 overflow, 4 hrx 1 overflow, 5 lrx
+       overflow, 6 ltx overflow, 7 ltx underflow, 8 htx overflow, 9 htx underflow
+
+Unused bits read as zero and ignore writes. A write to a read-only register has no effect and answers OK. Writing 1
+to a sticky bit clears it, and an event in the same cycle as the clear keeps the bit set. A write to ``AM_PERIOD``
+takes effect at the next expected marker, so a locked lane may lose lock if the period changes. A write to
+``GATE_ENABLE`` changes the gates from the second core edge after the write's data word is taken.
