@@ -1,5 +1,5 @@
 module gbx_aligner #(
-  parameter int BOUNDARY_CANDIDATES = 10
+  parameter int BOUNDARY_CANDIDATES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
