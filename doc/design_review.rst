@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each finding below is a case
+that failed, and the plan and the interface specification now carry the fix. Rows R1 to R15 were found in the plan,
+and rows S1 to S5 in the plan as revised for them.
+
+Bench runs are named by their plusargs. Model tests are the tests of the reference model, run by pytest in model/.
+Checks on the layout have not been run, because there is no layout yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``gbx_ltx_fifo`` started at half full. The write side saw reads two cycles late and reached 8 of 8 in about a
+       third of clock phase sets, and with no stall in the deskew a line word was lost.
+     - high
+     - The read side starts at a synchronized fill of 2. The write side lowers ``dsk_rd_ready`` before full, and the
+       lockstep read waits for it.
+     - test=phases, test=workload, model test_ltx_normal_flow_stays_below_stop
+   * - R2
+     - The two lanes of a port locked in different marker periods, so pairing the first marker written on each lane
+       paired marker k with marker k+1. The pair then ran a period apart with no error.
+     - high
+     - Arm only when both lanes are locked, and start only on markers written within 124 entries of each other.
+       Bench periods are at least 256 words.
+     - test=skew, test=reset_serdes, model test_no_start_at_125_entries
+   * - R3
+     - Rotating only to FEC lane 0 left the marker at symbol 0, 4 or 8 of a word, independently per lane. The upper
+       lane then ran 4 or 8 symbols off its partner in 2 of 3 lock-ups.
+     - high
+     - The aligner shifts by bit offset plus symbol position, so that the marker block starts at symbol 0.
+     - test=workload, model test_aligned_words_and_tags and test_loopback_identity
+   * - R4
+     - The latency table left out the wait for the next host word. With a bubble and a separate rotation stage the
+       path reached 15 cycles.
+     - medium
+     - One shift stage over the word pair and a row for the wait of up to 2 cycles, 12 of 14 in total.
+     - test=phases
+   * - R5
+     - htx_clk was free in frequency with no rate adaptation on the host path. At 200 ppm the 8-entry FIFO overflowed
+       after 23 us and then every 45 us.
+     - medium
+     - htx_clk_p is locked to lrx_clk_p and both hrx clocks of a port share one reference, as integration rules. The
+       transmit FIFOs flag overflow and underflow.
+     - integration notes, bench not yet covered
+   * - R6
+     - 130 words of skew, or a 1 us reset of one lane with 20 words of skew, overran a ring with no flag. The pair
+       ran 11 or 128 words off while both lanes reported lock.
+     - high
+     - Overrun detection, and a restart on overrun, a wrong pair, a loss of lock or a closed gate, which empties
+       both rings and sets a sticky bit.
+     - test=skew, test=reset_serdes, model test_overrun_on_a_stall and test_pair_mismatch
+   * - R7
+     - After a stall the ltx FIFO read stale entries and stayed one word from the wrap until a reset. The htx FIFO did
+       the same after a loss of line lock.
+     - high
+     - A deskew restart resets ``gbx_ltx_fifo`` and a loss of line lock resets ``gbx_htx_fifo``, each through its
+       carried reset.
+     - test=reset_serdes
+   * - R8
+     - A core reset after the header of a three-word write. One data word was taken and the third was decoded as a
+       header, and a cut response left the receiver out of step.
+     - high
+     - ``last`` on both streams. After a core reset the decoder drops input through the next word marked last, and
+       ``cfg_in_ready`` falls as soon as the reset is asserted.
+     - test=reset_core, test=cfg
+   * - R9
+     - A port's gate closed under traffic with its group gate open. The port's output register froze with valid high
+       and its band kept writing the same word into the rings.
+     - medium
+     - The band ignores ``dsk_wr_*`` while the port is not active, and a closed gate restarts the pair.
+     - test=gate
+   * - R10
+     - Enable registers on an early branch near the root broke the top's 80 ps skew, and the decoder's write into
+       them lost the 350 ps insertion difference.
+     - high
+     - Enable registers are clocked from the balanced tree and placed beside the gates, with 425 ps left for the
+       enable path at SS.
+     - gate timing report at SS and FF and the top's skew script, not yet run
+   * - R11
+     - Outlines taken at 58% from the synthesized netlist. The scan swap put about 9,900 port flip-flops at 67% and
+       the top at 57%.
+     - high
+     - Both outlines come from the cell area after the scan swap.
+     - floorplan check on the placed, scan-inserted design, not yet run
+   * - R12
+     - A column one third wide left the top at about 17%. Sized for 52% it is a fifth of the width, and the keep-out
+       then reaches into the stacks of ports 1 and 2.
+     - medium
+     - The column width follows from 52% over the placeable area, and the share is reported. The utilization target
+       rules where both can't hold, and the stacks of ports 1 and 2 move clear of the keep-out.
+     - first floorplan report, not yet run
+   * - R13
+     - Trunks 25 ps apart and 80 ps inside each port give 105 ps block-wide, over the 100 ps limit.
+     - medium
+     - A design budget of 70 ps inside the port and 25 ps on the trunks, with the top's registers inside the ports'
+       window.
+     - skew script on flat timing of the whole block, not yet run
+   * - R14
+     - At 5 candidates with the set alternating every cycle, a period that is a multiple of 85 words brings every
+       marker on one cycle parity, so one set is never searched. Waiting for two markers after the search also
+       overshot three periods at 10.
+     - medium
+     - The search dwells on a set for a period plus one word. The sighting is the first marker and one confirmation
+       gives lock.
+     - model test_period_170_at_five_candidates and the lock-time tests, bench at 5 candidates not yet covered
+       because the bench takes no parameter override
+   * - R15
+     - Both host lanes numbered their FEC lanes 0 to 3, so the host-bound path could not tell the lane order.
+     - medium
+     - FEC lanes are numbered 0 to 3 on the lower host lane and 4 to 7 on the upper.
+     - test=host_order, model test_loopback_identity
+   * - S1
+     - The top's flag that ignores a closed port was registered on the gated clock. With the gate closed it never
+       fell, so the frozen outputs were taken.
+     - high
+     - The flag is registered on the ungated core clock one cycle after the enable register.
+     - test=gate
+   * - S2
+     - One correctable bit error in a marker ended the lock and interrupted the port.
+     - high
+     - A marker is good with at most 2 of 8 fixed symbols wrong (4 of 16 on the line), and only three bad markers in
+       a row end the lock. A bad marker that does not end it is still flagged.
+     - test=marker_errors, model marker error tests
+   * - S3
+     - The first packet after a core reset was discarded with no response, so the user could not tell that it was
+       lost.
+     - medium
+     - The decoder answers the discarded packet with status RESET.
+     - test=reset_core, test=cfg
+   * - S4
+     - An ltx reset left a permanent backlog in the rings, about 40 cycles of added latency.
+     - high
+     - An ltx reset and any ltx FIFO overflow or underflow report ``dsk_rd_error`` and restart the pair.
+     - test=reset_serdes, model test_restart_causes
+   * - S5
+     - An 8-entry ltx FIFO can't cover the ready round trip to the top, so a stall overflowed it.
+     - high
+     - 16 entries with a stop level of 10, derived in the specification, section Line transmit FIFO.
+     - test=phases, model test_ltx_stall_cannot_overflow

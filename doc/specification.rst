@@ -1,0 +1,375 @@
+Specification
+=============
+
+Klaipeda-GBX is the datapath of an 800G active electrical cable retimer. It takes eight host lanes of 106.25 Gb/s and
+four line lanes of 212.5 Gb/s, and it is built in ASAP7 with a 1.0 GHz core clock. The design has two levels. The
+port partition ``gbx_port`` is hardened once and placed four times (``u_port_0`` to ``u_port_3``), and port p serves
+host lanes 2p and 2p+1 and line lane p. The top ``klaipeda_gbx`` holds the deskew buffer in sixteen SRAM macros, the
+deskew pointers, the configuration decoder, six regional clock gates and the core clock trunk.
+
+What is seen at the ports and registers, the marker pattern and the lock, deskew and configuration rules are given in
+the interface specification and are not repeated here. This document covers the structure, the floorplan and the
+clocking, and derives the sizes and margins that follow from them.
+
+Data path
+---------
+
+A host word is 120 bits (12 symbols of 10 bits) and a line word is 240 bits. Toward the line, each host lane passes
+these units of the port, all but the first on the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``gbx_hrx_fifo``
+     - 8 x 120 bits, hrx_clk to core_clk, Gray pointers
+   * - ``gbx_aligner``
+     - boundary search over ``BOUNDARY_CANDIDATES`` bit offsets a cycle, then one shift over the word pair by bit
+       offset plus symbol position, so that each marker block starts at symbol 0 of a word
+   * - ``gbx_am_lock``
+     - marker lock of the four FEC lanes, marker flag and index on the word
+
+Both aligned lanes leave the port on ``dsk_wr_*``. In the top, ``gbx_deskew`` writes each lane into its own
+128-entry ring of two macros, starts the pair at a marker pair and reads both rings in lockstep. The pair comes back on
+``dsk_rd_*``, where ``gbx_symbol_mux`` interleaves it into a line word and ``gbx_ltx_fifo`` (16 x 240 bits, core_clk
+to ltx_clk) sends it.
+
+Toward the host, ``gbx_lrx_fifo`` (8 x 240 bits) brings line words into the core clock, ``gbx_line_lock`` finds the
+line marker and the lane order, ``gbx_demux`` splits the word and ``gbx_htx_fifo`` (8 x 240 bits, both host lanes)
+sends it on htx_clk. This path stays inside the port.
+
+``BOUNDARY_CANDIDATES`` may be set from 5 to 10 and is planned at 10. It is set once, after the first full synthesis,
+to the value that brings the port nearest 27,000 cells, and then stays in the RTL as the default. A hardened block
+takes no override.
+
+Latency
+-------
+
+From the host FIFO read to the line FIFO write, a word takes at most 14 core cycles, not counting the time it is held
+in a ring for deskew. The planned stages take 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Cycles
+   * - host FIFO read register
+     - port
+     - 1
+   * - wait for the next host word, which the shift needs
+     - port
+     - up to 2
+   * - shift over the word pair
+     - port
+     - 1
+   * - marker lock
+     - port
+     - 1
+   * - port output register
+     - port
+     - 1
+   * - top input register
+     - top
+     - 1
+   * - macro write
+     - top
+     - 1
+   * - macro read
+     - top
+     - 1
+   * - top output register
+     - top
+     - 1
+   * - port input register
+     - port
+     - 1
+   * - symbol mux and line FIFO write
+     - port
+     - 1
+   * - total
+     -
+     - 12
+
+The wait takes up to 2 cycles because host words arrive on 885 of every 1,000 core cycles, so one empty cycle can fall
+between two words. The 2 cycles left in hand are for stages that timing closure adds. Every added stage is entered in
+this table, and the testbench checks the bound.
+
+Marker lock
+-----------
+
+The search dwells on each candidate set for ``P + 1`` valid words. Because the search looks at the previous word of
+the pair, a marker is sighted one word after its own, and the confirming marker follows ``P`` words after the
+sighting. With ``S`` = ``ceil(10/C)`` candidate sets, the latest confirmation therefore comes after
+
+    (S + 1) P + S - 1
+
+valid words, counted from the first word pair searched. At ``C`` = 10 this is 2P words, and at 5 to 9 candidates
+(two sets) it is 3P + 1 words. At the production period of 16,384 words (18.5 us at 1.1294 ns a word) lock takes at
+most 37.0 us at 10 candidates and 55.5 us at 5, against a limit of three periods at 10 and six at 5. The pipeline adds
+a few core cycles to both.
+
+A search that alternated sets from word to word would miss a marker for good at a period of 170 words and 5 candidates,
+because all markers then fall on the same word parity. The dwell avoids this for any period. The reference model
+checks both cases.
+
+Deskew window
+-------------
+
+A ring holds 128 entries, and the pair starts only on markers written within 124 entries of each other. At one host
+word every 1.1294 ns the window is 124 x 1.1294 ns = 140 ns of skew between the two lanes of a port.
+
+At the start, the leading ring holds its marker and up to 124 later entries, 125 in all. This leaves 3 entries for the
+phase difference between the two lanes' writes and for short pauses of ``dsk_rd_ready``. A longer pause at the largest
+skew overruns the leading ring and restarts the pair. In normal flow
+``dsk_rd_ready`` stays high (see Line transmit FIFO).
+
+Two markers of one lane are a period apart. With periods of 256 words or more, which is more than twice the window,
+at most one marker of the other lane can fall within 124 entries, so the pair is unique. Shorter periods are outside
+the supported range.
+
+Line transmit FIFO
+------------------
+
+``gbx_ltx_fifo`` holds 16 line words and lowers ``dsk_rd_ready`` while the fill seen at its write side is 10 or more.
+The seen fill is the write pointer less the synchronized read pointer, so it is never below the true fill.
+
+When the write side decides to stop, words that were already allowed keep arriving. Counted from the last decision
+that let reads go on, the loop has 7 stages, each of which can carry one word:
+
+#. ready register in the port
+#. top input register
+#. read decision
+#. macro read
+#. top output register
+#. port input register
+#. FIFO write
+
+The last decision that allowed reads saw a fill of 9 at most, so the true fill can reach 9 + 7 = 16 when the read side
+has stopped. A word is dropped only when it arrives with 16 entries full, so a stall can't overflow the FIFO. A stop
+level of 11 would let 17 words in. The read decision is counted as a stage of its own. If the RTL drives the macro read address
+straight from the decision, the loop is one stage shorter and the FIFO keeps one spare entry.
+
+In normal flow the FIFO is written and read at the same mean rate, because ltx_clk is locked to the host rate. The
+read side starts at a synchronized fill of 2, which it sees 2 to 3 ltx_clk cycles late. At most 3 more words are
+written in that time, so the true fill at the first read is 5 at most, and with equal rates it then moves by one word
+either way, to 6 at most. The read pointer reaches the write side 2 to 3 core cycles late, which hides at most 3 reads,
+so the seen fill stays at 9 or below and ``dsk_rd_ready`` stays high. The reference model's timing trace over random
+clock phases gives a seen fill of 7 at most in normal flow and a true fill of 16 at most with the read side
+stopped.
+
+The stop level is therefore bounded from both sides at 10. The depth can't be cut below 16 without a shorter loop.
+Each entry is 240 flip-flops, so the FIFO holds 3,840 of the port's flip-flops.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Copies
+     - Planned cells
+     - Starting utilization
+   * - ``gbx_port``
+     - 4
+     - 27,000
+     - 58%
+   * - ``klaipeda_gbx`` (own)
+     - 1
+     - 15,000 and 16 macros
+     - 52%
+
+Utilization is standard-cell area over the placeable area of the level. The placeable area leaves out macros with
+their halos, the PLL keep-out and any channel that a placement blockage keeps for routing. Such a channel takes its
+width from the routing demand.
+
+Both outlines are derived from the cell area after the scan swap, because the outline holds the placed design. The
+swap replaces each DFFHQNx1 (0.2916 um2) with an SDFHx1 (0.3645 um2), which adds 0.0729 um2 a flip-flop. With
+``A`` the synthesized cell area and ``N`` the number of scanned flip-flops of a level,
+
+    A_scan = A + 0.0729 N
+
+    port placeable area = A_scan / 0.58
+
+    top placeable area = A_scan / 0.52
+
+The FIFO storage alone is 9,600 flip-flops per port (8 x 120 for each hrx FIFO, 8 x 240 for the lrx and htx FIFOs and
+16 x 240 for the ltx FIFO), which adds at least 700 um2 at the swap. An outline taken from the synthesized area at 58%
+would therefore start several points higher once scanned. The figures of ``A`` and ``N``, and the outlines, follow the first synthesis and
+are entered in the floorplan report.
+
+Each macro (``fakeregfile_128x64``) is 8.36 um x 33.6 um, so the sixteen take 4,494 um2 before halos.
+
+Floorplan
+---------
+
+The die is a tall rectangle. The four ports stack on the west part with ``u_port_0`` at the north end, their west
+edges on the die's west edge and channels of at most 10 um between them. The top's column runs along the east side,
+and each port has a band of the column at its own height. Inside a band, from west to east, are the deskew registers
+beside the port's east pins, two stacks of two macros with their pin edges facing west, and the line pins on the east
+edge. Configuration and test ports enter at the north edge.
+
+The port's height is set by two needs. A band must hold a stack of two macros, 2 x 33.6 um plus the halos, so about
+70 um. The port's east edge must also carry its pins (see the table below). Pins on the vertical edges use the
+horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and with one pin on every second track an edge takes 18.2
+pins per um. The 1,117 east pins then need 61 um, which the 70 um height covers. The port's width is its placeable area
+over its height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Pins
+   * - west
+     - ``hrx_data_0``, ``hrx_data_1``, ``htx_data_0``, ``htx_data_1``
+     - 480
+   * - west
+     - hrx and htx clocks and resets
+     - 6
+   * - east
+     - ``dsk_wr_*`` (2 x 128 data, 2 valid, 2 locked)
+     - 260
+   * - east
+     - ``dsk_rd_*`` (2 x 128 data, valid, ready, error, flush)
+     - 260
+   * - east
+     - ``reg_*``
+     - 76
+   * - east
+     - ``lrx_data``, ``ltx_data``
+     - 480
+   * - east
+     - lrx and ltx clocks and resets
+     - 4
+   * - east, north end
+     - ``core_clk``, ``core_rst_n``
+     - 2
+   * - east, north end
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 35
+
+This gives 486 pins on the west edge and 1,117 on the east edge. The line bits cross the band to the die's east edge
+on M6 over the macro stacks, where a 70 um band has about 1,090 tracks for 484 signals and the straps.
+
+The die height is four port heights plus three channels. The column width follows from the top's 52% over its
+placeable area, which is the column less the macros with halos, the keep-out and the routing channels. The port stack
+takes the rest of the die width, and the first outline must bring it near the west two thirds. The share is reported
+with the outline. Where the two can't both hold, the utilization target rules and the difference is recorded.
+
+The core PLL keeps out the east half of the column for an eighth of the die height at mid-height. The keep-out is a
+hard placement blockage with a routing blockage on M1 to M5, and the ``core_clk`` pin stands on the east edge inside
+it. It reaches about 20 um into the bands of ``u_port_1`` and ``u_port_2``. Because a band is only one stack high,
+their stacks move into the west half of the column there. The macros therefore form a north group (ports 0 and 1) and
+a south group (ports 2 and 3).
+
+The partition LEF has ``core_clk`` near the north end of its east edge. ``u_port_0`` and ``u_port_2`` are mirrored
+about the x axis, so the clock pins of ports 0 and 1 face each other across their channel, as do those of ports 2 and
+3. The outline is fixed at RTL freeze and then joins the limits as die area.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Ports
+     - Period
+     - Enters at
+   * - core_clk
+     - ``core_clk``
+     - 1.000 ns
+     - east edge, mid-height, inside the PLL keep-out
+   * - hrx_clk
+     - ``hrx_clk_0`` to ``hrx_clk_7``
+     - 1.1294 ns
+     - west edge, beside its port
+   * - htx_clk
+     - ``htx_clk_0`` to ``htx_clk_3``
+     - 1.1294 ns
+     - west edge
+   * - lrx_clk
+     - ``lrx_clk_0`` to ``lrx_clk_3``
+     - 1.1294 ns
+     - east edge, through the column
+   * - ltx_clk
+     - ``ltx_clk_0`` to ``ltx_clk_3``
+     - 1.1294 ns
+     - east edge, through the column
+   * - scan_clk
+     - ``scan_clk``
+     - 10.0 ns
+     - north edge
+
+All clocks are mutually asynchronous. The core clock passes ``gbx_clk_mux`` and feeds the six gates
+(``gbx_clk_gate``, ASAP7 ICG cells) placed together at the root. Each port gate drives its own trunk, which runs north
+or south by one port height to the channel between its pair of ports and then into the port's clock pin. All four
+trunks have the same length and buffer count. The two group gates drive trunks to their macro groups. The top's own
+registers are balanced to the arrival that the port's Liberty view gives.
+
+Skew budget
+~~~~~~~~~~~
+
+The block-wide core_clk skew limit is 100 ps. It is split as 25 ps between the trunk arrivals at the four partition
+clock pins and 70 ps inside a partition, which sums to 95 ps. The top's registers must fall inside the ports' window.
+The 70 ps design budget inside the port keeps 10 ps in hand against the 80 ps partition limit.
+
+Gate enables
+~~~~~~~~~~~~
+
+The enable registers are placed beside the gates but clocked from the balanced tree, because a register on an early
+branch would break the top's 80 ps skew. An enable is launched at the leaves and captured at the root, so its path
+loses the insertion difference between them, about 350 ps at SS. It also loses the 30 ps setup uncertainty and about
+45 ps of OCV on the two clock paths, which leaves about 575 ps. The design budget for clock-to-output, the short wire
+and the gate's setup is 425 ps, so that 150 ps stays in hand should the leaf insertion grow toward its 595 ps limit.
+Both corners are checked.
+
+SerDes clocks
+~~~~~~~~~~~~~
+
+The SerDes clocks are routed as buffered nets with a non-default rule. Inside the port, the SerDes side of each FIFO
+is placed next to its pins with a shallow local tree. Receive budgets count from the clock pin, so the capture
+registers must see an insertion small enough for hold to close with few delay cells. The insertion limit is 350 ps
+from the port and the skew limit 80 ps.
+
+Resets and modes
+----------------
+
+Every clock domain has its own active-low reset, asserted asynchronously and released through the two-stage wrapper
+``gbx_reset_sync``. All other registers use a synchronous reset or none, because ASAP7 has no scan flip-flop with an
+asynchronous reset. A reset of one side of an asynchronous FIFO is carried to the other side, so both pointers restart
+together. ``cfg_in_ready`` is forced low through the asynchronously asserted output of the core reset synchronizer.
+
+In ``func`` the six gates follow their enable registers. In ``shift`` (``test_mode`` and ``scan_en`` at 1) every clock
+root is switched to scan_clk by ``gbx_clk_mux``, at the top for core_clk and at the port's pins for the four SerDes
+clocks, and the gates are forced open through their test enable.
+
+Memories
+--------
+
+The deskew buffer uses sixteen ``fakeregfile_128x64`` two-port macros with a read access of 218 ps. Host lane l uses
+``u_ram_<l>_0`` for bits 63:0 and ``u_ram_<l>_1`` for bits 127:64. Both clocks of a macro are the core clock of its
+group. Each macro sits behind the wrapper ``gbx_dsk_ram``, whose behavioural model is the project's own because the
+kit's model has other ports. The write mask is tied to all ones, and the read and write enables are held low in shift
+mode. The macros' Liberty is typical only, so every figure that rests on it is an estimate.
+
+Power grid
+----------
+
+Partitions use M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top adds M7 straps over the whole die,
+joined to the partitions' M6 pins and to M5 straps over the macros, whose supply pins are on M4.
+
+The static IR-drop limit is 3% per rail. Because the drops of the two levels add, it is shared as 1.5% inside the
+partition, measured from its M6 pins, and 1.5% in the top, from the die's supply to the partition pins and the top's
+own cells. Each macro is counted at 3 mW, 48 mW for the sixteen. At the slow corner's 0.63 V, 1.5% is 9.5 mV and a
+macro draws 4.8 mA, which the M5 straps over each stack carry to the M7 grid.
+
+Scan
+----
+
+Flip-flops are mapped to DFFHQN and swapped for SDFH scan cells after the floorplan, then stitched by location after a
+first global placement. A chain stays inside one clock domain and holds at most about 1,000 flip-flops. Each port has
+16 chains and the top 8. Synchronizer stages are not scanned, and no chain ends on one.
