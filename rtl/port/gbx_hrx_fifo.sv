@@ -12,6 +12,8 @@ module gbx_hrx_fifo (
 );
 
   logic [119:0] entries [8];
+  logic [7:0]   entry_write;
+  logic [7:0]   entry_clk;
 
   logic         either_rst_n;
   logic         write_rst_n;
@@ -69,12 +71,24 @@ module gbx_hrx_fifo (
   assign full = (write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]});
   assign dropping = write_rst_n & full;
 
+  // one clock gate for each entry
   for (genvar e = 0; e < 8; e++) begin : g_entry
-    always_ff @(posedge hrx_clk) begin
-      if (write_rst_n && !full && write_pointer[2:0] == e) begin
-        entries[e] <= hrx_data;
-      end
+    logic [119:0] word;
+
+    assign entry_write[e] = write_rst_n && !full && write_pointer[2:0] == e;
+
+    gbx_clk_gate u_entry_gate (
+      .clk         (hrx_clk),
+      .enable      (entry_write[e]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      word <= hrx_data;
     end
+
+    assign entries[e] = word;
   end
 
   assign write_pointer_next = write_pointer + 4'd1;

@@ -27,6 +27,8 @@ module gbx_htx_fifo (
   logic         read_rst_n;
 
   logic [239:0] memory [8];
+  logic [7:0]   entry_write;
+  logic [7:0]   entry_clk;
   logic [3:0]   write_bin;
   logic [3:0]   write_gray;
   logic [3:0]   write_bin_next;
@@ -130,10 +132,24 @@ module gbx_htx_fifo (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (wr_valid && !full) begin
-      memory[write_bin[2:0]] <= {wr_data_1, wr_data_0};
+  // one clock gate for each entry
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic [239:0] word;
+
+    assign entry_write[e] = wr_valid && !full && write_bin[2:0] == e;
+
+    gbx_clk_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (entry_write[e]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      word <= {wr_data_1, wr_data_0};
     end
+
+    assign memory[e] = word;
   end
 
   // read side

@@ -20,6 +20,8 @@ module gbx_lrx_fifo (
   logic [239:0] input_word;
   logic         input_valid;
   logic [239:0] memory [8];
+  logic [7:0]   entry_write;
+  logic [7:0]   entry_clk;
   logic [3:0]   write_bin;
   logic [3:0]   write_gray;
   logic [3:0]   write_bin_next;
@@ -117,10 +119,24 @@ module gbx_lrx_fifo (
     end
   end
 
-  always_ff @(posedge lrx_clk) begin
-    if (input_valid && !full) begin
-      memory[write_bin[2:0]] <= input_word;
+  // one clock gate for each entry
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic [239:0] word;
+
+    assign entry_write[e] = input_valid && !full && write_bin[2:0] == e;
+
+    gbx_clk_gate u_entry_gate (
+      .clk         (lrx_clk),
+      .enable      (entry_write[e]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      word <= input_word;
     end
+
+    assign memory[e] = word;
   end
 
   // read side

@@ -18,6 +18,8 @@ module gbx_ltx_fifo (
   localparam logic [4:0] START_FILL = 5'd2;
 
   logic [239:0] entries [16];
+  logic [15:0]  entry_write;
+  logic [15:0]  entry_clk;
 
   logic         core_logic_rst_n;
   logic [2:0]   flush_stretch;
@@ -139,12 +141,24 @@ module gbx_ltx_fifo (
   assign write_pointer_next = write_pointer + 5'(write);
   assign write_fill_next = write_pointer_next - read_seen_now;
 
+  // one clock gate for each entry
   for (genvar e = 0; e < 16; e++) begin : g_entry
-    always_ff @(posedge core_clk) begin
-      if (write && write_pointer[3:0] == e) begin
-        entries[e] <= wr_data;
-      end
+    logic [239:0] word;
+
+    assign entry_write[e] = write && write_pointer[3:0] == e;
+
+    gbx_clk_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (entry_write[e]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      word <= wr_data;
     end
+
+    assign entries[e] = word;
   end
 
   always_ff @(posedge core_clk) begin
