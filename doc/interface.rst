@@ -104,7 +104,7 @@ marker word). The deskew of a port has three states:
      - Leaves when
    * - idle
      - not armed
-     - both lanes are locked and the port is active: to armed
+     - both lanes are locked, the port is active and ``dsk_rd_error`` is low: to armed
    * - armed
      - waiting for a marker pair
      - a marker is written on one lane while the other lane's last marker was written at most 124 of that lane's
@@ -122,6 +122,10 @@ ungated core clock one cycle after the enable register, so that the last word la
 is taken exactly once, and the port's frozen outputs are ignored while the gate is closed and in the first cycle after
 it reopens.
 
+The bands of both ports of a macro group stop while the group's gate is closed. ``DESKEW_STATE`` reads idle for a port
+that is not active, and the decoder sets the port's inactive bit in ``DESKEW_RESTART`` when the group's gate closes
+while the band is armed or running. The band itself restarts when the gate reopens, and sets the bit again then.
+
 Restart causes, each of which sets its bit in ``DESKEW_RESTART`` (see Registers):
 
 .. list-table::
@@ -138,7 +142,7 @@ Restart causes, each of which sets its bit in ``DESKEW_RESTART`` (see Registers)
    * - inactive
      - the port is not active while armed or running
    * - transmit
-     - the port reports ``dsk_rd_error``: an ltx reset, or an ltx FIFO overflow or underflow
+     - the port reports ``dsk_rd_error`` while armed or running: an ltx reset, or an ltx FIFO overflow or underflow
 
 A restart empties both rings, pulses ``dsk_rd_flush`` to the port, which resets ``gbx_ltx_fifo`` from its core side,
 and returns the deskew to idle. Words written while idle or armed are kept in the ring only as candidates for the
@@ -150,7 +154,9 @@ Line transmit FIFO
 ``gbx_ltx_fifo`` holds 16 line words. Its read side starts once its synchronized fill reaches 2, and then reads on
 every ``ltx_clk`` edge. Reading an empty FIFO after the start is an underflow. The write side drives ``dsk_rd_ready``
 low while the fill it sees (its write pointer less the synchronized read pointer) is 10 or more. A word that arrives
-with 16 entries full is dropped as an overflow. Both are reported as ``dsk_rd_error`` and set a sticky bit. The stop
+with 16 entries full is dropped as an overflow. Both are reported as a one-cycle ``dsk_rd_error`` and set a sticky
+bit. ``dsk_rd_error`` is also held high for as long as the port's ltx reset is asserted, as seen through its
+synchronizer, so that the deskew can't start a pair that the FIFO would not take. The stop
 level is derived in the specification, section Line transmit FIFO.
 
 Until its read side has started, and while in reset, ``ltx_data`` is all zeros.
@@ -204,8 +210,9 @@ such words are dropped.
      - the host transmit FIFO empties on both sides and ``htx_data_*`` are zeros. After the release it refills and
        starts again at a fill of 2. Line lock is unaffected.
    * - ``ltx_rst_n_<p>``
-     - the line transmit FIFO empties on both sides and ``ltx_data`` is zeros. The port reports ``dsk_rd_error``, so
-       the deskew restarts with cause transmit and runs again from the next marker pair.
+     - the line transmit FIFO empties on both sides and ``ltx_data`` is zeros. The port holds ``dsk_rd_error`` high
+       while the reset lasts, so the deskew restarts with cause transmit, stays idle, and runs again from the first
+       marker pair after the release.
 
 A FIFO whose core side is reset by logic (a deskew restart, a loss of line lock) resets its other side in the same
 way, and comes back empty.
@@ -348,7 +355,7 @@ Host and line ports keep the top's meaning, for lanes 0 and 1 of the port (``hrx
    * - ``dsk_rd_error``
      - out
      - 1
-     - one-cycle pulse: ltx reset seen, ltx FIFO overflow or underflow
+     - high during an ltx reset, and for one cycle on an ltx FIFO overflow or underflow
    * - ``dsk_rd_flush``
      - in
      - 1

@@ -28,8 +28,6 @@ module gbx_ltx_fifo (
   logic         write_rst_n;
   logic         read_rst_n;
   logic         ltx_reset_seen_n;
-  logic         ltx_reset_seen_last;
-  logic         ltx_reset_event;
 
   logic [4:0]   write_pointer;
   logic [4:0]   write_pointer_next;
@@ -110,12 +108,6 @@ module gbx_ltx_fifo (
     .test_mode (test_mode),
     .rst_out_n (ltx_reset_seen_n)
   );
-
-  always_ff @(posedge core_clk) begin
-    ltx_reset_seen_last <= ltx_reset_seen_n;
-  end
-
-  assign ltx_reset_event = ltx_reset_seen_last & ~ltx_reset_seen_n;
 
   // pointer crossings
   for (genvar i = 0; i < 5; i++) begin : g_pointer_sync
@@ -231,7 +223,8 @@ module gbx_ltx_fifo (
     end else begin
       overflow <= overflow_event;
       underflow <= underflow_event;
-      error <= overflow_event | underflow_event | ltx_reset_event;
+      // held for the whole ltx reset, so the deskew can't arm before the ltx side is back
+      error <= overflow_event | underflow_event | ~ltx_reset_seen_n;
     end
   end
 

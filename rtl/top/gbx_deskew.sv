@@ -181,7 +181,7 @@ module gbx_deskew (
     end else begin
       case (state)
         IDLE: begin
-          if (&in_locked && active) begin
+          if (&in_locked && active && !in_error) begin
             state <= ARMED;
           end
         end

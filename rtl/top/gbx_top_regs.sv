@@ -50,6 +50,20 @@ module gbx_top_regs (
     end
   end
 
+  // a stopped band can't report, so its group's closing is seen here
+  logic [1:0] group_active_last;
+  logic [1:0] group_closing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_active_last <= '0;
+    end else begin
+      group_active_last <= group_active;
+    end
+  end
+
+  assign group_closing = group_active_last & ~group_active;
+
   // restart causes, write one to clear, a new cause wins
   logic [19:0] restart_sticky;
   logic [19:0] restart_set;
@@ -59,6 +73,16 @@ module gbx_top_regs (
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       restart_set[5 * port +: 5] = deskew_restart[port] & {5{group_active[port / 2]}};
+      restart_set[5 * port + 3] = restart_set[5 * port + 3] | (group_closing[port / 2] & (deskew_state[port] != 2'd0));
+    end
+  end
+
+  // a port that isn't active reads idle
+  logic [3:0][1:0] state_seen;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      state_seen[port] = deskew_state[port] & {2{port_active[port]}};
     end
   end
 
@@ -79,7 +103,7 @@ module gbx_top_regs (
         read_data = {26'd0, gate_enable};
       end
       DESKEW_STATE: begin
-        read_data = {24'd0, deskew_state};
+        read_data = {24'd0, state_seen};
       end
       DESKEW_RESTART: begin
         read_data = {12'd0, restart_sticky};
