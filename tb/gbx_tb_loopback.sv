@@ -1,0 +1,53 @@
+module gbx_tb_loopback #(
+  parameter int PORT = 0
+) (
+  input  logic         ltx_clk,
+  input  logic [239:0] ltx_data,
+  input  logic         lrx_clk,
+  output logic [239:0] lrx_data
+);
+
+  import gbx_tb_pkg::*;
+
+  logic [239:0] words [$];
+  logic [239:0] previous;
+  logic [239:0] current;
+  logic [239:0] shifted;
+  int shift;
+  bit primed;
+
+  initial begin
+    lrx_data = '0;
+    previous = '0;
+  end
+
+  always @(posedge ltx_clk) begin
+    words.push_back(ltx_data);
+  end
+
+  // ltx and lrx run at one rate, so two words of slack are enough
+  always @(posedge lrx_clk) begin
+    while (words.size() > 4) begin
+      void'(words.pop_front());
+    end
+    current = '0;
+    if (words.size() >= 2) begin
+      primed = 1'b1;
+    end
+    if (primed && words.size() > 0) begin
+      current = words.pop_front();
+    end
+    if (loop_swap[PORT]) begin
+      for (int pair = 0; pair < 12; pair++) begin
+        {current[20 * pair + 10 +: 10], current[20 * pair +: 10]} = {current[20 * pair +: 10], current[20 * pair + 10 +: 10]};
+      end
+    end
+    shift = loop_shift[PORT];
+    for (int symbol = 0; symbol < 24; symbol++) begin
+      shifted[10 * symbol +: 10] = symbol < shift ? previous[10 * (24 - shift + symbol) +: 10] : current[10 * (symbol - shift) +: 10];
+    end
+    previous = current;
+    lrx_data <= shifted;
+  end
+
+endmodule
