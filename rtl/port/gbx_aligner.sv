@@ -42,7 +42,6 @@ module gbx_aligner #(
   logic         match_set_second;
   logic         match [POSITIONS][CANDIDATES];
 
-  logic         usable [POSITIONS][CANDIDATES];
   logic         row_hit [POSITIONS];
   logic         first_row [POSITIONS];
   logic         earlier_hit;
@@ -59,7 +58,8 @@ module gbx_aligner #(
 
   logic [3:0]   new_position;
   logic [3:0]   new_offset;
-  logic [6:0]   shift;
+  logic [11:0]  symbol_select [8];
+  logic [9:0]   offset_select [8];
   logic         pending_first;
   logic [1:0]   words_before_first;
 
@@ -93,7 +93,10 @@ module gbx_aligner #(
         dwell <= '0;
         set_second <= (SETS == 2) ? ~set_second : 1'b0;
       end else begin
-        dwell <= dwell + 20'd1;
+        dwell[9:0] <= dwell[9:0] + 10'd1;
+        if (&dwell[9:0]) begin
+          dwell[19:10] <= dwell[19:10] + 10'd1;
+        end
       end
     end
   end
@@ -115,9 +118,18 @@ module gbx_aligner #(
     end
   end
 
-  // search stage 1: fixed part of the marker at each candidate
+  // search stage 1: fixed part of the marker at each candidate. the edge rows are masked here for the
+  // set being searched, so that stage 2 starts straight from these flops
   for (genvar row = 0; row < POSITIONS; row++) begin : g_match_row
     for (genvar column = 0; column < CANDIDATES; column++) begin : g_match_column
+      logic row_usable;
+
+      if (column + CANDIDATES < 10) begin : g_wrapped
+        assign row_usable = set_second ? (row != 0) : (row != 12);
+      end else begin : g_plain
+        assign row_usable = row != 12;
+      end
+
       always_ff @(posedge clk) begin
         match[row][column] <= am0_at[row][column]
                             & am0_at[row+1][column]
@@ -126,7 +138,8 @@ module gbx_aligner #(
                             & am1_at[row+4][column]
                             & am1_at[row+5][column]
                             & am1_at[row+6][column]
-                            & am1_at[row+7][column];
+                            & am1_at[row+7][column]
+                            & row_usable;
       end
     end
   end
@@ -146,21 +159,9 @@ module gbx_aligner #(
   // search stage 2: first hit by row, then by column
   always_comb begin
     for (int row = 0; row < POSITIONS; row++) begin
-      for (int column = 0; column < CANDIDATES; column++) begin
-        if (match_set_second && column + CANDIDATES < 10) begin
-          usable[row][column] = match[row][column] & (row != 0);
-        end else begin
-          usable[row][column] = match[row][column] & (row != 12);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int row = 0; row < POSITIONS; row++) begin
       row_hit[row] = 1'b0;
       for (int column = 0; column < CANDIDATES; column++) begin
-        row_hit[row] = row_hit[row] | usable[row][column];
+        row_hit[row] = row_hit[row] | match[row][column];
       end
     end
   end
@@ -181,7 +182,7 @@ module gbx_aligner #(
     for (int row = 0; row < POSITIONS; row++) begin
       hit_row = hit_row | (first_row[row] ? 4'(row) : 4'd0);
       for (int column = 0; column < CANDIDATES; column++) begin
-        hit_columns[column] = hit_columns[column] | (first_row[row] & usable[row][column]);
+        hit_columns[column] = hit_columns[column] | (first_row[row] & match[row][column]);
       end
     end
   end
@@ -228,11 +229,23 @@ module gbx_aligner #(
     if (!rst_n) begin
       symbol_position <= '0;
       bit_offset <= '0;
-      shift <= '0;
     end else if (found && searching) begin
       symbol_position <= new_position;
       bit_offset <= new_offset;
-      shift <= 7'(new_position * 4'd10) + 7'(new_offset);
+    end
+  end
+
+  // the shift is kept as one-hot symbol and offset selects, one copy for each eighth of the output
+  // word, so that no select drives more than 24 gates. positions above 11 are never sighted
+  for (genvar part = 0; part < 8; part++) begin : g_shift
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        symbol_select[part] <= 12'd1;
+        offset_select[part] <= 10'd1;
+      end else if (found && searching) begin
+        symbol_select[part] <= 12'd1 << new_position;
+        offset_select[part] <= 10'd1 << new_offset;
+      end
     end
   end
 
@@ -251,9 +264,33 @@ module gbx_aligner #(
     end
   end
 
-  // shift stage
-  always_ff @(posedge clk) begin
-    out_data <= 120'(pair >> shift);
+  // shift stage, by symbols and then by bits
+  for (genvar part = 0; part < 8; part++) begin : g_out_part
+    logic [23:0] by_symbol;
+    logic [14:0] by_offset;
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 24; bit_index++) begin
+        by_symbol[bit_index] = 1'b0;
+        for (int position = 0; position < 12; position++) begin
+          by_symbol[bit_index] = by_symbol[bit_index]
+                               | (symbol_select[part][position] & pair[15*part + bit_index + 10*position]);
+        end
+      end
+    end
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 15; bit_index++) begin
+        by_offset[bit_index] = 1'b0;
+        for (int offset = 0; offset < 10; offset++) begin
+          by_offset[bit_index] = by_offset[bit_index] | (offset_select[part][offset] & by_symbol[bit_index + offset]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      out_data[15*part +: 15] <= by_offset;
+    end
   end
 
   always_ff @(posedge clk) begin

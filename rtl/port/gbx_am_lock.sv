@@ -2,6 +2,7 @@ module gbx_am_lock (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [19:0]  am_period,
+  input  logic         am_period_borrow,
   input  logic         fifo_rst_n,
   input  logic         fifo_overflow,
   input  logic         in_valid,
@@ -37,8 +38,19 @@ module gbx_am_lock (
 
   logic [19:0]  period_last_next;
   logic [19:0]  period_last;
-  logic [19:0]  next_index;
-  logic [19:0]  word_index;
+  logic [6:0]   next_index;
+  logic [6:0]   word_index;
+  logic         index_zero;
+  logic         period_load;
+  logic [19:0]  index_plus;
+  logic         index_last;
+  logic         index_plus_low_full;
+  logic [19:0]  step_plus;
+  logic         first_wrap;
+  logic [19:0]  first_next;
+  logic         first_last;
+  logic [6:0]   step_next;
+  logic         step_last;
 
   logic [119:0] lock_data;
   logic         lock_valid;
@@ -64,30 +76,75 @@ module gbx_am_lock (
 
   // period count
   assign accept_first = in_valid & in_first & search_enable & ~confirming & ~lock_held & ~restart;
-  assign word_index = accept_first ? 20'(in_first_index) : next_index;
-  assign at_marker = in_valid & (confirming | lock_held) & (next_index == '0);
+  assign word_index = accept_first ? 7'(in_first_index) : next_index;
+  assign at_marker = in_valid & (confirming | lock_held) & index_zero;
+  assign period_load = accept_first | at_marker;
 
+  // period less one, by halves. the borrow into the upper half (am_period[9:0] == 0) comes from a
+  // flop beside the period register, so the two 10-bit chains run side by side
   always_ff @(posedge clk) begin
-    period_last_next <= am_period - 20'd1;
+    period_last_next[9:0] <= am_period[9:0] - 10'd1;
+    period_last_next[19:10] <= am_period[19:10] - 10'(am_period_borrow);
   end
 
   // a new period is taken only at a marker, so a write never moves the marker in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_last <= 20'd16383;
-    end else if (accept_first || at_marker) begin
+    end else if (period_load) begin
       period_last <= period_last_next;
+    end
+  end
+
+  // the count is kept as index_plus, the index of the next valid word plus one, and next_index keeps
+  // only the 7 bits that leave with the word. index_zero, index_last and index_plus_low_full hold
+  // index_plus == 1, index_plus == period_last + 1 and index_plus[9:0] == 10'h3FF. all are worked
+  // out a cycle early, so that no wide compare or carry chain lies before the count's select
+  assign first_wrap = period_last == 20'(in_first_index);
+  assign first_next = first_wrap ? '0 : 20'(in_first_index) + 20'd1;
+  assign first_last = first_next == period_last_next;
+
+  assign step_next = index_last ? '0 : index_plus[6:0];
+
+  // the next index_plus, by halves, the upper half stepping when the lower is all ones
+  always_comb begin
+    step_plus[9:0] = index_plus[9:0] + 10'd1;
+    step_plus[19:10] = index_plus[19:10] + 10'(index_plus_low_full);
+    if (index_last) begin
+      step_plus = 20'd1;
+    end
+  end
+
+  always_comb begin
+    if (at_marker) begin
+      step_last = index_last ? (period_last_next == '0) : (period_last_next == 20'd1);
+    end else if (index_last) begin
+      step_last = period_last == '0;
+    end else begin
+      step_last = index_plus == period_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_index <= '0;
+      index_plus <= 20'd1;
+      index_zero <= 1'b1;
+      index_last <= 1'b0;
+      index_plus_low_full <= 1'b0;
     end else if (in_valid) begin
-      if (word_index == period_last) begin
-        next_index <= '0;
+      if (accept_first) begin
+        next_index <= first_next[6:0];
+        index_plus <= first_next + 20'd1;
+        index_zero <= first_wrap;
+        index_last <= first_last;
+        index_plus_low_full <= 1'b0;
       end else begin
-        next_index <= word_index + 20'd1;
+        next_index <= step_next;
+        index_plus <= step_plus;
+        index_zero <= index_last | (index_plus == '0);
+        index_last <= step_last;
+        index_plus_low_full <= ~index_last & (index_plus[9:0] == 10'h3FE);
       end
     end
   end
@@ -130,7 +187,7 @@ module gbx_am_lock (
   // marker lock stage
   always_ff @(posedge clk) begin
     lock_data <= in_data;
-    lock_index <= word_index[6:0];
+    lock_index <= word_index;
   end
 
   always_ff @(posedge clk) begin

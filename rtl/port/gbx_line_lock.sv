@@ -39,17 +39,21 @@ module gbx_line_lock (
 
   logic        pair_valid;
   logic [23:0] pair_hit;
+  logic        pair_hit_any;
   logic [23:0] pair_lane_bit;
   logic [15:0] pair_mismatch;
 
   logic [19:0] period;
+  logic        period_one;
   logic [9:0]  count_low;
   logic [9:0]  count_high;
   logic        count_low_zero;
   logic        count_one;
+  logic        count_load;
+  logic        sighting;
+  logic [4:0]  window_position;
   logic [4:0]  mismatch_count;
   logic        good;
-  logic        hit_found;
   logic [4:0]  hit_position;
   logic        hit_swapped;
   logic        expected;
@@ -94,8 +98,9 @@ module gbx_line_lock (
     end
   end
 
-  assign am0_window = 8'(pair_am0 >> position);
-  assign am1_window = 8'(pair_am1 >> position);
+  // the check window shifts on its own copy of the position, apart from the output's loads
+  assign am0_window = 8'(pair_am0 >> window_position);
+  assign am1_window = 8'(pair_am1 >> window_position);
   assign mismatch = ~{am1_window, am0_window};
 
   always_ff @(posedge clk) begin
@@ -108,6 +113,7 @@ module gbx_line_lock (
 
   always_ff @(posedge clk) begin
     pair_hit <= exact_hit;
+    pair_hit_any <= |exact_hit;
     pair_lane_bit <= pair_lane;
     pair_mismatch <= mismatch;
   end
@@ -124,12 +130,10 @@ module gbx_line_lock (
 
   // lowest sighting
   always_comb begin
-    hit_found = 1'b0;
     hit_position = '0;
     hit_swapped = 1'b0;
     for (int s = 23; s >= 0; s--) begin
       if (pair_hit[s]) begin
-        hit_found = 1'b1;
         hit_position = 5'(s);
         hit_swapped = pair_lane_bit[s];
       end
@@ -140,22 +144,36 @@ module gbx_line_lock (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period <= 20'd16384;
+      period_one <= 1'b0;
     end else begin
       period <= am_period;
+      period_one <= am_period == 20'd1;
     end
   end
 
   // the count is loaded with the period and the next marker is due at 1. it is split in halves so
-  // that the borrow into the upper half is a zero test, not a 20-bit chain
+  // that the borrow into the upper half is a zero test, not a 20-bit chain. count_one is kept a
+  // cycle ahead, so the load enable of the count starts at a flop
   assign count_low_zero = count_low == '0;
-  assign count_one = count_high == '0 && count_low == 10'd1;
   assign expected = pair_valid && count_one;
+  assign sighting = state == SEARCH && pair_valid && pair_hit_any;
+  assign count_load = sighting || expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_one <= 1'b0;
+    end else if (count_load) begin
+      count_one <= period_one;
+    end else if (pair_valid) begin
+      count_one <= count_high == '0 && count_low == 10'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_low <= '0;
       count_high <= '0;
-    end else if ((state == SEARCH && pair_valid && hit_found) || expected) begin
+    end else if (count_load) begin
       count_low <= period[9:0];
       count_high <= period[19:10];
     end else if (pair_valid) begin
@@ -175,7 +193,7 @@ module gbx_line_lock (
     end else if (pair_valid) begin
       case (state)
         SEARCH: begin
-          if (hit_found) begin
+          if (pair_hit_any) begin
             state_next = SIGHTED;
           end
         end
@@ -208,12 +226,14 @@ module gbx_line_lock (
       state <= SEARCH;
       bad_count <= '0;
       position <= '0;
+      window_position <= '0;
       swapped <= 1'b0;
     end else begin
       state <= state_next;
       bad_count <= bad_count_next;
-      if (state == SEARCH && pair_valid && hit_found) begin
+      if (sighting) begin
         position <= hit_position;
+        window_position <= hit_position;
         swapped <= hit_swapped;
       end
     end

@@ -57,6 +57,12 @@ module gbx_port (
   logic         ltx_clock;
 
   logic         core_reset_n;
+  logic         core_reset_align_0_n;
+  logic         core_reset_align_1_n;
+  logic         core_reset_lock_0_n;
+  logic         core_reset_lock_1_n;
+  logic         core_reset_line_n;
+  logic         core_reset_regs_n;
   logic         hrx_reset_0_n;
   logic         hrx_reset_1_n;
   logic         htx_reset_n;
@@ -64,6 +70,9 @@ module gbx_port (
   logic         ltx_reset_n;
 
   logic [19:0]  am_period;
+  logic [19:0]  am_period_lane_0;
+  logic [19:0]  am_period_lane_1;
+  logic [1:0]   am_period_borrow;
 
   logic         hrx_valid_0;
   logic [119:0] hrx_word_0;
@@ -167,6 +176,51 @@ module gbx_port (
     .rst_out_n (core_reset_n)
   );
 
+  // the aligners, the lock blocks and the registers take the core reset from synchronizers of their
+  // own, to keep each reset tree small. a copy can release an edge apart from the others, which is
+  // harmless because no word or event leaves a FIFO until its read side ends its reset hold
+  gbx_reset_sync u_core_reset_sync_align_0 (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_align_0_n)
+  );
+
+  gbx_reset_sync u_core_reset_sync_align_1 (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_align_1_n)
+  );
+
+  gbx_reset_sync u_core_reset_sync_lock_0 (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_lock_0_n)
+  );
+
+  gbx_reset_sync u_core_reset_sync_lock_1 (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_lock_1_n)
+  );
+
+  gbx_reset_sync u_core_reset_sync_line (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_line_n)
+  );
+
+  gbx_reset_sync u_core_reset_sync_regs (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_regs_n)
+  );
+
   gbx_reset_sync u_hrx_reset_sync_0 (
     .clk       (hrx_clock_0),
     .rst_in_n  (hrx_rst_n_0),
@@ -202,7 +256,12 @@ module gbx_port (
     .rst_out_n (ltx_reset_n)
   );
 
-  assign reg_ready = core_reset_n;
+  // reg_ready leaves from a flop of its own, so that neither the reset tree nor the scan bypass lies on
+  // the path to the port. it falls an edge after the reset is asserted and rises an edge after the
+  // registers leave reset
+  always_ff @(posedge core_clk) begin
+    reg_ready <= core_reset_regs_n;
+  end
 
   // host lane 0 toward the line
   gbx_hrx_fifo u_hrx_fifo_0 (
@@ -220,8 +279,8 @@ module gbx_port (
 
   gbx_aligner u_aligner_0 (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
-    .am_period       (am_period),
+    .rst_n           (core_reset_align_0_n),
+    .am_period       (am_period_lane_0),
     .search_enable   (search_enable_0),
     .in_valid        (hrx_valid_0),
     .in_data         (hrx_word_0),
@@ -235,8 +294,9 @@ module gbx_port (
 
   gbx_am_lock u_am_lock_0 (
     .clk                    (core_clk),
-    .rst_n                  (core_reset_n),
-    .am_period              (am_period),
+    .rst_n                  (core_reset_lock_0_n),
+    .am_period              (am_period_lane_0),
+    .am_period_borrow       (am_period_borrow[0]),
     .fifo_rst_n             (hrx_fifo_rst_n_0),
     .fifo_overflow          (hrx_overflow_0),
     .in_valid               (aligned_valid_0),
@@ -270,8 +330,8 @@ module gbx_port (
 
   gbx_aligner u_aligner_1 (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
-    .am_period       (am_period),
+    .rst_n           (core_reset_align_1_n),
+    .am_period       (am_period_lane_1),
     .search_enable   (search_enable_1),
     .in_valid        (hrx_valid_1),
     .in_data         (hrx_word_1),
@@ -285,8 +345,9 @@ module gbx_port (
 
   gbx_am_lock u_am_lock_1 (
     .clk                    (core_clk),
-    .rst_n                  (core_reset_n),
-    .am_period              (am_period),
+    .rst_n                  (core_reset_lock_1_n),
+    .am_period              (am_period_lane_1),
+    .am_period_borrow       (am_period_borrow[1]),
     .fifo_rst_n             (hrx_fifo_rst_n_1),
     .fifo_overflow          (hrx_overflow_1),
     .in_valid               (aligned_valid_1),
@@ -355,7 +416,7 @@ module gbx_port (
 
   gbx_line_lock u_line_lock (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (core_reset_line_n),
     .am_period     (am_period),
     .fifo_rst_n    (lrx_fifo_rst_n),
     .fifo_overflow (lrx_overflow),
@@ -421,17 +482,20 @@ module gbx_port (
   };
 
   gbx_port_regs u_regs (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .lock_status   (lock_status),
-    .sticky_events (sticky_events),
-    .am_period     (am_period)
+    .clk              (core_clk),
+    .rst_n            (core_reset_regs_n),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .lock_status      (lock_status),
+    .sticky_events    (sticky_events),
+    .am_period        (am_period),
+    .am_period_lane_0 (am_period_lane_0),
+    .am_period_lane_1 (am_period_lane_1),
+    .am_period_borrow (am_period_borrow)
   );
 
   // scan chains are stitched after the floorplan

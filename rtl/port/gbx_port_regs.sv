@@ -9,7 +9,10 @@ module gbx_port_regs (
   output logic [31:0] reg_rdata,
   input  logic [24:0] lock_status,
   input  logic [9:0]  sticky_events,
-  output logic [19:0] am_period
+  output logic [19:0] am_period,
+  output logic [19:0] am_period_lane_0,
+  output logic [19:0] am_period_lane_1,
+  output logic [1:0]  am_period_borrow
 );
 
   localparam logic [7:0] ADDR_AM_PERIOD = 8'h00;
@@ -58,12 +61,19 @@ module gbx_port_regs (
     end
   end
 
-  // registers
+  // registers, with a copy of the period for each host lane to split its fan-out, and for each lane
+  // a flag of the low ten bits being zero
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       am_period <= 20'd16384;
+      am_period_lane_0 <= 20'd16384;
+      am_period_lane_1 <= 20'd16384;
+      am_period_borrow <= 2'b11;
     end else if (accept && write && address == ADDR_AM_PERIOD) begin
       am_period <= write_data[19:0];
+      am_period_lane_0 <= write_data[19:0];
+      am_period_lane_1 <= write_data[19:0];
+      am_period_borrow <= {2{write_data[9:0] == '0}};
     end
   end
 
