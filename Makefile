@@ -1,0 +1,73 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+.PHONY: all synth equiv early bench place route signoff views
+.DELETE_ON_ERROR:
+
+all: synth
+
+# sources, packages first
+packages_first = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+PORT_SOURCES := $(call packages_first,$(sort $(wildcard rtl/common/*.sv rtl/port/*.sv)))
+TOP_SOURCES := $(call packages_first,$(sort $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv)))
+
+PORT_CLOCKS := core_clk hrx_clk_0 hrx_clk_1 htx_clk lrx_clk ltx_clk scan_clk
+PORT_RESETS := core_rst_n hrx_rst_n_0 hrx_rst_n_1 htx_rst_n lrx_rst_n ltx_rst_n
+
+# A stage's stamp holds a hash of its input files and settings, and is rewritten only when that hash
+# changes, so a stage is redone when its inputs' content changes and never for a new date alone.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+content_stamp = $(shell mkdir -p $$(realpath -m $(dir $(1))) && \
+	{ echo '$(strip $(3))'; sha256sum $(2); } | sha256sum > $(1).new && \
+	{ cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); })$(1)
+
+# synthesis
+synth: build/gbx_port/synth.v build/klaipeda_gbx/synth.v
+
+TOP_BLACKBOXES := gbx_port
+TOP_MACROS := fakeregfile_128x64
+
+PORT_SYNTH_STAMP := $(call content_stamp,build/gbx_port/synth.stamp, \
+	$(PORT_SOURCES) constraints/gbx_port/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+TOP_SYNTH_STAMP := $(call content_stamp,build/klaipeda_gbx/synth.stamp, \
+	$(TOP_SOURCES) constraints/klaipeda_gbx/func.sdc tools/synth.tcl tools/tools.mk, \
+	$(SYNTH_VERSION) $(TOP_BLACKBOXES) $(TOP_MACROS))
+
+build/gbx_port/synth.v: $(PORT_SYNTH_STAMP)
+	$(call synthesize,gbx_port,build/gbx_port,constraints/gbx_port/func.sdc,,,$(PORT_SOURCES))
+	@sed -n '2,4p' build/gbx_port/results.txt
+
+build/klaipeda_gbx/synth.v: $(TOP_SYNTH_STAMP)
+	$(call synthesize,klaipeda_gbx,build/klaipeda_gbx,constraints/klaipeda_gbx/func.sdc,$(TOP_BLACKBOXES),$(TOP_MACROS),$(TOP_SOURCES))
+	@sed -n '2,4p' build/klaipeda_gbx/results.txt
+
+# equivalence of the partition's netlist with its RTL
+equiv: build/gbx_port/equiv.pass
+
+EQUIV_STAMP := $(call content_stamp,build/gbx_port/equiv.stamp,tools/equiv.sh,$(EQUIV_VERSION) $(PORT_CLOCKS) $(PORT_RESETS))
+
+build/gbx_port/equiv.pass: build/gbx_port/synth.v $(EQUIV_STAMP)
+	$(call equivalence,gbx_port,build/gbx_port/synth.v,build/gbx_port/stages,$(PORT_CLOCKS),$(PORT_RESETS),build/gbx_port/equiv,$(PORT_SOURCES))
+	touch $@
+
+# constraints against the specification's limits, on the synthesized netlists
+# the partition has no views before its layout, so the top's early run leaves them out
+early: synth
+	signoff run signoff/gbx_port.toml --early build/gbx_port/synth.v --out build/syn/early_gbx_port
+	signoff run signoff/klaipeda_gbx.toml --early build/klaipeda_gbx/synth.v -D port_views= --out build/syn/early_klaipeda_gbx
+
+# the testbench on the RTL
+bench:
+	signoff run signoff/gbx_port.toml --only lock,design,bench --out build/bench/gbx_port
+	signoff run signoff/klaipeda_gbx.toml --only lock,design,bench --out build/bench/klaipeda_gbx
+
+# layout, views and sign-off
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+else
+place route signoff views:
+	@echo "flow/layout.mk is missing, so the layout stages can't run" >&2
+	@exit 1
+endif
