@@ -1,0 +1,34 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+export DESIGN_NAME = gbx_port
+export DESIGN_NICKNAME = gbx_port
+export PLATFORM = asap7
+
+# netlist, constraints and libraries
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/gbx_port/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/gbx_port/flow.sdc
+export ASAP7_USE_VT = RVT LVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 58
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement and scan
+export PLACE_DENSITY = 0.66
+export SCAN_CLOCK = scan_clk
+export SCAN_CHAINS = 16
+export SCAN_FIRST_BIT = 0
+export SCAN_CHAIN_LENGTH = 1000
+export SCAN_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 32
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable_release.tcl

@@ -1,0 +1,41 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+PORT_DIR = $(PROJECT_DIR)/build/gbx_port/results/asap7/gbx_port/base
+RAM_DIR = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = klaipeda_gbx
+export DESIGN_NICKNAME = klaipeda_gbx
+export PLATFORM = asap7
+
+# netlist, constraints and views, the port's from its own layout
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/klaipeda_gbx/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/klaipeda_gbx/flow.sdc
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(RAM_DIR)/lef/fakeregfile_128x64.lef $(PORT_DIR)/gbx_port.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_DIR)/gbx_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_DIR)/gbx_port_fast.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 52
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PORT_CHANNEL = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement and scan
+export PLACE_DENSITY = 0.60
+export SCAN_CLOCK = scan_clk
+export SCAN_CHAINS = 8
+export SCAN_FIRST_BIT = 64
+export SCAN_CHAIN_LENGTH = 1000
+export SCAN_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 32
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable_release.tcl

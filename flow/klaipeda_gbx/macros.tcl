@@ -1,0 +1,185 @@
+source [file join [file dirname [info script]] .. pin_edges.tcl]
+source [file join [file dirname [info script]] .. scan_swap.tcl]
+
+set block [ord::get_db_block]
+set tech [$block getTech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_left [micron [$die xMin]]
+set die_right [micron [$die xMax]]
+set die_bottom [micron [$die yMin]]
+set die_top [micron [$die yMax]]
+set margin [micron [expr { [$core xMin] - [$die xMin] }]]
+set halo $::env(MACRO_ROWS_HALO_X)
+set channel $::env(PORT_CHANNEL)
+
+proc snap { value step } {
+  return [expr { floor($value / $step + 1e-6) * $step }]
+}
+
+proc snap_up { value step } {
+  return [expr { ceil($value / $step - 1e-6) * $step }]
+}
+
+proc fix_macro { name x y orientation } {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# port stack
+#
+# u_port_0 is at the north. Ports 0 and 2 are mirrored about the x axis,
+# so the clock pins of ports 0 and 1 face each other across their channel,
+# as do those of ports 2 and 3.
+#
+# The ports sit on a 0.192 um grid, where the M4 and M6 tracks of the top
+# meet those of the port.
+set grid 0.192
+set port_master [[ord::get_db] findMaster gbx_port]
+set port_width [micron [$port_master getWidth]]
+set port_height [micron [$port_master getHeight]]
+set y [micron [$core yMax]]
+for { set port 0 } { $port < 4 } { incr port } {
+  set y [snap [expr { $y - $port_height }] $grid]
+  set port_y($port) $y
+  fix_macro u_port_$port $margin $y [expr { $port % 2 ? "R0" : "MX" }]
+  set y [expr { $y - $channel }]
+}
+set column [expr { $margin + $port_width }]
+
+# PLL keep-out, the east half of the column for an eighth of the height
+set middle [expr { ($die_bottom + $die_top) / 2 }]
+set keepout_left [expr { ($column + $die_right) / 2 }]
+set keepout_bottom [expr { $middle - ($die_top - $die_bottom) / 16 }]
+set keepout_top [expr { $middle + ($die_top - $die_bottom) / 16 }]
+set keepout [list [dbu $keepout_left] [dbu $keepout_bottom] [dbu $die_right] [dbu $keepout_top]]
+odb::dbBlockage_create $block {*}$keepout
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
+}
+
+# The tap step places end caps under a blockage, so the rows stop short of it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= [lindex $keepout 1] || [$box yMin] >= [lindex $keepout 3] } {
+    continue
+  }
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  lassign [$row getOrigin] row_x row_y
+  set sites [expr { ([lindex $keepout 0] - [dbu $halo] - $row_x) / $spacing }]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  if { $sites > 0 } {
+    odb::dbRow_create $block $name $site $row_x $row_y $orientation HORIZONTAL $sites $spacing
+  }
+}
+
+# deskew macros
+#
+# Each band holds the four macros of its port's two host lanes, in two
+# stacks with their pins facing west: the west stack takes bits 63:0 and
+# the east stack bits 127:64. Lane 0 of the port is on the side of the
+# port's lane 0 pins, north for ports 1 and 3. The stacks are centred on
+# the band, and in the bands of ports 1 and 2 they move clear of the
+# keep-out.
+set ram_master ""
+foreach inst [$block getInsts] {
+  if { [regexp {u_ram_(\d+)_(\d+)} [$inst getName] -> lane half] && [[$inst getMaster] isBlock] } {
+    set ram($lane,$half) [$inst getName]
+    set ram_master [$inst getMaster]
+  }
+}
+set ram_width [micron [$ram_master getWidth]]
+set ram_height [micron [$ram_master getHeight]]
+set west_x [snap [expr { $column + $halo + $::env(TOP_REGISTER_WIDTH) + $halo }] 0.054]
+set east_x [snap_up [expr { $west_x + $ram_width + 2 * $halo }] 0.054]
+set stack_height [expr { 2 * $ram_height + 2 * $halo }]
+for { set port 0 } { $port < 4 } { incr port } {
+  set bottom [expr { $port_y($port) + ($port_height - $stack_height) / 2 }]
+  set bottom [snap $bottom 2.16]
+  if { $port == 1 } {
+    set bottom [snap_up [expr { max($bottom, $keepout_top + $halo) }] 2.16]
+  } elseif { $port == 2 } {
+    set bottom [snap [expr { min($bottom, $keepout_bottom - $halo - $stack_height) }] 2.16]
+  }
+  set top [expr { $bottom + $ram_height + 2 * $halo }]
+  set north_lane [expr { 2 * $port + ($port % 2 ? 0 : 1) }]
+  set south_lane [expr { 2 * $port + ($port % 2 ? 1 : 0) }]
+  fix_macro $ram($north_lane,0) $west_x $top R0
+  fix_macro $ram($north_lane,1) $east_x $top R0
+  fix_macro $ram($south_lane,0) $west_x $bottom R0
+  fix_macro $ram($south_lane,1) $east_x $bottom R0
+}
+
+# pins
+#
+# Host pins face the ports' own pins across the west margin. Line pins of
+# a band spread over its east edge, outside the keep-out, in the order of
+# the port's line pins.
+set corner 2.0
+set straight {}
+foreach port_name [ports_like *] {
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  set port_term ""
+  if { $net != "NULL" } {
+    foreach term [$net getITerms] {
+      if { [[$term getInst] getMaster] == $port_master } {
+        set port_term $term
+      }
+    }
+  }
+  if { $port_term == "" } {
+    continue
+  }
+  set box [$port_term getBBox]
+  set pin_y [micron [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  if { [regexp {^(hrx|htx)_} $port_name] } {
+    place_pin -pin_name $port_name -layer M4 -location [list $die_left $pin_y] -force_to_die_boundary
+    lappend straight $net
+  } elseif { [regexp {^(lrx|ltx)_} $port_name] } {
+    regexp {u_port_(\d)} [[$port_term getInst] getName] -> port
+    lappend line_pins($port) [list $pin_y $port_name]
+    lappend straight $net
+  }
+}
+for { set port 0 } { $port < 4 } { incr port } {
+  set low [expr { $port_y($port) + $corner }]
+  set high [expr { $port_y($port) + $port_height - $corner }]
+  if { $port == 1 } {
+    set low [expr { max($low, $keepout_top + $corner) }]
+  } elseif { $port == 2 } {
+    set high [expr { min($high, $keepout_bottom - $corner) }]
+  }
+  set names {}
+  foreach entry [lsort -real -decreasing -index 0 $line_pins($port)] {
+    lappend names [lindex $entry 1]
+  }
+  place_edge_pins $names east M6 $high $low
+}
+
+# Host and line nets are wires from the die edge to the port's own port
+# buffers. They are kept from the top's port buffers and repair, whose
+# cells could only sit in the column, away from the host pins.
+foreach net $straight {
+  $net setDoNotTouch 1
+}
+
+# M1 to M5 are closed over the keep-out, so core_clk enters on M6
+place_edge_pins core_clk east M6 [expr { $middle + 1.0 }] [expr { $middle - 1.0 }]
+
+# configuration and test at the north end of the column, and anything left
+set north [concat core_rst_n [ports_like cfg_in*] [ports_like cfg_out*] scan_clk test_mode scan_en \
+  [ports_like scan_in*] [ports_like scan_out*]]
+foreach port_name [ports_like *] {
+  set bterm [$block findBTerm $port_name]
+  if { [llength [$bterm getBPins]] == 0 && [lsearch -exact $north $port_name] < 0 } {
+    utl::warn FLW 912 "port $port_name has no side of its own; placed on the north edge"
+    lappend north $port_name
+  }
+}
+place_edge_pins $north north M5 [expr { $column + $corner }] [expr { $die_right - $corner }]
+
+scan_swap

@@ -1,0 +1,30 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# column rails and straps, M7 straps over the whole die
+#
+# The column has no M6 straps of its own beyond a sparse set that joins
+# M5 to M7, so that the line feedthrough keeps most of M6.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 cuts need 45 nm of space, which pdngen's default array breaks
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ports: the M7 straps land on their M6 pins
+define_pdn_grid -name ports -voltage_domains CORE -macro -cells gbx_port
+add_pdn_connect -grid ports -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# deskew macros: M5 straps over their M4 pins
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}

@@ -1,0 +1,4 @@
+export DESIGN_NAME = gbx_port
+export FLOORPLAN_UTILIZATION = 58
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
