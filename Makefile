@@ -71,3 +71,18 @@ place route signoff views:
 	@echo "flow/layout.mk is missing, so the layout stages can't run" >&2
 	@exit 1
 endif
+
+# reference model
+.PHONY: model
+model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# four-state check of the control outputs after reset
+.PHONY: xcheck
+xcheck:
+	tests/xcheck/run.sh
+
+# the checks run on every landing
+.PHONY: ci
+ci:
+	tests/ci.sh

@@ -6,7 +6,8 @@ that failed, and the plan and the interface specification now carry the fix. Row
 and rows S1 to S5 in the plan as revised for them.
 
 Bench runs are named by their plusargs. Model tests are the tests of the reference model, run by pytest in model/.
-Checks on the layout have not been run, because there is no layout yet.
+The floorplan check is ``tests/check_floorplan.py`` on the placed DEF of each level. Checks on the routed layout
+(gate timing, skew and trunk reports) have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,7 @@ Checks on the layout have not been run, because there is no layout yet.
      - medium
      - htx_clk_p is locked to lrx_clk_p and both hrx clocks of a port share one reference, as integration rules. The
        transmit FIFOs flag overflow and underflow.
-     - integration notes, bench not yet covered
+     - integration notes, test=host_order (an htx period offset sets the htx sticky bit)
    * - R6
      - 130 words of skew, or a 1 us reset of one lane with 20 words of skew, overran a ring with no flag. The pair
        ran 11 or 128 words off while both lanes reported lock.
@@ -89,14 +90,15 @@ Checks on the layout have not been run, because there is no layout yet.
        the top at 57%.
      - high
      - Both outlines come from the cell area after the scan swap.
-     - floorplan check on the placed, scan-inserted design, not yet run
+     - floorplan check on the placed, scan-inserted port (58.0% at the start)
    * - R12
      - A column one third wide left the top at about 17%. Sized for 52% it is a fifth of the width, and the keep-out
        then reaches into the stacks of ports 1 and 2.
      - medium
      - The column width follows from 52% over the placeable area, and the share is reported. The utilization target
        rules where both can't hold, and the stacks of ports 1 and 2 move clear of the keep-out.
-     - first floorplan report, not yet run
+     - floorplan check on the placed top: the stacks clear the keep-out, but the top starts at 21.7%, because
+       the macro stacks and not the cell area set the column width (listed as open)
    * - R13
      - Trunks 25 ps apart and 80 ps inside each port give 105 ps block-wide, over the 100 ps limit.
      - medium
@@ -110,8 +112,8 @@ Checks on the layout have not been run, because there is no layout yet.
      - medium
      - The search dwells on a set for a period plus one word. The sighting is the first marker and one confirmation
        gives lock.
-     - model test_period_170_at_five_candidates and the lock-time tests, bench at 5 candidates not yet covered
-       because the bench takes no parameter override
+     - model test_period_170_at_five_candidates and the lock-time tests; test=workload at the RTL's 5
+       candidates, with marker periods of 340, 425 and 510 words (multiples of 85) and the lock-time check
    * - R15
      - Both host lanes numbered their FEC lanes 0 to 3, so the host-bound path could not tell the lane order.
      - medium
