@@ -76,7 +76,9 @@
       "+test=marker_errors",
       "+test=cfg",
       "+test=phases",
-      "+test=host_order"
+      "+test=host_order",
+      "+test=marker_limits",
+      "+test=positions"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,7 +39,18 @@
     "timescale": "1ns/1fs",
     "instance": "dut.u_port_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=standby",
+      "+test=reset_core",
+      "+test=reset_serdes",
+      "+test=skew",
+      "+test=gate",
+      "+test=marker_errors",
+      "+test=cfg",
+      "+test=phases",
+      "+test=host_order",
+      "+test=marker_limits",
+      "+test=positions"
     ]
   },
   "spec": "doc/interface.rst",

@@ -124,7 +124,8 @@ it reopens.
 
 The bands of both ports of a macro group stop while the group's gate is closed. ``DESKEW_STATE`` reads idle for a port
 that is not active, and the decoder sets the port's inactive bit in ``DESKEW_RESTART`` when the group's gate closes
-while the band is armed or running. The band itself restarts when the gate reopens, and sets the bit again then.
+while the band is armed or running. The band itself restarts when the gate reopens, and sets the bit again then. ``dsk_rd_valid`` is masked by the same
+activity, so that a port whose group's gate is closed takes the band's last pair once and never its frozen copies.
 
 Restart causes, each of which sets its bit in ``DESKEW_RESTART`` (see Registers):
 

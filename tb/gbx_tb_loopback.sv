@@ -14,6 +14,7 @@ module gbx_tb_loopback #(
   logic [239:0] current;
   logic [239:0] shifted;
   int shift;
+  int matching;
   bit primed;
 
   initial begin
@@ -36,6 +37,19 @@ module gbx_tb_loopback #(
     end
     if (primed && words.size() > 0) begin
       current = words.pop_front();
+    end
+    // corrupt the fixed part of the next line markers, in symbols three apart
+    if (line_marker_bad[PORT] > 0) begin
+      matching = 0;
+      for (int symbol = 0; symbol < 16; symbol++) begin
+        matching += current[10 * symbol +: 10] == (symbol < 8 ? AM0 : AM1);
+      end
+      if (matching == 16) begin
+        for (int index = 0; index < line_marker_symbols; index++) begin
+          current[10 * (3 * index % 16) +: 10] ^= 10'h18c;
+        end
+        line_marker_bad[PORT]--;
+      end
     end
     if (loop_swap[PORT]) begin
       for (int pair = 0; pair < 12; pair++) begin

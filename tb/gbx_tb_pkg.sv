@@ -63,6 +63,10 @@ package gbx_tb_pkg;
   int loop_shift [PORTS];
   bit loop_swap [PORTS];
 
+  // line markers still to corrupt on the way back, and how many fixed symbols each
+  int line_marker_bad [PORTS];
+  int line_marker_symbols;
+
   // checker control and status, streams 0 to 3 are the line ports and 4 to 11 the host lanes
   localparam int STREAMS = 12;
 

@@ -864,21 +864,31 @@ module klaipeda_gbx_tb;
     sample_zero(1'b1, 1, 100, "port 1 at 130 words of skew");
   endtask
 
-  // a port gate and a group gate closed in mid-traffic
+  // two port gates and then a group gate closed in mid-traffic
   task automatic test_gate();
     logic [31:0] data [$];
     bring_up(4'b1111);
 
+    // a stopped port's hrx and lrx FIFOs overflow and its ltx and htx FIFOs run dry
     set_loose(1, 1'b1, 1'b1);
-    write_register(TOP, 0, 32'h3d);
+    set_loose(2, 1'b1, 1'b1);
+    write_register(TOP, 0, 32'h39);
     cycles(2);
     cfg_read(1, 0, 1, STATUS_UNAVAILABLE, data);
+    cfg_read(2, 0, 1, STATUS_UNAVAILABLE, data);
     cycles(300);
     expect_restart(1, 5'b01000, 5'b01011, "port 1 gate closed");
-    expect_register(TOP, 1, 32'h0c, 32'h00, "port 1 idle while gated");
+    expect_restart(2, 5'b01000, 5'b01011, "port 2 gate closed");
+    expect_register(TOP, 1, 32'h3c, 32'h00, "ports 1 and 2 idle while gated");
     write_register(TOP, 0, 32'h3f);
-    await_clean(4'b0010, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
+    await_clean(4'b0110, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
+    for (int port = 1; port < 3; port++) begin
+      expect_register(port, 2, 32'h3ff, 32'h2bf, "port gate closed in mid-traffic: STICKY");
+      write_register(port, 2, 32'h3ff);
+    end
+    clear_restart();
 
+    // the group gate stops only the bands, so the ports' own FIFOs and lanes carry on
     set_loose(2, 1'b1, 1'b1);
     set_loose(3, 1'b1, 1'b1);
     write_register(TOP, 0, 32'h1f);
@@ -894,6 +904,10 @@ module klaipeda_gbx_tb;
     expect_restart(2, 5'b01000, 5'b01011, "south group gate closed and opened");
     expect_restart(3, 5'b01000, 5'b01011, "south group gate closed and opened");
     expect_restart(0, 0, 5'b11111, "port 0 beside closed gates");
+    for (int port = 2; port < 4; port++) begin
+      expect_register(port, 2, 32'h03b, 32'h000, "south group gate closed: STICKY");
+    end
+    expect_register(0, 2, 32'h3ff, 32'h000, "port 0 beside closed gates: STICKY");
   endtask
 
   function automatic logic [119:0] symbol_errors(int count, int first);
@@ -956,6 +970,170 @@ module klaipeda_gbx_tb;
     expect_register(0, 2, 32'hffff_ffff, 0, "single bad markers: STICKY");
     expect_register(2, 2, 32'hffff_ffff, 0, "broken runs of bad markers: STICKY");
     expect_register(1, 2, 32'h3, 32'h1, "three bad markers: lane 0 lock lost");
+  endtask
+
+  function automatic int newest_period();
+    int newest;
+    newest = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (current_period[lane] > newest) begin
+        newest = current_period[lane];
+      end
+    end
+    return newest;
+  endfunction
+
+  task automatic await_period(int period, string what);
+    while (newest_period() < period) begin
+      poll_locked(4'b1111, what);
+      cycles(30);
+    end
+  endtask
+
+  // markers at the limits: two bad symbols of eight keep a lane's lock and four of sixteen the line's,
+  // one more ends them
+  task automatic test_marker_limits();
+    int first;
+    logic [31:0] value;
+    logic [31:0] status;
+    bring_up(4'b1111);
+
+    // two bad symbols on each lane, so four in each line marker, with every symbol good in one run of three
+    first = newest_period() + 2;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        marker_error[error_key(lane, first + offset)] = symbol_errors(2, lane + (offset < 3 ? 0 : 4));
+      end
+    end
+    await_period(first + 7, "two bad symbols in every marker");
+    for (int port = 0; port < PORTS; port++) begin
+      read_register(port, 1, status);
+      if (status[2:0] != 3'b111) begin
+        fail($sformatf("two bad symbols in every host marker: port %0d LOCK_STATUS %h", port, status));
+      end
+    end
+    expect_quiet("two bad symbols in every host marker");
+
+    // five bad symbols in three line markers in a row
+    for (int port = 0; port < PORTS; port++) begin
+      set_loose(port, 1'b0, 1'b1);
+    end
+    line_marker_symbols = 5;
+    line_marker_bad = '{default: 3};
+    while (line_marker_bad[0] + line_marker_bad[1] + line_marker_bad[2] + line_marker_bad[3] > 0) begin
+      cycles(30);
+    end
+    cycles(100);
+    for (int port = 0; port < PORTS; port++) begin
+      read_register(port, 1, status);
+      if (status[2] || status[1:0] != 2'b11) begin
+        fail($sformatf("three line markers with five bad symbols: port %0d LOCK_STATUS %h", port, status));
+      end
+    end
+    await_clean(4'b1111, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(port, 2, 32'h3ff, 32'h4, "three line markers with five bad symbols: STICKY");
+    end
+    expect_restart(0, 0, 5'b11111, "line markers only");
+    clear_restart();
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(port, 2, 32'h3ff);
+    end
+
+    // three bad symbols in three host markers in a row, on every lane
+    for (int port = 0; port < PORTS; port++) begin
+      set_loose(port, 1'b1, 1'b1);
+    end
+    first = newest_period() + 2;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        marker_error[error_key(lane, first + offset)] = symbol_errors(3, lane + 3 * offset);
+      end
+    end
+    while (newest_period() < first + 2) begin
+      cycles(8);
+    end
+    cycles(60);
+    hrx_release_time = '{default: $realtime};
+    await_lock(4'b1111);
+    await_clean(4'b1111, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(port, 2, 32'h3fb, 32'h3, "three host markers with three bad symbols: STICKY");
+      expect_restart(port, 5'b00100, 5'b11111, "three host markers with three bad symbols");
+    end
+  endtask
+
+  task automatic await_line_lock(logic [3:0] ports, string what);
+    logic [31:0] status;
+    logic [3:0] pending;
+    realtime limit;
+    limit = $realtime + 4 * 256 * SERDES_PERIOD_NS;
+    pending = ports;
+    while (pending != 0 && $realtime < limit) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (pending[port]) begin
+          read_register(port, 1, status);
+          pending[port] = !status[2];
+        end
+      end
+    end
+    if (pending != 0) begin
+      fail($sformatf("%s: line not locked on ports %b within four marker periods", what, pending));
+    end
+  endtask
+
+  task automatic check_lane_fields(int port, string what);
+    logic [31:0] status;
+    logic [31:0] wanted;
+    read_register(port, 1, status);
+    wanted = 0;
+    wanted[1:0] = 2'b11;
+    wanted[12:9] = bit_offset[2 * port];
+    wanted[16:13] = symbol_position[2 * port];
+    wanted[20:17] = bit_offset[2 * port + 1];
+    wanted[24:21] = symbol_position[2 * port + 1];
+    if ((status & 32'h1ff_fe03) != wanted) begin
+      fail($sformatf("%s: port %0d LOCK_STATUS %h, expected %h in the lane fields", what, port, status, wanted));
+    end
+  endtask
+
+  // every line marker position on every port, then host lanes relocked at new boundaries
+  task automatic test_positions();
+    bring_up(4'b1111);
+
+    for (int step = 1; step < 24; step++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        set_loose(port, 1'b0, 1'b1);
+        loop_shift[port] = (loop_shift[port] + 1) % 24;
+      end
+      lrx_rst_n = '0;
+      cycles(6);
+      lrx_rst_n = '1;
+      await_line_lock(4'b1111, $sformatf("line position step %0d", step));
+      for (int port = 0; port < PORTS; port++) begin
+        check_lock_fields(port);
+      end
+    end
+
+    // every symbol position and bit offset on every lane, in a different order on each
+    for (int step = 0; step < 12; step++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        set_loose(port, 1'b1, 1'b1);
+      end
+      hrx_rst_n = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        bit_offset[lane] = (step + 3 * lane) % 10;
+        symbol_position[lane] = (step + 5 * lane) % 12;
+      end
+      cycles(6);
+      hrx_rst_n = '1;
+      hrx_release_time = '{default: $realtime};
+      await_lock(4'b1111);
+      for (int port = 0; port < PORTS; port++) begin
+        check_lane_fields(port, $sformatf("boundary step %0d", step));
+      end
+    end
+    await_clean(4'b1111, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
   endtask
 
   // configuration rules
@@ -1093,8 +1271,18 @@ module klaipeda_gbx_tb;
     end
   endtask
 
+  // with both lanes of a port on one phase, the skew is exactly the distance between the words that end their markers
+  function automatic int marker_word_skew(int port);
+    longint last_word [2];
+    for (int side = 0; side < 2; side++) begin
+      last_word[side] = (bit_offset[2 * port + side] + 10 * first_marker_symbol(2 * port + side) + 119) / 120;
+    end
+    return int'(last_word[1] > last_word[0] ? last_word[1] - last_word[0] : last_word[0] - last_word[1]);
+  endfunction
+
   // several clock phase sets, with no transmit FIFO overflow or underflow in any
   task automatic test_phases();
+    logic [31:0] value;
     for (int set = 0; set < 3; set++) begin
       if (set > 0) begin
         for (int index = 0; index < CLOCKS; index++) begin
@@ -1102,6 +1290,14 @@ module klaipeda_gbx_tb;
         end
       end
       bring_up(4'b1111);
+      if (set == 0) begin
+        read_register(TOP, 3, value);
+        for (int port = 0; port < PORTS; port++) begin
+          if (((value >> (7 * port)) & 32'h7f) != marker_word_skew(port)) begin
+            fail($sformatf("lanes on one phase: port %0d DESKEW_SKEW %0d, expected %0d", port, (value >> (7 * port)) & 32'h7f, marker_word_skew(port)));
+          end
+        end
+      end
       cycles(600);
       expect_quiet($sformatf("phase set %0d", set));
     end
@@ -1194,6 +1390,14 @@ module klaipeda_gbx_tb;
       current_period[lane] = 0;
     end
 
+    // the first phase set has both lanes of a port on one phase, and each sign of skew
+    if (test_name == "phases") begin
+      for (int port = 0; port < PORTS; port++) begin
+        clock_phase[HRX_CLOCK + 2 * port + 1] = clock_phase[HRX_CLOCK + 2 * port];
+      end
+      delay_words = '{20, 27, 31, 22, 10, 10, 16, 15};
+    end
+
     // 120 words run, 130 never pair, a stall on 120 overruns, and lanes that lock a period apart
     if (test_name == "skew") begin
       marker_period = '{320, 320, 320, 320};
@@ -1222,6 +1426,8 @@ module klaipeda_gbx_tb;
       "skew": test_skew();
       "gate": test_gate();
       "marker_errors": test_marker_errors();
+      "marker_limits": test_marker_limits();
+      "positions": test_positions();
       "cfg": test_cfg();
       "phases": test_phases();
       "host_order": test_host_order();

@@ -275,6 +275,7 @@ module gbx_deskew (
   // pair check and output registers
   logic read_pending;
   logic tags_match;
+  logic pair_valid;
 
   assign tags_match = ring_read_data[0][127:120] == ring_read_data[1][127:120];
 
@@ -282,17 +283,20 @@ module gbx_deskew (
     if (!band_rst_n) begin
       read_pending <= 1'b0;
       pair_error <= 1'b0;
-      dsk_rd_valid <= 1'b0;
+      pair_valid <= 1'b0;
       dsk_rd_flush <= 1'b0;
       restart_cause <= '0;
     end else begin
       read_pending <= read_now & ~restart;
       pair_error <= read_pending & ~tags_match & ~restart;
-      dsk_rd_valid <= read_pending & tags_match & ~restart;
+      pair_valid <= read_pending & tags_match & ~restart;
       dsk_rd_flush <= restart;
       restart_cause <= cause;
     end
   end
+
+  // the band's clock stops with its group gate, so a frozen pair is masked from the ungated clock
+  assign dsk_rd_valid = pair_valid & active;
 
   always_ff @(posedge clk) begin
     dsk_rd_data_0 <= ring_read_data[0];
