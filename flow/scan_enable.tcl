@@ -90,3 +90,6 @@ foreach object $kept {
   $object setDoNotTouch 1
 }
 puts "scan_en: [dict size $roots] nets drive scan enables, $count buffers added in up to $deepest levels"
+
+# new buffers join the supply nets
+global_connect

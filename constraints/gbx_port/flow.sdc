@@ -68,9 +68,10 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets
 # Every reset is asserted asynchronously and released through a synchronizer, so its port is bounded
-# instead of timed to a clock.
+# instead of timed to a clock. Of the 1000 ps from a top reset pin to a register of the partition, 750 ps
+# are spent in the partition and 250 ps on the top's route to the partition pin.
 set resets [get_ports {core_rst_n hrx_rst_n_0 hrx_rst_n_1 htx_rst_n lrx_rst_n ltx_rst_n}]
-set_max_delay -ignore_clock_latency 1000 -from $resets
+set_max_delay -ignore_clock_latency 750 -from $resets
 # reset release is synchronized, so removal at the first stage is not checked
 set_false_path -hold -from $resets
 

@@ -32,7 +32,8 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # resets
 set resets [get_ports {core_rst_n hrx_rst_n_0 hrx_rst_n_1 htx_rst_n lrx_rst_n ltx_rst_n}]
 # The reset synchronizers are bypassed in test mode, so each reset port reaches the register logic
-# directly. It is asynchronous to scan_clk and is bounded instead of timed.
-set_max_delay -ignore_clock_latency 1000 -from $resets
+# directly. It is asynchronous to scan_clk and is bounded instead of timed, with 750 ps in the partition
+# and 250 ps on the top's route as in function.
+set_max_delay -ignore_clock_latency 750 -from $resets
 # reset release is not timed to scan_clk, so no hold relation exists
 set_false_path -hold -from $resets

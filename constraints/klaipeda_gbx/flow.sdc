@@ -63,7 +63,8 @@ set_output_delay {*}$outside -min 0 $config_outputs
 
 # resets
 # Every reset is asserted asynchronously and released through a synchronizer, so its port is bounded
-# instead of timed to a clock.
+# instead of timed to a clock. A path into a port partition counts the partition's own 750 ps in its timing
+# view, which leaves 250 ps for the route from the reset pin to the partition pin.
 set resets [get_ports {core_rst_n hrx_rst_n_* htx_rst_n_* lrx_rst_n_* ltx_rst_n_*}]
 set_max_delay -ignore_clock_latency 1000 -from $resets
 # reset release is synchronized, so removal at the first stage is not checked

@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # shift mode: every scan flop on its scan input
 set_case_analysis 1 [get_ports scan_en]
+# The ports' clock muxes pass scan_clk in shift mode, so the SerDes clock inputs reach no register. The
+# ports' timing views are of function mode and lack the muxes, so the inputs are held here.
+set_case_analysis 0 [get_ports {hrx_clk_* htx_clk_* lrx_clk_* ltx_clk_*}]
 
 # variation
 set_timing_derate -early 0.95
@@ -34,7 +37,8 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # resets
 set resets [get_ports {core_rst_n hrx_rst_n_* htx_rst_n_* lrx_rst_n_* ltx_rst_n_*}]
 # The reset synchronizers are bypassed in test mode, so each reset port reaches the register logic
-# directly. It is asynchronous to scan_clk and is bounded instead of timed.
+# directly. It is asynchronous to scan_clk and is bounded instead of timed, with the ports' 750 ps in their
+# views and 250 ps for the top's route as in function.
 set_max_delay -ignore_clock_latency 1000 -from $resets
 # reset release is not timed to scan_clk, so no hold relation exists
 set_false_path -hold -from $resets

@@ -37,5 +37,12 @@ export SCAN_FIRST_BIT = 64
 export SCAN_CHAIN_LENGTH = 1000
 export SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 32
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable_release.tcl
+
+# reset and test control trees
+export TREE_PORTS = core_rst_n scan_en test_mode
+export TREE_BUFFER = BUFx6f_ASAP7_75t_R
+export TREE_SPAN = 40
+export TREE_REACH = 100
+export TREE_FANOUT = 16

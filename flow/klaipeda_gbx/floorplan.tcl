@@ -62,10 +62,12 @@ foreach inst $candidates {
 }
 set area [expr { $cell_area + $scan_area }]
 
-# The ports sit on a 0.192 um grid, where the M4 and M6 tracks meet, which
-# may widen each channel by up to that much.
-set die_height [expr { 2 * $margin + 4 * $port_height + 3 * ($channel + 0.192) }]
-set core_height [expr { $die_height - 2 * $margin }]
+# The ports sit on a 0.192 um grid, where the M4 and M6 tracks meet. Each
+# of the four is snapped down, so the stack may grow by up to four steps,
+# and the core is a whole number of rows.
+set stack [expr { 4 * ($port_height + 0.192) + 3 * $channel }]
+set core_height [expr { ceil($stack / $row_height - 1e-6) * $row_height }]
+set die_height [expr { $core_height + 2 * $margin }]
 set loss [expr { $halo + $margin }]
 set for_utilization [expr { ($area / $utilization + $macro_area + $loss * $core_height) \
   / ($core_height - $core_height / 16.0) }]

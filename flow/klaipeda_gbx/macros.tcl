@@ -170,8 +170,13 @@ foreach net $straight {
 # M1 to M5 are closed over the keep-out, so core_clk enters on M6
 place_edge_pins core_clk east M6 [expr { $middle + 1.0 }] [expr { $middle - 1.0 }]
 
+# The core reset enters beside core_clk. From there its tree reaches the
+# ports' pins at the two channels over about 160 um, where the north end
+# is 380 um from the farthest, more than its 250 ps share allows.
+place_edge_pins core_rst_n east M6 [expr { $middle - 1.5 }] [expr { $middle - 3.5 }]
+
 # configuration and test at the north end of the column, and anything left
-set north [concat core_rst_n [ports_like cfg_in*] [ports_like cfg_out*] scan_clk test_mode scan_en \
+set north [concat [ports_like cfg_in*] [ports_like cfg_out*] scan_clk test_mode scan_en \
   [ports_like scan_in*] [ports_like scan_out*]]
 foreach port_name [ports_like *] {
   set bterm [$block findBTerm $port_name]
