@@ -347,8 +347,8 @@ Host and line ports keep the top's meaning, for lanes 0 and 1 of the port (``hrx
      - a deskewed pair this cycle
    * - ``dsk_rd_data_0``, ``dsk_rd_data_1``
      - in
-     - 128
-     - the pair, as written
+     - 120
+     - the pair's data bits; the top compares the tags before it sends the pair
    * - ``dsk_rd_ready``
      - out
      - 1

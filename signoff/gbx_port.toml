@@ -75,7 +75,7 @@ reason = "asynchronous reset ports, asserted at once and released through gbx_re
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "htx_rst_n", "lrx_rst_n"]
+from = ["core_rst_n", "lrx_rst_n"]
 modes = ["func"]
 reason = "assertion only. A reset port clears its synchronizer at once, whose output reaches the synchronous resets of its domain in the same cycle. The reset is held for at least two edges, so a register that misses the first edge is loaded on the next."
 
@@ -102,3 +102,9 @@ reason = "toggle that changes once per event and is held until seen"
 scheme = "qualified"
 from = ["u_*fifo*.g_entry*"]
 reason = "a fifo word is written before the Gray pointer that covers it, and is read only after that pointer is synchronized"
+
+# register bus
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register bus is 32 bits wide and the port's widest register, AM_PERIOD, holds 20"

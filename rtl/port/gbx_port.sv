@@ -29,8 +29,8 @@ module gbx_port (
   output logic [127:0] dsk_wr_data_1,
   output logic         dsk_wr_locked_1,
   input  logic         dsk_rd_valid,
-  input  logic [127:0] dsk_rd_data_0,
-  input  logic [127:0] dsk_rd_data_1,
+  input  logic [119:0] dsk_rd_data_0,
+  input  logic [119:0] dsk_rd_data_1,
   output logic         dsk_rd_ready,
   output logic         dsk_rd_error,
   input  logic         dsk_rd_flush,
@@ -378,8 +378,8 @@ module gbx_port (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .in_valid  (dsk_rd_valid),
-    .in_data_0 (dsk_rd_data_0[119:0]),
-    .in_data_1 (dsk_rd_data_1[119:0]),
+    .in_data_0 (dsk_rd_data_0),
+    .in_data_1 (dsk_rd_data_1),
     .out_valid (line_valid),
     .out_data  (line_word)
   );

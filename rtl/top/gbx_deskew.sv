@@ -10,8 +10,8 @@ module gbx_deskew (
   input  logic                  dsk_wr_locked_0,
   input  logic                  dsk_wr_locked_1,
   output logic                  dsk_rd_valid,
-  output logic [127:0]          dsk_rd_data_0,
-  output logic [127:0]          dsk_rd_data_1,
+  output logic [119:0]          dsk_rd_data_0,
+  output logic [119:0]          dsk_rd_data_1,
   input  logic                  dsk_rd_ready,
   input  logic                  dsk_rd_error,
   output logic                  dsk_rd_flush,
@@ -299,8 +299,8 @@ module gbx_deskew (
   assign dsk_rd_valid = pair_valid & active;
 
   always_ff @(posedge clk) begin
-    dsk_rd_data_0 <= ring_read_data[0];
-    dsk_rd_data_1 <= ring_read_data[1];
+    dsk_rd_data_0 <= ring_read_data[0][119:0];
+    dsk_rd_data_1 <= ring_read_data[1][119:0];
   end
 
 endmodule

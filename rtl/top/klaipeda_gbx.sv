@@ -222,7 +222,7 @@ module klaipeda_gbx (
   logic [3:0][1:0][127:0] dsk_wr_data;
   logic [3:0][1:0]        dsk_wr_locked;
   logic [3:0]             dsk_rd_valid;
-  logic [3:0][1:0][127:0] dsk_rd_data;
+  logic [3:0][1:0][119:0] dsk_rd_data;
   logic [3:0]             dsk_rd_ready;
   logic [3:0]             dsk_rd_error;
   logic [3:0]             dsk_rd_flush;
