@@ -86,3 +86,6 @@ xcheck:
 .PHONY: ci
 ci:
 	tests/ci.sh
+
+# the project's own sign-off scripts
+include signoff/checks/checks.mk

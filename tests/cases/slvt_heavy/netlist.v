@@ -1,0 +1,11 @@
+// three of four cells are super-low threshold
+module slvt_case (a, y);
+ input a;
+ output y;
+ wire n1, n2, n3;
+
+ INVx1_ASAP7_75t_SL u1 (.A(a), .Y(n1));
+ INVx1_ASAP7_75t_SL u2 (.A(n1), .Y(n2));
+ BUFx2_ASAP7_75t_SL u3 (.A(n2), .Y(n3));
+ BUFx2_ASAP7_75t_R u4 (.A(n3), .Y(y));
+endmodule
