@@ -198,7 +198,7 @@ such words are dropped.
    * - Reset asserted alone
      - What is seen
    * - ``core_rst_n``
-     - ``cfg_in_ready`` falls at once. All core logic, every register and every FIFO returns to its reset state (the
+     - ``cfg_in_ready`` and ``cfg_out_valid`` fall at once. All core logic, every register and every FIFO returns to its reset state (the
        FIFOs' other sides are reset by the carried reset). Deskew goes idle without setting a restart bit. After the
        release the decoder discards input through the next word marked last (see Configuration).
    * - ``hrx_rst_n_<l>``
@@ -291,7 +291,7 @@ Top ports
      - out
      - 1, 32, 1
      - ``core_clk``
-     - configuration response stream
+     - configuration response stream; valid is low during core reset
    * - ``cfg_out_ready``
      - in
      - 1

@@ -26,6 +26,8 @@ module gbx_cfg_decoder (
   input  logic [31:0]      top_read_data
 );
 
+  logic out_valid;
+
   typedef enum logic [3:0] {
     DROP_AFTER_RESET,
     HEADER,
@@ -148,7 +150,7 @@ module gbx_cfg_decoder (
   logic        final_word;
 
   assign ack = reg_ack[port];
-  assign out_free = ~cfg_out_valid;
+  assign out_free = ~out_valid;
   assign final_word = remaining == 8'd1;
   assign top_read_address = address[1:0];
 
@@ -355,13 +357,16 @@ module gbx_cfg_decoder (
   // response register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_out_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (out_free && (state == RESPOND || state == READ_HEADER || state == READ_PUSH)) begin
-      cfg_out_valid <= 1'b1;
+      out_valid <= 1'b1;
     end else if (cfg_out_ready) begin
-      cfg_out_valid <= 1'b0;
+      out_valid <= 1'b0;
     end
   end
+
+  // no response is offered while the core reset is asserted
+  assign cfg_out_valid = out_valid & ready_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
