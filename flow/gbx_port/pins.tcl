@@ -32,7 +32,8 @@ place_edge_pins $line east M6 [expr { $top - $corner }] [expr { $bottom + $corne
 # deskew, register and test pins on M4
 #
 # Each lane's written and read bits alternate, so that both sit beside the
-# top's deskew registers of that lane. Lane 0 takes the north half, beside
+# top's deskew registers of that lane. The written words carry tag bits
+# that do not come back, which stand alone. Lane 0 takes the north half, beside
 # the top's macros of that lane.
 set control [concat core_rst_n [ports_like reg_*] scan_clk test_mode scan_en \
   [ports_like scan_in*] [ports_like scan_out*] dsk_rd_valid dsk_rd_ready dsk_rd_error dsk_rd_flush]
@@ -40,7 +41,11 @@ set east $control
 foreach lane {0 1} {
   lappend east dsk_wr_valid_$lane dsk_wr_locked_$lane
   foreach bit [ports_like dsk_wr_data_${lane}*] {
-    lappend east $bit [string map {dsk_wr dsk_rd} $bit]
+    lappend east $bit
+    set read [string map {dsk_wr dsk_rd} $bit]
+    if { [$block findBTerm $read] != "NULL" } {
+      lappend east $read
+    }
   }
 }
 

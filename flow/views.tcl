@@ -1,0 +1,50 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# One corner and one mode a session. With several corners loaded, every
+# timing view gets the slow corner's clock-to-output, which hides hold at
+# the top.
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set views $::env(VIEWS_DIR)
+set design $::env(DESIGN_NAME)
+
+source_env_var_if_exists PLATFORM_TCL
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The constraints count the core ports from the tree's mean arrival, so the
+# parasitics are read first.
+set ::clock_tree_built 1
+set constraints $::env(VIEW_SDC)
+
+if { $::env(VIEW_KIND) eq "sdc" } {
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
+  write_sdc $views/${design}_$mode.sdc
+  exit
+}
+
+# The timing view is written without set_driving_cell, whose cell would
+# add its delay to every arc and which names the slow library alone.
+set source [open $constraints]
+set filtered $::env(RESULTS_DIR)/6_final_${mode}_${corner}_model.sdc
+set target [open $filtered w]
+foreach line [split [read $source] "\n"] {
+  if { ![string match set_driving_cell* $line] } {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $filtered
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
