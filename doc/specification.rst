@@ -197,8 +197,40 @@ swap replaces each DFFHQNx1 (0.2916 um2) with an SDFHx1 (0.3645 um2), which adds
 
 The FIFO storage alone is 9,600 flip-flops per port (8 x 120 for each hrx FIFO, 8 x 240 for the lrx and htx FIFOs and
 16 x 240 for the ltx FIFO), which adds at least 700 um2 at the swap. An outline taken from the synthesized area at 58%
-would therefore start several points higher once scanned. The figures of ``A`` and ``N``, and the outlines, follow the first synthesis and
-are entered in the floorplan report.
+would therefore start several points higher once scanned.
+
+The FIFO storage takes a gated clock per entry (48 entry gates in a port) in place of a write-enable multiplexer on
+every bit, which took the port's first netlist from 45,754 to 30,806 cells. ``BOUNDARY_CANDIDATES`` moved the count
+by under 500 cells between 10 and 5, and 5 is the value nearest the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - ``A`` (um2)
+     - ``A_scan`` (um2)
+     - Placeable area (um2)
+     - Die (um)
+   * - ``gbx_port``
+     - 33,614
+     - 14,186
+     - 6,224.9
+     - 7,249
+     - 12,498
+     - 112.4 x 115.6
+   * - ``klaipeda_gbx`` (own)
+     - 7,359
+     - 2,630
+     - 1,103 without the macros
+     - 1,321
+     - set by the macro stacks
+     - port width plus the column
+
+The port is 25% over its planned 27,000 cells and the top's own logic is half its planned 15,000. Both figures are
+from synthesis with registers kept by name. The top's column can't be narrower than its two macro stacks with their
+halos, so the top starts near 22% rather than 52% (see Floorplan), and the difference is recorded as open.
 
 Each macro (``fakeregfile_128x64``) is 8.36 um x 33.6 um, so the sixteen take 4,494 um2 before halos.
 
@@ -214,7 +246,7 @@ edge. Configuration and test ports enter at the north edge.
 The port's height is set by two needs. A band must hold a stack of two macros, 2 x 33.6 um plus the halos, so about
 70 um. The port's east edge must also carry its pins (see the table below). Pins on the vertical edges use the
 horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and with one pin on every second track an edge takes 18.2
-pins per um. The 1,117 east pins then need 61 um, which the 70 um height covers. The port's width is its placeable area
+pins per um. The 1,101 east pins then need 61 um, which the 70 um height covers. The port's width is its placeable area
 over its height.
 
 .. list-table::
@@ -233,8 +265,8 @@ over its height.
      - ``dsk_wr_*`` (2 x 128 data, 2 valid, 2 locked)
      - 260
    * - east
-     - ``dsk_rd_*`` (2 x 128 data, valid, ready, error, flush)
-     - 260
+     - ``dsk_rd_*`` (2 x 120 data, valid, ready, error, flush)
+     - 244
    * - east
      - ``reg_*``
      - 76
@@ -251,7 +283,7 @@ over its height.
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 35
 
-This gives 486 pins on the west edge and 1,117 on the east edge. The line bits cross the band to the die's east edge
+This gives 486 pins on the west edge and 1,101 on the east edge. The line bits cross the band to the die's east edge
 on M6 over the macro stacks, where a 70 um band has about 1,090 tracks for 484 signals and the straps.
 
 The die height is four port heights plus three channels. The column width follows from the top's 52% over its
