@@ -190,7 +190,9 @@ Clocks and resets
 All clocks are mutually asynchronous. ``ltx_clk_<p>`` must be frequency-locked to the host lanes of port p, and
 ``htx_clk_<p>`` to ``lrx_clk_<p>``. Each clock domain has its own active-low reset, asserted asynchronously and
 released two clock edges after its input rises. No port accepts a transfer while the logic behind it is in reset:
-such words are dropped.
+such words are dropped. Registers take their reset values on their clock's edges, so each reset must be held for at
+least two edges of its clock. A domain whose clock stops keeps its last state, and a clock may be stopped once its
+domain is in reset (as in standby).
 
 .. list-table::
    :header-rows: 1

@@ -71,6 +71,9 @@ package gbx_tb_pkg;
   localparam int STREAMS = 12;
 
   bit stream_loose [STREAMS];
+  bit stream_may_stop [STREAMS];
+  bit stream_may_skip [STREAMS];
+  int stream_skips [STREAMS];
   bit stream_midstream [STREAMS];
   bit stream_synced [STREAMS];
   int stream_good_run [STREAMS];

@@ -92,19 +92,37 @@ module gbx_tb_stream_checker #(
     end
   endfunction
 
+  // a FIFO that overflows drops words, so the stream may jump ahead, but never back
+  function automatic bit skip_to(logic [239:0] value);
+    int at_period;
+    int at_word;
+    at_period = period;
+    at_word = word;
+    for (int skipped = 0; skipped < 8; skipped++) begin
+      step(at_period, at_word);
+      if (value == expected(at_period, at_word)) begin
+        period = at_period;
+        word = at_word;
+        stream_skips[STREAM]++;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void check(logic [239:0] value);
     int kept;
 
     // running stream
     if (stream_synced[STREAM]) begin
       step(period, word);
-      if (value == expected(period, word)) begin
+      if (value == expected(period, word) || (stream_may_skip[STREAM] && skip_to(value))) begin
         take_good();
         return;
       end
       stream_synced[STREAM] = 1'b0;
       stream_good_run[STREAM] = 0;
-      if (!stream_loose[STREAM]) begin
+      if (!stream_loose[STREAM] && !(stream_may_stop[STREAM] && value == '0)) begin
         fail($sformatf("%s %0d: word %0d of marker period %0d is wrong (got %h, expected %h)", NAME, INDEX, word, period, value, expected(period, word)));
       end
     end
@@ -137,7 +155,7 @@ module gbx_tb_stream_checker #(
       end
       candidate_period.delete();
       candidate_word.delete();
-      if (!stream_loose[STREAM]) begin
+      if (!stream_loose[STREAM] && !(stream_may_stop[STREAM] && value == '0)) begin
         fail($sformatf("%s %0d: a marker word was not followed by its next word (got %h)", NAME, INDEX, value));
       end
     end

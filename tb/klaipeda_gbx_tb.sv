@@ -21,6 +21,7 @@ module klaipeda_gbx_tb;
 
   logic [CLOCKS-1:0] clock;
   logic core_rst_n;
+  bit reset_acted = 1'b0;
   logic [7:0] hrx_rst_n;
   logic [3:0] htx_rst_n;
   logic [3:0] lrx_rst_n;
@@ -46,6 +47,7 @@ module klaipeda_gbx_tb;
   logic [71:0] scan_out;
 
   realtime hrx_release_time [8];
+  bit release_soon;
   bit lane_lock_late [8];
   int release_extra_periods [8];
 
@@ -179,7 +181,8 @@ module klaipeda_gbx_tb;
     cfg_in_data = '0;
     cfg_in_last = 1'b0;
     cfg_out_ready = 1'b1;
-    scan_clk = 1'b0;
+    // held high, which the function clocks must ignore while test_mode is low
+    scan_clk = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -205,13 +208,13 @@ module klaipeda_gbx_tb;
     if (cfg_out_held && core_rst_n && !(cfg_out_valid && {cfg_out_last, cfg_out_data} == cfg_out_word)) begin
       fail("cfg_out_valid fell or its word changed before it was taken");
     end
-    if (cfg_out_valid && cfg_out_ready) begin
+    if (cfg_out_valid && cfg_out_ready && reset_acted) begin
       cfg_receive_queue.push_back({cfg_out_last, cfg_out_data});
       if (cfg_out_last) begin
         cfg_receive_packets++;
       end
     end
-    cfg_out_held = cfg_out_valid && !cfg_out_ready && core_rst_n;
+    cfg_out_held = cfg_out_valid && !cfg_out_ready && core_rst_n && reset_acted;
     cfg_out_word = {cfg_out_last, cfg_out_data};
     case (cfg_ready_mode)
       0: cfg_out_ready <= 1'b1;
@@ -390,32 +393,35 @@ module klaipeda_gbx_tb;
 
   // resets and lock
 
-  task automatic release_lane(int lane);
+  task automatic release_lane(int lane, bit soon);
     longint period;
     longint place;
+    longint first;
     period = marker_period[lane / 2];
     repeat (release_extra_periods[lane]) begin
       cycles(int'(period * SERDES_PERIOD_NS / core_period_ns));
     end
-    // release just after a marker, so the first one seen is almost a period away and the lock time is the longest
+    // release just after a marker, so the first one seen is almost a period away and the lock time is the longest.
+    // a soon release lets the search start a few words before a marker, which both candidate sets then see first
+    first = soon ? period - 16 : 3;
     do begin
       cycles(1);
       place = ((word_count[lane] - delay_words[lane]) % period + period) % period;
-    end while (place < 3 || place > 6);
+    end while (place < first || place > first + 3);
     hrx_rst_n[lane] = 1'b1;
     hrx_release_time[lane] = $realtime;
   endtask
 
   int lanes_pending;
 
-  task automatic release_lanes(logic [3:0] ports);
+  task automatic release_lanes(logic [3:0] ports, bit soon = 1'b0);
     for (int lane = 0; lane < 8; lane++) begin
       if (ports[lane / 2]) begin
         automatic int fork_lane = lane;
         lanes_pending++;
         fork
           begin
-            release_lane(fork_lane);
+            release_lane(fork_lane, soon);
             lanes_pending--;
           end
         join_none
@@ -461,8 +467,14 @@ module klaipeda_gbx_tb;
   endtask
 
   task automatic core_reset_assert();
+    // a reset that starts low has no falling edge, and the synchronizers of a random start state then wait for a clock
+    if (core_rst_n !== 1'b1) begin
+      core_rst_n = 1'b1;
+      #0.01;
+    end
     core_rst_n = 1'b0;
     #0.05;
+    reset_acted = 1'b1;
     if (cfg_in_ready !== 1'b0) begin
       fail("cfg_in_ready did not fall at once with the core reset");
     end
@@ -475,6 +487,12 @@ module klaipeda_gbx_tb;
     for (int index = 0; index < STREAMS; index++) begin
       stream_loose[index] = 1'b1;
     end
+    // resets fall from high, so that the synchronizers of a random start state clear at once
+    hrx_rst_n = '1;
+    htx_rst_n = '1;
+    lrx_rst_n = '1;
+    ltx_rst_n = '1;
+    #0.01;
     core_reset_assert();
     hrx_rst_n = '0;
     htx_rst_n = '0;
@@ -500,7 +518,7 @@ module klaipeda_gbx_tb;
       end
     end
 
-    release_lanes(ports);
+    release_lanes(ports, release_soon);
     await_lock(ports);
     clean = clean & ports;
     await_clean(clean, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
@@ -630,12 +648,24 @@ module klaipeda_gbx_tb;
     logic [31:0] values [$];
     realtime start;
     int round;
+    // every domain is reset while its clock runs, then the SerDes clocks stop with their resets held
+    for (int index = 0; index < STREAMS; index++) begin
+      stream_loose[index] = 1'b1;
+    end
+    hrx_rst_n = '1;
+    htx_rst_n = '1;
+    lrx_rst_n = '1;
+    ltx_rst_n = '1;
+    #0.01;
     core_reset_assert();
     hrx_rst_n = '0;
     htx_rst_n = '0;
     lrx_rst_n = '0;
     ltx_rst_n = '0;
     #20.3;
+    for (int index = 0; index < CLOCKS; index++) begin
+      clock_run[index] = index == CORE_CLOCK;
+    end
     core_rst_n = 1'b1;
     cycles(4);
     cfg_push(header(1, TOP, 1, 0), 1'b1);
@@ -734,14 +764,41 @@ module klaipeda_gbx_tb;
       fail("the repeated packet after a core reset did not read GATE_ENABLE");
     end
 
-    // normal operation again
+    // normal operation again. the ltx resets of ports 0 and 2 end on stopped clocks that then give a single
+    // edge, which is one short of the synchronizer's release, so both deskews must stay idle
     hrx_rst_n = '0;
+    ltx_rst_n[0] = 1'b0;
+    ltx_rst_n[2] = 1'b0;
+    clock_run[LTX_CLOCK] = 1'b0;
+    clock_run[LTX_CLOCK + 2] = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       write_register(port, 0, marker_period[port]);
     end
     cycles(10);
+    ltx_rst_n[0] = 1'b1;
+    ltx_rst_n[2] = 1'b1;
+    fork
+      begin
+        @(posedge clock[LTX_CLOCK]);
+        clock_run[LTX_CLOCK] = 1'b0;
+      end
+      begin
+        @(posedge clock[LTX_CLOCK + 2]);
+        clock_run[LTX_CLOCK + 2] = 1'b0;
+      end
+      begin
+        clock_run[LTX_CLOCK] = 1'b1;
+        clock_run[LTX_CLOCK + 2] = 1'b1;
+      end
+    join
     release_lanes(4'b1111);
     await_lock(4'b1111);
+    cycles(20);
+    expect_register(TOP, 1, 32'h33, 32'h00, "ltx resets of ports 0 and 2 after a single edge");
+    clock_run[LTX_CLOCK] = 1'b1;
+    clock_run[LTX_CLOCK + 2] = 1'b1;
+    ltx_release_time[0] = $realtime;
+    ltx_release_time[2] = $realtime;
     await_clean(4'b1111, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
     expect_quiet("after the core resets");
   endtask
@@ -870,19 +927,22 @@ module klaipeda_gbx_tb;
     bring_up(4'b1111);
 
     // a stopped port's hrx and lrx FIFOs overflow and its ltx and htx FIFOs run dry
-    set_loose(1, 1'b1, 1'b1);
-    set_loose(2, 1'b1, 1'b1);
-    write_register(TOP, 0, 32'h39);
+    for (int port = 0; port < 3; port++) begin
+      set_loose(port, 1'b1, 1'b1);
+    end
+    write_register(TOP, 0, 32'h38);
     cycles(2);
-    cfg_read(1, 0, 1, STATUS_UNAVAILABLE, data);
-    cfg_read(2, 0, 1, STATUS_UNAVAILABLE, data);
+    for (int port = 0; port < 3; port++) begin
+      cfg_read(port, 0, 1, STATUS_UNAVAILABLE, data);
+    end
     cycles(300);
-    expect_restart(1, 5'b01000, 5'b01011, "port 1 gate closed");
-    expect_restart(2, 5'b01000, 5'b01011, "port 2 gate closed");
-    expect_register(TOP, 1, 32'h3c, 32'h00, "ports 1 and 2 idle while gated");
+    for (int port = 0; port < 3; port++) begin
+      expect_restart(port, 5'b01000, 5'b01011, $sformatf("port %0d gate closed", port));
+    end
+    expect_register(TOP, 1, 32'h3f, 32'h00, "ports 0, 1 and 2 idle while gated");
     write_register(TOP, 0, 32'h3f);
-    await_clean(4'b0110, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
-    for (int port = 1; port < 3; port++) begin
+    await_clean(4'b0111, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
+    for (int port = 0; port < 3; port++) begin
       expect_register(port, 2, 32'h3ff, 32'h2bf, "port gate closed in mid-traffic: STICKY");
       write_register(port, 2, 32'h3ff);
     end
@@ -1097,13 +1157,38 @@ module klaipeda_gbx_tb;
     end
   endtask
 
-  // every line marker position on every port, then host lanes relocked at new boundaries
-  task automatic test_positions();
-    bring_up(4'b1111);
-
-    for (int step = 1; step < 24; step++) begin
+  // the line streams start again at a marker, then carry some words
+  task automatic await_restart(int starts [PORTS], string what);
+    realtime limit;
+    bit pending;
+    limit = $realtime + 3 * 256 * SERDES_PERIOD_NS;
+    do begin
+      cycles(16);
+      pending = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
-        set_loose(port, 1'b0, 1'b1);
+        pending |= stream_starts[port] == starts[port] || stream_good_run[port] < 24;
+      end
+    end while (pending && $realtime < limit);
+    for (int port = 0; port < PORTS; port++) begin
+      if (stream_starts[port] == starts[port] || stream_good_run[port] < 24) begin
+        fail($sformatf("%s: ltx %0d did not start again", what, port));
+      end
+    end
+  endtask
+
+  // every line marker position and every host symbol position and bit offset on every port. the streams may
+  // stop at each relock, but any word they carry is checked
+  task automatic test_positions();
+    int starts [PORTS];
+    int offset_order [13] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 0, 9, 0};
+    bring_up(4'b1111);
+    for (int lane = 0; lane < 8; lane++) begin
+      stream_may_stop[PORTS + lane] = 1'b1;
+    end
+
+    // line positions alone, the line streams running on
+    for (int step = 1; step < 11; step++) begin
+      for (int port = 0; port < PORTS; port++) begin
         loop_shift[port] = (loop_shift[port] + 1) % 24;
       end
       lrx_rst_n = '0;
@@ -1115,24 +1200,36 @@ module klaipeda_gbx_tb;
       end
     end
 
-    // every symbol position and bit offset on every lane, in a different order on each
-    for (int step = 0; step < 12; step++) begin
+    // host boundaries in a different order on each lane, with the next line positions. offset 0, where the
+    // shifter passes symbols straight through, comes three times and offset 9 twice
+    for (int step = 0; step < 13; step++) begin
       for (int port = 0; port < PORTS; port++) begin
-        set_loose(port, 1'b1, 1'b1);
+        starts[port] = stream_starts[port];
+        stream_may_stop[port] = 1'b1;
       end
       hrx_rst_n = '0;
+      lrx_rst_n = '0;
       for (int lane = 0; lane < 8; lane++) begin
-        bit_offset[lane] = (step + 3 * lane) % 10;
-        symbol_position[lane] = (step + 5 * lane) % 12;
+        bit_offset[lane] = offset_order[(step + 13 - lane) % 13];
+        symbol_position[lane] = (5 * step + 4 * lane) % 12;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        loop_shift[port] = (loop_shift[port] + 1) % 24;
       end
       cycles(6);
-      hrx_rst_n = '1;
-      hrx_release_time = '{default: $realtime};
+      lrx_rst_n = '1;
+      release_lanes(4'b1111, 1'b1);
       await_lock(4'b1111);
       for (int port = 0; port < PORTS; port++) begin
         check_lane_fields(port, $sformatf("boundary step %0d", step));
       end
+      await_restart(starts, $sformatf("boundary step %0d", step));
+      await_line_lock(4'b1111, $sformatf("boundary step %0d", step));
+      for (int port = 0; port < PORTS; port++) begin
+        check_lock_fields(port);
+      end
     end
+    stream_may_stop = '{default: 1'b0};
     await_clean(4'b1111, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
   endtask
 
@@ -1280,6 +1377,20 @@ module klaipeda_gbx_tb;
     return int'(last_word[1] > last_word[0] ? last_word[1] - last_word[0] : last_word[0] - last_word[1]);
   endfunction
 
+  // the line clocks of a port stop for a while just before a marker pair, so the pair reaches the deskew with a
+  // backlog in both rings. the lrx and htx clocks stop too, so the loopback and the host side see no gap
+  task automatic stall_line_clocks(int port, int words);
+    int period;
+    period = current_period[2 * port];
+    while (current_period[2 * port] == period) begin
+      cycles(8);
+    end
+    cycles(int'((marker_period[port] - 12) * SERDES_PERIOD_NS / core_period_ns));
+    clock_pause[LTX_CLOCK + port] = words * SERDES_PERIOD_NS;
+    clock_pause[LRX_CLOCK + port] = words * SERDES_PERIOD_NS;
+    clock_pause[HTX_CLOCK + port] = words * SERDES_PERIOD_NS;
+  endtask
+
   // several clock phase sets, with no transmit FIFO overflow or underflow in any
   task automatic test_phases();
     logic [31:0] value;
@@ -1297,6 +1408,9 @@ module klaipeda_gbx_tb;
             fail($sformatf("lanes on one phase: port %0d DESKEW_SKEW %0d, expected %0d", port, (value >> (7 * port)) & 32'h7f, marker_word_skew(port)));
           end
         end
+
+        // port 2 has both lanes alike, so its marker pairs are written in one cycle
+        stall_line_clocks(2, 40);
       end
       cycles(600);
       expect_quiet($sformatf("phase set %0d", set));
@@ -1311,7 +1425,8 @@ module klaipeda_gbx_tb;
     for (int port = 0; port < PORTS; port++) begin
       check_lock_fields(port);
     end
-    set_loose(0, 1'b0, 1'b1);
+    stream_may_skip[PORTS] = 1'b1;
+    stream_may_skip[PORTS + 1] = 1'b1;
     clock_period[HTX_CLOCK] = SERDES_PERIOD_NS * 1.002;
     limit = $realtime + 5000.0;
     do begin
@@ -1320,6 +1435,10 @@ module klaipeda_gbx_tb;
     end while (!value[8] && $realtime < limit);
     if (!value[8]) begin
       fail($sformatf("htx 0 at 2000 ppm slow: port 0 STICKY %h has no htx overflow", value));
+    end
+    cycles(200);
+    if (stream_skips[PORTS] == 0 || stream_skips[PORTS + 1] == 0) begin
+      fail("htx 0 at 2000 ppm slow: a host lane of port 0 showed no dropped word");
     end
     for (int port = 1; port < PORTS; port++) begin
       expect_register(port, 2, 32'hffff_ffff, 0, "ports at the right htx rate");
@@ -1359,6 +1478,8 @@ module klaipeda_gbx_tb;
       core_period_ns = 1.0;
     end
     verbose = $test$plusargs("verbose");
+    // the longest lock is timed where the lock is the subject, the shortest elsewhere to save time
+    release_soon = !(test_name inside {"workload", "reset_core", "skew"});
     run_seed = mix(name_hash(test_name) ^ seed);
     random_state = run_seed | 1;
     // the lagging lane's marker word is captured one SerDes period after launch and seen in the core after a
@@ -1371,7 +1492,7 @@ module klaipeda_gbx_tb;
     for (int index = 0; index < CLOCKS; index++) begin
       clock_period[index] = index == CORE_CLOCK ? core_period_ns : SERDES_PERIOD_NS;
       clock_phase[index] = random_below(32) * clock_period[index] / 32.0;
-      clock_run[index] = test_name != "standby" || index == CORE_CLOCK;
+      clock_run[index] = 1'b1;
     end
 
     for (int port = 0; port < PORTS; port++) begin
@@ -1396,6 +1517,8 @@ module klaipeda_gbx_tb;
         clock_phase[HRX_CLOCK + 2 * port + 1] = clock_phase[HRX_CLOCK + 2 * port];
       end
       delay_words = '{20, 27, 31, 22, 10, 10, 16, 15};
+      bit_offset[5] = bit_offset[4];
+      symbol_position[5] = symbol_position[4];
     end
 
     // 120 words run, 130 never pair, a stall on 120 overruns, and lanes that lock a period apart

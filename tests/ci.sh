@@ -51,7 +51,7 @@ step check_place_port make check-place-gbx_port
 step check_floorplan_port make check-floorplan-gbx_port
 step check_floorplan_bad_input floorplan_check_rejects_bad_input
 step early_port signoff_step signoff/gbx_port.toml --early "$port_def" --out build/ci/early_port
-step early_top signoff_step signoff/klaipeda_gbx.toml --early build/klaipeda_gbx/synth.v --out build/ci/early_top
+step early_top signoff_step signoff/klaipeda_gbx.toml --early build/klaipeda_gbx/synth.v -D port_views= --out build/ci/early_top
 
 if [ $failed -ne 0 ]; then
     echo "failed:$failures"
