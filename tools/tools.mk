@@ -18,3 +18,8 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 # router, run by the OpenROAD flow scripts in place of openroad
 export OPENROAD_EXE := /usr/local/bin/laypnr
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# the router's own clock tree options, which OpenROAD's tree builder lacks: a skew bound, and at the top the
+# latency set on register clock pins built into the tree as skew
+export CTS_SKEW_ARGS := -max_skew 40
+export CTS_LATENCY_ARGS := -latency_as_skew
