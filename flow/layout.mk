@@ -3,18 +3,21 @@ LAYOUT_THREADS ?= 4
 LAYOUT_LEVELS = gbx_port klaipeda_gbx
 PICTURE_EXE ?= openroad
 
-# The platform sets DONT_USE_CELLS itself, so the list is given on the
-# command line. DFFHQx4 has no scan twin.
+# The platform sets DONT_USE_CELLS and MAKE_TRACKS itself, so both are
+# given on the command line. DFFHQx4 has no scan twin.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LAYOUT_TRACKS = $(CURDIR)/flow/tracks.tcl
 
-# The top is placed against the port's abstract from this stage.
-PORT_ABSTRACT_SOURCE ?= 3_place
+# The top is placed against the port's abstract from this stage. An
+# abstract from before routing gives the top a clock latency that the
+# routed port does not have, and the top's tree is balanced to it.
+PORT_ABSTRACT_SOURCE ?= 6_final
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 layout_work = $(CURDIR)/build/$(1)
 layout_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
 layout_logs = $(CURDIR)/build/$(1)/logs/asap7/$(1)/base
-layout_scripts = $(wildcard flow/scan_*.tcl flow/pin_edges.tcl flow/$(1)/*.tcl) flow/$(1)/config.mk
+layout_scripts = $(wildcard flow/scan_*.tcl flow/pin_edges.tcl flow/tracks.tcl flow/$(1)/*.tcl) flow/$(1)/config.mk
 layout_lefs = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(if $(filter klaipeda_gbx,$(1)),$(PLATFORM_LEF)/fakeregfile_128x64.lef $(PORT_RESULTS)/gbx_port.lef)
@@ -25,6 +28,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	NUM_CORES=$(LAYOUT_THREADS) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	MAKE_TRACKS=$(LAYOUT_TRACKS) \
 	-o $(call layout_results,$(1))/1_2_yosys.v \
 	-o $(call layout_results,$(1))/1_2_yosys.sdc
 
@@ -86,6 +90,79 @@ endef
 $(eval $(call layout_level,gbx_port,))
 $(eval $(call layout_level,klaipeda_gbx,$(PORT_RESULTS)/gbx_port.lef))
 
+# Clock tree, routing, the final stage and the hand-off views of the port.
+# Each stage starts from the database that the stage before it saved, so
+# a stage can be run again alone, and a new placement redoes all of them.
+PORT_LOGS = $(call layout_logs,gbx_port)
+PORT_VIEWS = $(call layout_work,gbx_port)/views
+PORT_CORNERS = slow typical fast
+PORT_MODES = func shift
+
+.PHONY: cts-gbx_port groute-gbx_port route-gbx_port final-gbx_port views-gbx_port
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb flow/gbx_port/config.mk flow/wire_rc.tcl flow/cts_timing.tcl
+	rm -f $(PORT_RESULTS)/[456]_*
+	$(call layout_make,gbx_port) do-cts
+
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb
+	rm -f $(PORT_RESULTS)/[56]_*
+	$(call layout_make,gbx_port) do-5_1_grt
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb
+	rm -f $(PORT_RESULTS)/5_[23]_* $(PORT_RESULTS)/5_route.* $(PORT_RESULTS)/6_*
+	$(call layout_make,gbx_port) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb
+	rm -f $(PORT_RESULTS)/6_*
+	$(call layout_make,gbx_port) do-finish do-gds
+
+$(PORT_RESULTS)/6_final.def $(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.gds
+
+$(PORT_LOGS)/%_timing.log: $(PORT_RESULTS)/%.odb flow/report_stage.tcl
+	$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$*_timing \
+		REPORT_STAGE=$*
+
+$(call layout_work,gbx_port)/route.png: $(PORT_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(call layout_lefs,gbx_port)" \
+		$(PICTURE_EXE) -no_init -exit $(CURDIR)/flow/picture.tcl
+
+cts-gbx_port: $(PORT_RESULTS)/4_cts.odb $(PORT_LOGS)/4_cts_timing.log
+	@grep -h "^worst slack\|^tns\|^core_clk\|^hrx_clk\|^htx_clk\|^lrx_clk\|^ltx_clk" $(PORT_LOGS)/4_cts_timing.log
+
+groute-gbx_port: $(PORT_RESULTS)/5_1_grt.odb $(PORT_LOGS)/5_1_grt_timing.log
+	@grep -h "Total.*overflow\|^Total " $(PORT_LOGS)/5_1_grt.log | tail -n 2
+	@grep -h "^worst slack\|^tns" $(PORT_LOGS)/5_1_grt_timing.log
+
+route-gbx_port: $(PORT_RESULTS)/5_route.odb
+	@grep -h "Number of violations" $(PORT_LOGS)/5_2_route.log | tail -n 1
+
+final-gbx_port: $(PORT_RESULTS)/6_final.gds $(PORT_LOGS)/6_final_timing.log $(call layout_work,gbx_port)/route.png
+	@grep -h "^worst slack\|^tns" $(PORT_LOGS)/6_final_timing.log
+
+# The views are written in sessions of their own, one a corner for the
+# timing models and one a mode for the constraints.
+$(PORT_VIEWS)/gbx_port.lef: $(PORT_RESULTS)/6_final.gds flow/views.tcl \
+		$(foreach mode,$(PORT_MODES),constraints/gbx_port/$(mode).sdc)
+	mkdir -p $(PORT_VIEWS)
+	for corner in $(PORT_CORNERS); do \
+		$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_KIND=timing VIEW_CORNER=$$corner VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/gbx_port/func.sdc \
+			VIEWS_DIR=$(PORT_VIEWS); \
+		test -s $(PORT_VIEWS)/gbx_port_$$corner.lib || exit 1; \
+	done
+	for mode in $(PORT_MODES); do \
+		$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+			VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/gbx_port/$$mode.sdc \
+			VIEWS_DIR=$(PORT_VIEWS); \
+		test -s $(PORT_VIEWS)/gbx_port_$$mode.sdc || exit 1; \
+	done
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/gbx_port.gds
+	cp $(PORT_RESULTS)/6_final.v $(PORT_VIEWS)/gbx_port.v
+	cp $(PORT_RESULTS)/6_final.spef $(PORT_VIEWS)/gbx_port.spef
+	test -s $(PORT_VIEWS)/gbx_port.lef
+
+views-gbx_port: $(PORT_VIEWS)/gbx_port.lef
+
 # The port as the top sees it. Each corner's timing view is written in a
 # session of its own: with several corners loaded, every view gets the
 # slow corner's clock-to-output.
@@ -94,3 +171,98 @@ $(PORT_RESULTS)/gbx_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 		$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 			ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
 	done
+
+# Clock tree, routing, the final stage and the views of the top, as for
+# the port. The trunk report gives the core clock's arrivals at the gates,
+# the trunks and the ports' clock pins after each stage.
+TOP_LOGS = $(call layout_logs,klaipeda_gbx)
+TOP_VIEWS = $(call layout_work,klaipeda_gbx)/views
+TOP_CORNERS = slow typical fast
+TOP_MODES = func shift
+
+.PHONY: cts-klaipeda_gbx groute-klaipeda_gbx route-klaipeda_gbx final-klaipeda_gbx views-klaipeda_gbx
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/klaipeda_gbx/config.mk flow/wire_rc.tcl flow/cts_timing.tcl
+	rm -f $(TOP_RESULTS)/[456]_*
+	$(call layout_make,klaipeda_gbx) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	rm -f $(TOP_RESULTS)/[56]_*
+	$(call layout_make,klaipeda_gbx) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(call layout_make,klaipeda_gbx) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/6_*
+	$(call layout_make,klaipeda_gbx) do-finish do-gds
+
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_LOGS)/%_timing.log: $(TOP_RESULTS)/%.odb flow/report_stage.tcl
+	$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$*_timing \
+		REPORT_STAGE=$*
+
+$(TOP_LOGS)/%_trunks.log: $(TOP_RESULTS)/%.odb flow/klaipeda_gbx/trunk_report.tcl flow/klaipeda_gbx/clock_window.tcl
+	$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(CURDIR)/flow/klaipeda_gbx/trunk_report.tcl \
+		RUN_LOG_NAME_STEM=$*_trunks REPORT_STAGE=$*
+
+$(call layout_work,klaipeda_gbx)/route.png: $(TOP_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(call layout_lefs,klaipeda_gbx)" \
+		$(PICTURE_EXE) -no_init -exit $(CURDIR)/flow/picture.tcl
+
+top_trunk_lines = "^trunk arrivals\|^top registers\|^top macros\|^port registers\|^block skew\|^insertion\|^trunks"
+
+cts-klaipeda_gbx: $(TOP_RESULTS)/4_cts.odb $(TOP_LOGS)/4_cts_timing.log $(TOP_LOGS)/4_cts_trunks.log
+	@grep -h "^worst slack\|^tns" $(TOP_LOGS)/4_cts_timing.log
+	@grep -h $(top_trunk_lines) $(TOP_LOGS)/4_cts_trunks.log
+
+groute-klaipeda_gbx: $(TOP_RESULTS)/5_1_grt.odb $(TOP_LOGS)/5_1_grt_timing.log $(TOP_LOGS)/5_1_grt_trunks.log
+	@grep -h "Total.*overflow\|^Total " $(TOP_LOGS)/5_1_grt.log | tail -n 2
+	@grep -h "^worst slack\|^tns" $(TOP_LOGS)/5_1_grt_timing.log
+	@grep -h $(top_trunk_lines) $(TOP_LOGS)/5_1_grt_trunks.log
+
+route-klaipeda_gbx: $(TOP_RESULTS)/5_route.odb
+	@grep -h "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -n 1
+
+final-klaipeda_gbx: $(TOP_RESULTS)/6_final.gds $(TOP_LOGS)/6_final_timing.log $(TOP_LOGS)/6_final_trunks.log \
+		$(call layout_work,klaipeda_gbx)/route.png
+	@grep -h "^worst slack\|^tns" $(TOP_LOGS)/6_final_timing.log
+	@grep -h $(top_trunk_lines) $(TOP_LOGS)/6_final_trunks.log
+
+$(TOP_VIEWS)/klaipeda_gbx.lef: $(TOP_RESULTS)/6_final.gds flow/views.tcl \
+		$(foreach mode,$(TOP_MODES),constraints/klaipeda_gbx/$(mode).sdc)
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_CORNERS); do \
+		$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_KIND=timing VIEW_CORNER=$$corner VIEW_MODE=func \
+			VIEW_SDC=$(CURDIR)/constraints/klaipeda_gbx/func.sdc VIEWS_DIR=$(TOP_VIEWS); \
+		test -s $(TOP_VIEWS)/klaipeda_gbx_$$corner.lib || exit 1; \
+	done
+	for mode in $(TOP_MODES); do \
+		$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+			VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$$mode \
+			VIEW_SDC=$(CURDIR)/constraints/klaipeda_gbx/$$mode.sdc VIEWS_DIR=$(TOP_VIEWS); \
+		test -s $(TOP_VIEWS)/klaipeda_gbx_$$mode.sdc || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/klaipeda_gbx.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/klaipeda_gbx.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/klaipeda_gbx.spef
+	test -s $(TOP_VIEWS)/klaipeda_gbx.lef
+
+views-klaipeda_gbx: $(TOP_VIEWS)/klaipeda_gbx.lef
+
+# Checks on a level right after global placement: unconstrained endpoints,
+# constraint queries that match nothing, macro placement and supply pins.
+# CHECK_PLACE_SDC gives other constraints, the first of them timed.
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),check-place-$(level))
+
+define check_place_level
+check-place-$(1): $(call layout_results,$(1))/3_place.odb
+	$$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_place \
+		CHECK_PLACE_SDC="$$(or $$(CHECK_PLACE_SDC),$(foreach mode,flow func shift,$(CURDIR)/constraints/$(1)/$(mode).sdc))"
+	grep -q "^check_place: $(1) .* passed$$$$" $(call layout_logs,$(1))/3_check_place.log
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call check_place_level,$(level))))

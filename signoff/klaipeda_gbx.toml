@@ -1,5 +1,7 @@
 include = "signoff/klaipeda_gbx.limits.toml"
 design = "design.json"
+# every tool time-out doubled for the top, which holds four ports
+patience = 2
 
 # the partition's views; an early run on the synthesized netlist sets this empty
 [vars]

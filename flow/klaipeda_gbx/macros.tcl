@@ -32,18 +32,58 @@ proc fix_macro { name x y orientation } {
 # so the clock pins of ports 0 and 1 face each other across their channel,
 # as do those of ports 2 and 3.
 #
-# The ports sit on a 0.192 um grid, where the M4 and M6 tracks of the top
-# meet those of the port.
-set grid 0.192
+# Each port is moved down from its place in the stack until one of its M4
+# pins and one of its M6 pins fall on the top's tracks, which puts all of
+# them there. A mirrored port's pins count from its top edge, and the port
+# is not a whole number of M6 tracks high, so a grid alone would leave them
+# off track. Both layers meet only because their tracks start at the same
+# offset (see the tracks script).
 set port_master [[ord::get_db] findMaster gbx_port]
 set port_width [micron [$port_master getWidth]]
 set port_height [micron [$port_master getHeight]]
-set y [micron [$core yMax]]
+set track_pins {}
+foreach layer_name {M4 M6} {
+  set layer [$tech findLayer $layer_name]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  foreach mterm [$port_master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] == $layer } {
+          set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+    }
+  }
+  lappend track_pins [list $pin_y [lindex $tracks 0] [expr { [lindex $tracks 1] - [lindex $tracks 0] }]]
+}
+
+proc port_on_tracks { top orientation height track_pins } {
+  for { set y [expr { $top - $height }] } { $y > $top - $height - 400 } { incr y -1 } {
+    set fits 1
+    foreach entry $track_pins {
+      lassign $entry pin_y origin step
+      set at [expr { $orientation == "MX" ? $y + $height - $pin_y : $y + $pin_y }]
+      if { ($at - $origin) % $step != 0 } {
+        set fits 0
+      }
+    }
+    if { $fits } {
+      return $y
+    }
+  }
+  utl::error FLW 913 "no place for a port with its pins on the tracks below [micron $top] um"
+}
+
+set y [$core yMax]
 for { set port 0 } { $port < 4 } { incr port } {
-  set y [snap [expr { $y - $port_height }] $grid]
-  set port_y($port) $y
-  fix_macro u_port_$port $margin $y [expr { $port % 2 ? "R0" : "MX" }]
-  set y [expr { $y - $channel }]
+  set orientation [expr { $port % 2 ? "R0" : "MX" }]
+  set y [port_on_tracks $y $orientation [$port_master getHeight] $track_pins]
+  set port_y($port) [micron $y]
+  fix_macro u_port_$port $margin [micron $y] $orientation
+  set y [expr { $y - [dbu $channel] }]
 }
 set column [expr { $margin + $port_width }]
 
@@ -93,8 +133,28 @@ foreach inst [$block getInsts] {
 }
 set ram_width [micron [$ram_master getWidth]]
 set ram_height [micron [$ram_master getHeight]]
+
+# The stacks' pin edges stand on an M5 track and on the site grid. With
+# the edges 6 nm off an M5 track, the router reached the M4 pins with wires
+# that ran into the macros and broke spacing to their supply pins, about
+# 200 times a stack.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr { [lindex $m5_tracks 1] - $m5_origin }]
+
+proc on_m5_track { x origin pitch } {
+  set x [dbu $x]
+  while { ($x - $origin) % $pitch != 0 } {
+    incr x [dbu 0.054]
+  }
+  return [micron $x]
+}
+
 set west_x [snap [expr { $column + $halo + $::env(TOP_REGISTER_WIDTH) + $halo }] 0.054]
+set west_x [on_m5_track $west_x $m5_origin $m5_pitch]
 set east_x [snap_up [expr { $west_x + $ram_width + 2 * $halo }] 0.054]
+set east_x [on_m5_track $east_x $m5_origin $m5_pitch]
 set stack_height [expr { 2 * $ram_height + 2 * $halo }]
 for { set port 0 } { $port < 4 } { incr port } {
   set bottom [expr { $port_y($port) + ($port_height - $stack_height) / 2 }]

@@ -19,6 +19,25 @@ add_pdn_connect -grid top -layers {M5 M6}
 # V6 cuts need 45 nm of space, which pdngen's default array breaks
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# The M7 straps over the ports meet those over the column only at the
+# die's pins, which left the grid in two parts. A pair of M6 straps along
+# each channel between the ports joins them.
+set block [ord::get_db_block]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set port_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "gbx_port" } {
+    set box [$inst getBBox]
+    lappend port_boxes [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+set port_boxes [lsort -real -index 0 $port_boxes]
+for { set index 1 } { $index < [llength $port_boxes] } { incr index } {
+  set channel [expr { ([lindex $port_boxes [expr { $index - 1 }] 1] + [lindex $port_boxes $index 0]) / 2 }]
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+    -offset [expr { $channel - $core_bottom - 0.336 }] -number_of_straps 1
+}
+
 # ports: the M7 straps land on their M6 pins
 define_pdn_grid -name ports -voltage_domains CORE -macro -cells gbx_port
 add_pdn_connect -grid ports -layers {M6 M7} -cut_pitch {0.34 0.08}
