@@ -89,3 +89,14 @@ ci:
 
 # the project's own sign-off scripts
 include signoff/checks/checks.mk
+
+# both levels to GDS and views, then the whole sign-off of each and the project's own checks
+route: final-gbx_port final-klaipeda_gbx
+views: views-gbx_port views-klaipeda_gbx
+
+signoff: views
+	status=0; \
+	signoff run signoff/gbx_port.toml --out build/signoff/gbx_port || status=1; \
+	signoff run signoff/klaipeda_gbx.toml --out build/signoff/klaipeda_gbx || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -136,6 +136,7 @@ def main():
     # the top's chains pass through the partitions, which are traced and simulated with it
     sources = [netlist_path]
     blocks = None
+    models = []
     if args.level == "klaipeda_gbx":
         port_path = os.path.join(results("gbx_port"), "6_final.v")
         need(name, port_path)
@@ -144,6 +145,8 @@ def main():
             return verdict(name, False, "partition chains broken", problem)
         blocks = {chain[0]: (chain[2], chain[3]) for chain in port_chains}
         sources.append(port_path)
+        models = [os.path.join(ROOT, "rtl", "macros", "fakeregfile_128x64.sv")]
+        need(name, *models)
     netlist = Netlist(netlist_path, args.level)
     chains, problem = trace_chains(netlist, blocks)
     if problem or not chains:
@@ -163,7 +166,7 @@ def main():
     log = os.path.join(folder, "sim.log")
     libraries = ["lib=%s" % os.path.join(PLATFORM, "verilog", "stdcell", model) for model in MODELS]
     status = subprocess.call([os.path.join(ROOT, "tools", "four_state_sim.sh"), "scan_bench", log] + libraries +
-                             [copy, os.path.join(folder, "scan_bench.sv")])
+                             [copy] + models + [os.path.join(folder, "scan_bench.sv")])
     summary = None
     if os.path.isfile(log):
         for line in open(log):

@@ -1,0 +1,130 @@
+Runs
+====
+
+One row per run that reached a stage. Slacks are at the slow corner (SS) in function mode, in ps; hold is the worst
+hold slack at the fast corner unless the row says otherwise. Area is the standard-cell area in um2. Records of the
+runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - gbx_port
+     - synthesis estimate
+     - -85.2
+     - -1,098
+     -
+     -
+     -
+     - 7,278.5
+     - synth_first.rst
+   * - synth-2
+     - gbx_port
+     - synthesis estimate, entry clock gates
+     - -29.9
+     - -922
+     -
+     -
+     -
+     - 5,799.9
+     - synth_first.rst
+   * - synth-3
+     - gbx_port
+     - synthesis estimate, path fixes
+     - +19.8
+     - 0
+     -
+     -
+     -
+     - 6,224.9
+     - synth_first.rst
+   * - place-1
+     - gbx_port
+     - detailed placement, ideal clocks
+     - +28.3
+     - 0
+     - +18.3
+     -
+     -
+     - 8,272.6 (after the scan swap)
+     - place_first.rst
+   * - place-1
+     - klaipeda_gbx
+     - detailed placement, ideal clocks, port view at placement
+     - -741.7
+     - -2,497,000
+     -
+     -
+     -
+     - 1,321 of its own
+     - place_first.rst
+   * - place-2
+     - klaipeda_gbx
+     - detailed placement, ideal clocks, port views from function-mode SDC
+     - +25.2
+     - 0
+     - +33.6
+     -
+     -
+     -
+     - place_first.rst
+   * - route-1
+     - gbx_port
+     - final, extracted (RVT clock buffers)
+     - +101.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 8,794
+     - port_route.rst
+   * - route-2
+     - gbx_port
+     - final, extracted (LVT clock buffers); sign-off slack 42 of 42
+     - +127.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,642
+     - port_route.rst
+   * - route-3
+     - gbx_port
+     - final, extracted, current RTL
+     - +106.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,603
+     - port_route.rst
+   * - route-1
+     - klaipeda_gbx
+     - final; sign-off found a split grid, 15 shorts and 54 DRC markers
+     -
+     -
+     -
+     -
+     - 54
+     -
+     - top_route.rst
+   * - route-2
+     - klaipeda_gbx
+     - final, extracted; sign-off slack -3.30 ns in shift mode
+     - +106.6
+     - 0
+     - +13.1
+     - 0 (39 edges over adjusted capacity)
+     - 0 (router), deck not run
+     - about 2,035 of its own
+     - top_route.rst
