@@ -6,8 +6,8 @@ that failed, and the plan and the interface specification now carry the fix. Row
 and rows S1 to S5 in the plan as revised for them.
 
 Bench runs are named by their plusargs. Model tests are the tests of the reference model, run by pytest in model/.
-The floorplan check is ``tests/check_floorplan.py`` on the placed DEF of each level. Checks on the routed layout
-(gate timing, skew and trunk reports) have not been run yet.
+The floorplan check is ``tests/check_floorplan.py`` on the placed DEF of each level, and the gate timing, trunk and
+clock scripts are the project's own sign-off scripts in ``signoff/checks/``, run on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,8 @@ The floorplan check is ``tests/check_floorplan.py`` on the placed DEF of each le
      - high
      - Enable registers are clocked from the balanced tree and placed beside the gates, with 425 ps left for the
        enable path at SS.
-     - gate timing report at SS and FF and the top's skew script, not yet run
+     - the gate timing script on the routed top (worst hold slack 200.8 ps at FF, setup met at SS); the top's
+       skew script finds 114.1 ps inside the top, over the 80 ps limit, listed as open
    * - R11
      - Outlines taken at 58% from the synthesized netlist. The scan swap put about 9,900 port flip-flops at 67% and
        the top at 57%.
@@ -104,7 +105,8 @@ The floorplan check is ``tests/check_floorplan.py`` on the placed DEF of each le
      - medium
      - A design budget of 70 ps inside the port and 25 ps on the trunks, with the top's registers inside the ports'
        window.
-     - skew script on flat timing of the whole block, not yet run
+     - the trunk script (13.0 ps between the port clock pins at SS) and the clock script on the routed levels,
+       which finds 153.6 ps block-wide, over the limit, listed as open
    * - R14
      - At 5 candidates with the set alternating every cycle, a period that is a multiple of 85 words brings every
        marker on one cycle parity, so one set is never searched. Waiting for two markers after the search also
