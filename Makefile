@@ -3,6 +3,9 @@ export FLOW_HOME
 
 include tools/tools.mk
 
+# a file keeps its last build's date while its content is unchanged
+_ := $(shell python3 flow/source_dates.py build/.source_dates)
+
 .PHONY: all synth equiv early bench place route signoff views
 .DELETE_ON_ERROR:
 
