@@ -78,7 +78,9 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` are held at 0 in function. In scan shift both are 1, and every clock root is switched to
-``scan_clk``. ``scan_in`` and ``scan_out`` carry 72 chains, 16 for each port and 8 for the top.
+``scan_clk``. ``scan_in`` and ``scan_out`` carry 72 chains, 16 for each port and 8 for the top. ``test_mode`` also
+takes every reset port past its synchronizer, so the tester must hold all reset ports high while it shifts. The top's
+shift constraints hold them so.
 
 Hand-off views
 --------------

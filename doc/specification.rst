@@ -237,8 +237,10 @@ Each macro (``fakeregfile_128x64``) is 8.36 um x 33.6 um, so the sixteen take 4,
 Floorplan
 ---------
 
-The die is a tall rectangle. The four ports stack on the west part with ``u_port_0`` at the north end, their west
-edges on the die's west edge and channels of at most 10 um between them. The top's column runs along the east side,
+The die is a tall rectangle. The four ports stack on the west part with ``u_port_0`` at the north end, with channels
+of at most 10 um between them. Every host and line port has a buffer (BUFx2 on an input, BUFx4 on an output) beside
+its pin. The host buffers stand in a strip of rows 3.24 um wide west of the stack, so the ports' west edges are 4.32 um
+from the die's west edge, and the line buffers in a strip of the same width at the die's east edge. The top's column runs along the east side,
 and each port has a band of the column at its own height. Inside a band, from west to east, are the deskew registers
 beside the port's east pins, two stacks of two macros with their pin edges facing west, and the line pins on the east
 edge. Configuration and test ports enter at the north edge.
@@ -300,6 +302,36 @@ a south group (ports 2 and 3).
 The partition LEF has ``core_clk`` near the north end of its east edge. ``u_port_0`` and ``u_port_2`` are mirrored
 about the x axis, so the clock pins of ports 0 and 1 face each other across their channel, as do those of ports 2 and
 3. The outline is fixed at RTL freeze and then joins the limits as die area.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen with the outlines below, which the floorplan scripts derive from the cell area after the scan swap.
+The port meets its 58%. The top's own cells would fill a column of 21.6 um at 52%, but the bands need 28.6 um for
+two macro stacks with their halos and the deskew registers, so the column is 28.62 um and the top starts at about 23%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Starting utilization
+   * - ``gbx_port``
+     - 112.428
+     - 115.560
+     - 12,992.2
+     - 58.0%
+   * - ``klaipeda_gbx`` (die)
+     - 145.368
+     - 471.690
+     - 68,568.6
+     - about 23% of the column's rows
+
+Across, the die holds a core margin of 1.08 um, the host buffer strip (3.24 um), the port stack (112.428 um) and the
+column (28.62 um, with the east margin). Its height is four port heights and three 2.16 um channels, with up to
+0.192 um a port to bring the pins onto tracks, rounded up to whole rows, plus the two margins.
 
 Clocking
 --------
@@ -378,6 +410,8 @@ together. ``cfg_in_ready`` is forced low through the asynchronously asserted out
 In ``func`` the six gates follow their enable registers. In ``shift`` (``test_mode`` and ``scan_en`` at 1) every clock
 root is switched to scan_clk by ``gbx_clk_mux``, at the top for core_clk and at the port's pins for the four SerDes
 clocks, and the gates are forced open through their test enable.
+Because ``test_mode`` also takes each reset port past its synchronizer, the tester must hold every reset deasserted
+while it shifts. An asserted reset would clear the chains' registers.
 
 Memories
 --------
@@ -391,8 +425,10 @@ mode. The macros' Liberty is typical only, so every figure that rests on it is a
 Power grid
 ----------
 
-Partitions use M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top adds M7 straps over the whole die,
-joined to the partitions' M6 pins and to M5 straps over the macros, whose supply pins are on M4.
+Partitions use M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top adds M7 straps over the whole die at a
+5.4 um pitch, joined to the partitions' M6 pins, and 0.544 um M6 straps at a 10.8 um pitch over the column, which
+reach M5 straps over the macros, whose supply pins are on M4. The M6 straps are few and wide because more of them
+crowd the partitions' east pins and the macros' pin edges.
 
 The static IR-drop limit is 3% per rail. Because the drops of the two levels add, it is shared as 1.5% inside the
 partition, measured from its M6 pins, and 1.5% in the top, from the die's supply to the partition pins and the top's

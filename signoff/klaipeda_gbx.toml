@@ -43,13 +43,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout scripts swap the flip-flops for scan flip-flops and stitch the chains to these ports"
 
-# crossings in shift mode, where test_mode bypasses the reset synchronizers
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hrx_rst_n_*", "htx_rst_n_*", "lrx_rst_n_*", "ltx_rst_n_*"]
-modes = ["shift"]
-reason = "test_mode takes each reset port past its synchronizer to the logic, whose data inputs shifting flip-flops ignore"
-
 # resets
 [[crossing]]
 scheme = "reset"

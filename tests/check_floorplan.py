@@ -387,9 +387,12 @@ def main():
                      "north to south %s, u_port_0 and u_port_2 mirrored" % " ".join(order) if order == expected and not mirrored
                      else "order %s, wrong orientation %s" % (" ".join(order), " ".join(mirrored)))
         channels = [ports[upper][1] - ports[lower][3] for upper, lower in zip(order, order[1:])]
+        # the host port buffers' strip lies between the die edge and the stack
+        strip = float(settings.get("PORT_BUFFER_STRIP", "0"))
         west = max((ports[name][0] - placed.die[0] for name in ports), default=99.0)
-        report.check("port channels", channels and max(channels) <= PORT_CHANNEL_UM and west <= 2.0,
-                     "channels %s um, west edges within %.2f um of the die" % (" ".join("%.2f" % value for value in channels), west))
+        report.check("port channels", channels and max(channels) <= PORT_CHANNEL_UM and west <= 2.0 + strip,
+                     "channels %s um, west edges %.2f um from the die, host buffer strip %.2f um"
+                     % (" ".join("%.2f" % value for value in channels), west, strip))
 
         # PLL keep-out: east half of the column, an eighth of the height, at mid-height
         column = max((ports[name][2] for name in ports), default=placed.die[0])

@@ -35,10 +35,6 @@ set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # resets
-set resets [get_ports {core_rst_n hrx_rst_n_* htx_rst_n_* lrx_rst_n_* ltx_rst_n_*}]
-# The reset synchronizers are bypassed in test mode, so each reset port reaches the register logic
-# directly. It is asynchronous to scan_clk and is bounded instead of timed, with the ports' 750 ps in their
-# views and 250 ps for the top's route as in function.
-set_max_delay -ignore_clock_latency 1000 -from $resets
-# reset release is not timed to scan_clk, so no hold relation exists
-set_false_path -hold -from $resets
+# The reset synchronizers are bypassed in test mode, so an asserted reset port would clear the chains'
+# registers in the middle of a shift. The tester holds every reset deasserted while it shifts.
+set_case_analysis 1 [get_ports {core_rst_n hrx_rst_n_* htx_rst_n_* lrx_rst_n_* ltx_rst_n_*}]

@@ -25,10 +25,13 @@ export FLOORPLAN_UTILIZATION = 52
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PRE_PDN_TCL = $(LEVEL_DIR)/pdn_keepout.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/pdn_keepout_release.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PORT_CHANNEL = 2.16
+export PORT_BUFFER_STRIP = 3.24
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -41,7 +44,7 @@ export SCAN_CHAIN_LENGTH = 1000
 export SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 32
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/global_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_after.tcl
 
 # reset and test control trees
 export TREE_PORTS = core_rst_n scan_en test_mode
@@ -81,4 +84,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/trunk_routes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/trunk_routes.tcl
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/detail_route.tcl
+# the router's own finishing rounds are a hook in the tool folder
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/top_detail_route.tcl

@@ -22,17 +22,20 @@ source [file join [file dirname [info script]] .. scan_swap.tcl]
 # Where the second is larger, the top starts below 52% and the log says
 # by how much.
 #
+# A strip of rows west of the stack holds the buffers of the host ports,
+# and one at the east edge those of the line ports, each beside its pins.
+#
 # The first layout's netlist has 1,125.4 um2 of cells and 2,688 flip-flops
 # to swap (+196.0 um2). 52% asks for a column of 20.78 um, less than the
-# two stacks with their halos, and the bands ask for 28.42 um. The column
-# is 28.458 um, 18.8% of the 150.984 um die width, and the top starts at
-# about 22%.
+# two stacks with their halos, and the bands ask for 28.42 um, so the
+# bands set the column and the top starts at about 22%.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
 set channel $::env(PORT_CHANNEL)
+set strip $::env(PORT_BUFFER_STRIP)
 set halo $::env(MACRO_ROWS_HALO_X)
 set utilization [expr { $::env(FLOORPLAN_UTILIZATION) / 100.0 }]
 
@@ -72,9 +75,9 @@ set loss [expr { $halo + $margin }]
 set for_utilization [expr { ($area / $utilization + $macro_area + $loss * $core_height) \
   / ($core_height - $core_height / 16.0) }]
 set registers [expr { $area / $utilization / (4 * $port_height) }]
-set for_bands [expr { $halo + $registers + $halo + 2 * $ram_width + $halo + 2 * $halo + $margin }]
+set for_bands [expr { $halo + $registers + $halo + 2 * $ram_width + $halo + 2 * $halo + $strip + $margin }]
 set column [expr { ceil(max($for_utilization, $for_bands) / $site_width) * $site_width }]
-set die_width [expr { $margin + $port_width + $column }]
+set die_width [expr { $margin + $strip + $port_width + $column }]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -12,6 +12,7 @@ set die_top [micron [$die yMax]]
 set margin [micron [expr { [$core xMin] - [$die xMin] }]]
 set halo $::env(MACRO_ROWS_HALO_X)
 set channel $::env(PORT_CHANNEL)
+set strip $::env(PORT_BUFFER_STRIP)
 
 proc snap { value step } {
   return [expr { floor($value / $step + 1e-6) * $step }]
@@ -82,10 +83,10 @@ for { set port 0 } { $port < 4 } { incr port } {
   set orientation [expr { $port % 2 ? "R0" : "MX" }]
   set y [port_on_tracks $y $orientation [$port_master getHeight] $track_pins]
   set port_y($port) [micron $y]
-  fix_macro u_port_$port $margin [micron $y] $orientation
+  fix_macro u_port_$port [expr { $margin + $strip }] [micron $y] $orientation
   set y [expr { $y - [dbu $channel] }]
 }
-set column [expr { $margin + $port_width }]
+set column [expr { $margin + $strip + $port_width }]
 
 # PLL keep-out, the east half of the column for an eighth of the height
 set middle [expr { ($die_bottom + $die_top) / 2 }]
@@ -179,7 +180,6 @@ for { set port 0 } { $port < 4 } { incr port } {
 # a band spread over its east edge, outside the keep-out, in the order of
 # the port's line pins.
 set corner 2.0
-set straight {}
 foreach port_name [ports_like *] {
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
@@ -198,11 +198,9 @@ foreach port_name [ports_like *] {
   set pin_y [micron [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   if { [regexp {^(hrx|htx)_} $port_name] } {
     place_pin -pin_name $port_name -layer M4 -location [list $die_left $pin_y] -force_to_die_boundary
-    lappend straight $net
   } elseif { [regexp {^(lrx|ltx)_} $port_name] } {
     regexp {u_port_(\d)} [[$port_term getInst] getName] -> port
     lappend line_pins($port) [list $pin_y $port_name]
-    lappend straight $net
   }
 }
 for { set port 0 } { $port < 4 } { incr port } {
@@ -218,13 +216,6 @@ for { set port 0 } { $port < 4 } { incr port } {
     lappend names [lindex $entry 1]
   }
   place_edge_pins $names east M6 $high $low
-}
-
-# Host and line nets are wires from the die edge to the port's own port
-# buffers. They are kept from the top's port buffers and repair, whose
-# cells could only sit in the column, away from the host pins.
-foreach net $straight {
-  $net setDoNotTouch 1
 }
 
 # M1 to M5 are closed over the keep-out, so core_clk enters on M6

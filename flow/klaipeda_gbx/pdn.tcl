@@ -5,14 +5,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # column rails and straps, M7 straps over the whole die
 #
-# The column has no M6 straps of its own beyond a sparse set that joins
-# M5 to M7, so that the line feedthrough keeps most of M6.
+# Each deskew macro draws about 12 mA, which reaches its M4 pins from M7
+# through the M6 straps. With 0.288 um M6 and both layers at a 10.8 um
+# pitch, each M6 to M7 crossing over a stack carried 4.8 mA and the macros
+# saw 2.5% of drop. M7 at half the pitch doubles the crossings, and wider
+# M6 and M5 straps add cuts to each via. Twice the M6 straps crowded the
+# ports' east pins and the macros' pin edges, where the router left 1,307
+# markers.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.416 -spacing 0.096 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -44,6 +49,6 @@ add_pdn_connect -grid ports -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # deskew macros: M5 straps over their M4 pins
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid rams -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}

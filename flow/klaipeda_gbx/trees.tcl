@@ -48,6 +48,8 @@ proc tree_buffer { name x y } {
   incr tree_count
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  odb::dbIntProperty_create $buffer planned_x $x
+  odb::dbIntProperty_create $buffer planned_y $y
   foreach term [$buffer getITerms] {
     if { [$term isOutputSignal] } {
       $term connect $net
