@@ -8,7 +8,18 @@ clocks=$4
 resets=$5
 work=$(realpath -m "$6")
 shift 6
-sources=("$@")
+
+# sources, and for a stitched netlist the inputs held in function mode and the outputs that only its chains drive
+sources=()
+held=()
+dropped=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --hold) held+=("$2"); shift 2 ;;
+        --drop-output) dropped+=("$2"); shift 2 ;;
+        *) sources+=("$1"); shift ;;
+    esac
+done
 
 # eqcheck refuses paths through links and inputs in its own folder
 rm -rf "$work"
@@ -26,9 +37,35 @@ for vt in L R; do
     done
 done
 
-gatesyn ref --top "$top" "${lib_options[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}" \
+remove_options=()
+for port in "${dropped[@]}"; do
+    remove_options+=(--remove-port "$port")
+done
+
+gatesyn ref --top "$top" "${lib_options[@]}" "${remove_options[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}" \
     > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; exit 1; }
 cp "$netlist" "$work/in/net.v"
+
+# a dropped output is left in the netlist as a wire
+if [ ${#dropped[@]} -gt 0 ]; then
+    python3 - "$work/in/net.v" "${dropped[@]}" <<'PYTHON'
+import re
+import sys
+
+path, ports = sys.argv[1], sys.argv[2:]
+text = open(path).read()
+start = text.index("(") + 1
+end = text.index(");", start)
+names = [name.strip() for name in text[start:end].split(",")]
+text = text[:start] + ",\n    ".join(name for name in names if name not in ports) + text[end:]
+for port in ports:
+    text, count = re.subn(r"^(\s*)output\b(\s*\[[^]]*\])?\s*" + re.escape(port) + r"\s*;",
+                          r"\1wire\2 " + port + ";", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"{path} has no output {port}")
+open(path, "w").write(text)
+PYTHON
+fi
 cp -r "$stages" "$work/in/stages"
 
 # an x, an undriven net or a full_case in the RTL leaves the netlist free there
@@ -42,6 +79,13 @@ clock_list=$(printf "'%s', " $clocks)
 
 # both designs start from the resets held low for a few ticks of every clock
 reset_list=$(printf "%s: 0, " $resets)
+
+# test inputs held at their function-mode values
+constants=""
+if [ ${#held[@]} -gt 0 ]; then
+    constants="constants: {$(printf "%s, " "${held[@]/=/: }" | sed 's/, $//')}"
+fi
+
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -56,6 +100,7 @@ clock: [${clock_list%, }]
 control_rule: off
 reset: {${reset_list%, }}
 reset_cycles: 4
+$constants
 hints: ['in/stages']
 budget_wall_s: 1800
 threads: 4
