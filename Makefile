@@ -55,6 +55,26 @@ build/gbx_port/equiv.pass: build/gbx_port/synth.v $(EQUIV_STAMP)
 	$(call equivalence,gbx_port,build/gbx_port/synth.v,build/gbx_port/stages,$(PORT_CLOCKS),$(PORT_RESETS),build/gbx_port/equiv,$(PORT_SOURCES))
 	touch $@
 
+# equivalence of the placed partition with its RTL in function mode
+# The chains end on the scan outputs, which the RTL ties low, so those outputs are left out of the proof.
+.PHONY: equiv-place
+equiv-place: build/gbx_port/equiv_place.pass
+
+PORT_FUNCTION_INPUTS := scan_en=0 test_mode=0
+PORT_SCAN_OUTPUTS := scan_out
+EQUIV_PLACE_STAMP := $(call content_stamp,build/gbx_port/equiv_place.stamp,tools/equiv.sh, \
+	$(EQUIV_VERSION) $(PORT_CLOCKS) $(PORT_RESETS) $(PORT_FUNCTION_INPUTS) $(PORT_SCAN_OUTPUTS))
+
+build/gbx_port/place.v: $(CURDIR)/build/gbx_port/results/asap7/gbx_port/base/3_place.odb flow/write_netlist.tcl
+	$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_place_netlist \
+		NETLIST_STAGE=3_place NETLIST_FILE=$(CURDIR)/$@
+	test -s $@
+
+build/gbx_port/equiv_place.pass: build/gbx_port/place.v $(EQUIV_PLACE_STAMP)
+	$(call equivalence,gbx_port,$<,build/gbx_port/stages,$(PORT_CLOCKS),$(PORT_RESETS),$(@:.pass=),$(PORT_SOURCES) \
+		$(addprefix --hold ,$(PORT_FUNCTION_INPUTS)) $(addprefix --drop-output ,$(PORT_SCAN_OUTPUTS)))
+	touch $@
+
 # constraints against the specification's limits, on the synthesized netlists
 # the partition has no views before its layout, so the top's early run leaves them out
 early: synth
