@@ -307,8 +307,9 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen with the outlines below, which the floorplan scripts derive from the cell area after the scan swap.
-The port meets its 58%. The top's own cells would fill a column of 21.6 um at 52%, but the bands need 28.6 um for
-two macro stacks with their halos and the deskew registers, so the column is 28.62 um and the top starts at about 23%.
+The port meets its 58%. The top's own cells would fill a column of 21.6 um at 52%, but the bands need 31.8 um for
+the deskew registers, two macro stacks with their halos and the line buffer strip, so the column is 31.86 um and the
+top starts at about 18.5% of its rows.
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +325,13 @@ two macro stacks with their halos and the deskew registers, so the column is 28.
      - 12,992.2
      - 58.0%
    * - ``klaipeda_gbx`` (die)
-     - 145.368
+     - 148.608
      - 471.690
-     - 68,568.6
-     - about 23% of the column's rows
+     - 70,096.9
+     - about 18.5%
 
 Across, the die holds a core margin of 1.08 um, the host buffer strip (3.24 um), the port stack (112.428 um) and the
-column (28.62 um, with the east margin). Its height is four port heights and three 2.16 um channels, with up to
+column (31.86 um, with the line buffer strip and the east margin). Its height is four port heights and three 2.16 um channels, with up to
 0.192 um a port to bring the pins onto tracks, rounded up to whole rows, plus the two margins.
 
 Clocking

@@ -81,11 +81,6 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 # shift. The bound here adds the 4 ns output delay of shift, so that repair sees the same 1 ns on chip.
 set_max_delay -ignore_clock_latency 5000 -to [get_ports {scan_out[*]}]
 
-# configuration streams in shift mode, driven and sampled by the tester on scan_clk
+# configuration inputs in shift mode, driven by the tester on scan_clk, for hold repair
 set_input_delay {*}$scan_outside -max 4000 -add_delay $config_inputs
 set_input_delay {*}$scan_outside -min 0 -add_delay $config_inputs
-set_output_delay {*}$scan_outside -max 4000 -add_delay $config_outputs
-set_output_delay {*}$scan_outside -min 0 -add_delay $config_outputs
-# With its synchronizer bypassed in shift, core_rst_n reaches the configuration handshake outputs through
-# gates alone. The bound adds the tester's 4 ns output budget to the reset's 1 ns on chip.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n] -to [get_ports {cfg_in_ready cfg_out_valid}]
