@@ -59,6 +59,9 @@ package gbx_tb_pkg;
   // corrupted markers, keyed by lane and period
   logic [119:0] marker_error [longint];
 
+  // symbol of the word after each marker from which the payload repeats the marker's fixed part, or -1
+  int marker_copy_symbol [HOST_LANES] = '{default: -1};
+
   // loopback settings
   int loop_shift [PORTS];
   bit loop_swap [PORTS];
@@ -129,7 +132,12 @@ package gbx_tb_pkg;
 
   function automatic logic [9:0] aligned_symbol(int lane, int period, int word, int symbol);
     logic [119:0] flip;
+    int from_copy;
     if (word != 0) begin
+      from_copy = 12 * word + symbol - 12 - marker_copy_symbol[lane];
+      if (marker_copy_symbol[lane] >= 0 && from_copy >= 0 && from_copy < 8) begin
+        return marker_symbol(lane, from_copy);
+      end
       return payload_symbol(lane, period, word, symbol);
     end
     flip = '0;

@@ -1157,6 +1157,41 @@ module klaipeda_gbx_tb;
     end
   endtask
 
+  // every lane restarts its search a few words before its next marker, with a new boundary. the sighting sets
+  // the fields in LOCK_STATUS, which are read before the lock is confirmed. a lane whose offset lies in a later
+  // candidate set is read a period later
+  task automatic sight_lanes(int offsets [8], int positions [8], int periods_later);
+    longint due [8];
+    logic [31:0] status;
+    bit waiting;
+    hrx_rst_n = '0;
+    cycles(4);
+    for (int lane = 0; lane < 8; lane++) begin
+      bit_offset[lane] = offsets[lane];
+      symbol_position[lane] = positions[lane];
+      delay_words[lane] = int'((word_count[lane] + 12) % marker_period[lane / 2]);
+      due[lane] = word_count[lane] + 14 + periods_later * marker_period[lane / 2];
+    end
+    hrx_rst_n = '1;
+    do begin
+      cycles(4);
+      waiting = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        waiting |= word_count[lane] < due[lane];
+      end
+    end while (waiting);
+    cycles(12);
+    for (int port = 0; port < PORTS; port++) begin
+      read_register(port, 1, status);
+      for (int side = 0; side < 2; side++) begin
+        if (status[9 + 8 * side +: 4] != offsets[2 * port + side] || status[13 + 8 * side +: 4] != positions[2 * port + side]) begin
+          fail($sformatf("host lane %0d sighted at symbol %0d offset %0d, LOCK_STATUS shows symbol %0d offset %0d", 2 * port + side,
+                         positions[2 * port + side], offsets[2 * port + side], status[13 + 8 * side +: 4], status[9 + 8 * side +: 4]));
+        end
+      end
+    end
+  endtask
+
   // the line streams start again at a marker, then carry some words
   task automatic await_restart(int starts [PORTS], string what);
     realtime limit;
@@ -1181,6 +1216,9 @@ module klaipeda_gbx_tb;
   task automatic test_positions();
     int starts [PORTS];
     int offset_order [13] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 0, 9, 0};
+    int search_cell;
+    int sight_offset [8];
+    int sight_position [8];
     bring_up(4'b1111);
     for (int lane = 0; lane < 8; lane++) begin
       stream_may_stop[PORTS + lane] = 1'b1;
@@ -1231,6 +1269,27 @@ module klaipeda_gbx_tb;
     end
     stream_may_stop = '{default: 1'b0};
     await_clean(4'b1111, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
+
+    // every symbol position at every offset of the first candidate set, and the positions that only the
+    // second set reaches, on every lane, each read back from its sighting
+    for (int port = 0; port < PORTS; port++) begin
+      set_loose(port, 1'b1, 1'b1);
+    end
+    for (int step = 0; step < 12 * CANDIDATES; step++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        search_cell = (step + 7 * lane) % (12 * CANDIDATES);
+        sight_offset[lane] = search_cell % CANDIDATES;
+        sight_position[lane] = search_cell / CANDIDATES;
+      end
+      sight_lanes(sight_offset, sight_position, 0);
+    end
+    for (int step = 0; step < 10 - CANDIDATES; step++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        sight_offset[lane] = CANDIDATES + (step + lane) % (10 - CANDIDATES);
+        sight_position[lane] = 11;
+      end
+      sight_lanes(sight_offset, sight_position, 1);
+    end
   endtask
 
   // configuration rules
@@ -1509,6 +1568,14 @@ module klaipeda_gbx_tb;
       symbol_position[lane] = random_below(12);
       delay_words[lane] = random_below(test_name == "workload" ? 100 : 40);
       current_period[lane] = 0;
+    end
+
+    // the payload word after each marker repeats the fixed part, which a lane must ignore while it confirms.
+    // the two lanes' copies start at different symbols, so they form no line marker
+    if (test_name == "positions") begin
+      for (int lane = 0; lane < 8; lane++) begin
+        marker_copy_symbol[lane] = lane % 2 == 0 ? 1 : 3;
+      end
     end
 
     // the first phase set has both lanes of a port on one phase, and each sign of skew
