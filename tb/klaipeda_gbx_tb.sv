@@ -332,6 +332,21 @@ module klaipeda_gbx_tb;
     end
   endtask
 
+  // a receiver drops the words of a response that has no last word when the core reset comes
+  function automatic void drop_cut_response();
+    int kept;
+    kept = cfg_receive_queue.size();
+    while (kept > 0 && !cfg_receive_queue[kept - 1][32]) begin
+      kept--;
+    end
+    if (kept == cfg_receive_queue.size()) begin
+      fail("the core reset found no response in flight");
+    end
+    while (cfg_receive_queue.size() > kept) begin
+      void'(cfg_receive_queue.pop_back());
+    end
+  endfunction
+
   // the first packet after a core reset is always discarded
   task automatic expect_reset_response(logic [31:0] request);
     logic [31:0] words [$];
@@ -712,11 +727,12 @@ module klaipeda_gbx_tb;
     longint taken;
     bring_up(4'b1111);
 
-    request = header(2, 0, 2, 0);
+    // just after the header of a three-word write. the data words look like headers, and a write of 400 to
+    // AM_PERIOD would show that one of them was decoded as one
+    request = header(2, 0, 3, 0);
     taken = cfg_taken_count;
     cfg_push(request, 1'b0);
-    cfg_push(32'd300, 1'b0);
-    while (cfg_taken_count < taken + 2) begin
+    while (cfg_taken_count < taken + 1) begin
       cycles(1);
     end
     #(random_below(900) / 1000.0);
@@ -724,6 +740,8 @@ module klaipeda_gbx_tb;
       stream_loose[index] = 1'b1;
     end
     core_reset_assert();
+    cfg_push(header(1, TOP, 1, 0), 1'b0);
+    cfg_push(header(2, 0, 1, 0), 1'b0);
     cfg_push(32'd400, 1'b1);
     cycles(15);
     for (int port = 0; port < PORTS; port++) begin
@@ -748,10 +766,22 @@ module klaipeda_gbx_tb;
       expect_register(port, 2, 32'hffff_ffff, 0, "STICKY after a core reset");
     end
 
-    // a whole packet waits at the input while the reset ends
-    cycles(10);
+    // a response cut by the reset, and a whole packet waiting at the input while the reset ends
+    cfg_ready_mode = 2;
+    cfg_push(header(1, TOP, 4, 0), 1'b1);
+    while (!cfg_out_valid) begin
+      cycles(1);
+    end
+    cfg_ready_mode = 0;
+    while (cfg_receive_queue.size() < 2) begin
+      cycles(1);
+    end
+    cfg_ready_mode = 2;
+    cycles(2);
     #(random_below(900) / 1000.0);
     core_reset_assert();
+    cfg_ready_mode = 0;
+    drop_cut_response();
     request = header(1, TOP, 1, 0);
     cfg_push(request, 1'b1);
     cycles(12);
@@ -810,7 +840,7 @@ module klaipeda_gbx_tb;
     int lane;
     bring_up(4'b1111);
 
-    // hrx of one lane of port 0
+    // hrx of one lane of port 0 for 1 us, while the other lane fills its ring far past 128 entries
     lane = random_below(2);
     set_loose(0, 1'b1, 1'b1);
     #(random_below(1000) / 1000.0);
@@ -820,6 +850,7 @@ module klaipeda_gbx_tb;
     if (status[lane] || !status[1 - lane]) begin
       fail($sformatf("hrx %0d in reset: LOCK_STATUS %h, expected only the other lane locked", lane, status));
     end
+    cycles(int'(1000.0 / core_period_ns) - 60);
     #(random_below(1000) / 1000.0);
     hrx_rst_n[lane] = 1'b1;
     hrx_release_time[lane] = $realtime;
@@ -889,16 +920,19 @@ module klaipeda_gbx_tb;
     expect_register(2, 2, 32'h4, 32'h0, "htx reset: line lock kept");
   endtask
 
-  // 120 words of skew run, 130 never start, a stalled lane overruns, and lanes lock a period apart
+  // 124 entries of skew run, 125 never start, a stalled lane overruns, and lanes lock a period apart
   task automatic test_skew();
     logic [31:0] value;
     bring_up(4'b1111, 4'b1101);
     expect_register(TOP, 1, 32'hff, 32'ha6, "deskew states");
-    check_skew(0);
+    read_register(TOP, 3, value);
+    if ((value & 32'h7f) != 124) begin
+      fail($sformatf("lanes 124 words apart on one phase: port 0 DESKEW_SKEW %0d", value & 32'h7f));
+    end
     check_skew(2);
     check_skew(3);
     if (stream_good_words[1] != 0 || stream_good_words[PORTS + 2] != 0) begin
-      fail("port 1 sent data with 130 words of skew");
+      fail("port 1 sent data with 125 words of skew");
     end
 
     // the lagging lane of port 2 stops for ten words
@@ -912,13 +946,13 @@ module klaipeda_gbx_tb;
     if (value[10 +: 5] != 5'b00001 && value[10 +: 5] != 5'b10000 && value[10 +: 5] != 5'b10001) begin
       fail($sformatf("port 2 after a 10-word stall at 120 words of skew: restart causes %b, expected overrun or transmit", value[10 +: 5]));
     end
-    expect_restart(0, 0, 5'b11111, "120 words of skew");
-    expect_restart(1, 0, 5'b11111, "130 words of skew");
+    expect_restart(0, 0, 5'b11111, "124 words of skew");
+    expect_restart(1, 0, 5'b11111, "125 words of skew");
     expect_restart(3, 0, 5'b11111, "lanes locked a period apart");
     expect_register(TOP, 1, 32'hff, 32'h96, "deskew states after the stall");
     stream_loose[2] = 1'b0;
-    sample_zero(1'b1, 2, 100, "port 2 at 130 words of skew");
-    sample_zero(1'b1, 1, 100, "port 1 at 130 words of skew");
+    sample_zero(1'b1, 2, 100, "port 2 at 130 words of skew after the stall");
+    sample_zero(1'b1, 1, 100, "port 1 at 125 words of skew");
   endtask
 
   // two port gates and then a group gate closed in mid-traffic
@@ -1013,22 +1047,26 @@ module klaipeda_gbx_tb;
     marker_error[error_key(5, first + 2)] = symbol_errors(2, 3);
     marker_error[error_key(5, first + 3)] = symbol_errors(3, 6);
     marker_error[error_key(5, first + 4)] = symbol_errors(3, 7);
+    for (int offset = 0; offset < 3; offset++) begin
+      marker_error[error_key(6, first + offset)] = 120'd1 << (10 * (2 * offset + 1) + 3 * offset);
+    end
 
     while (current_period[2] < first + 1) begin
       cycles(8);
     end
     set_loose(1, 1'b1, 1'b1);
     while (current_period[0] < first + 6 || current_period[5] < first + 6) begin
-      poll_locked(4'b0101, "bad markers that must not end lock");
+      poll_locked(4'b1101, "bad markers that must not end lock");
       cycles(30);
     end
     await_clean(4'b1111, 1'b1, 10 * 512 * SERDES_PERIOD_NS);
     expect_restart(0, 0, 5'b11111, "single bad markers");
     expect_restart(1, 5'b00100, 5'b11111, "three bad markers in a row");
     expect_restart(2, 0, 5'b11111, "bad markers with a good one between");
-    expect_restart(3, 0, 5'b11111, "clean port");
+    expect_restart(3, 0, 5'b11111, "one bit wrong in three markers in a row");
     expect_register(0, 2, 32'hffff_ffff, 0, "single bad markers: STICKY");
     expect_register(2, 2, 32'hffff_ffff, 0, "broken runs of bad markers: STICKY");
+    expect_register(3, 2, 32'hffff_ffff, 0, "one bit wrong in three markers in a row: STICKY");
     expect_register(1, 2, 32'h3, 32'h1, "three bad markers: lane 0 lock lost");
   endtask
 
@@ -1570,6 +1608,14 @@ module klaipeda_gbx_tb;
       current_period[lane] = 0;
     end
 
+    // on the ports with those periods, the lower lane's offset is in the first candidate set and the upper
+    // lane's in the second, so that the lock time is checked for each set
+    if (test_name == "workload" && CANDIDATES < 10) begin
+      for (int lane = 0; lane < 6; lane++) begin
+        bit_offset[lane] = lane % 2 == 0 ? bit_offset[lane] % CANDIDATES : CANDIDATES + bit_offset[lane] % (10 - CANDIDATES);
+      end
+    end
+
     // the payload word after each marker repeats the fixed part, which a lane must ignore while it confirms.
     // the two lanes' copies start at different symbols, so they form no line marker
     if (test_name == "positions") begin
@@ -1588,13 +1634,24 @@ module klaipeda_gbx_tb;
       symbol_position[5] = symbol_position[4];
     end
 
-    // 120 words run, 130 never pair, a stall on 120 overruns, and lanes that lock a period apart
+    // port 0's lanes are 20 words apart while one of them is held in reset
+    if (test_name == "reset_serdes") begin
+      delay_words[1] = delay_words[0] + 20;
+    end
+
+    // 124 entries run and 125 never pair, both on one phase, a stall on 120 overruns, and lanes that lock a
+    // period apart
     if (test_name == "skew") begin
       marker_period = '{320, 320, 320, 320};
       delay_words[0] = random_below(5);
-      delay_words[1] = delay_words[0] + 120;
+      delay_words[1] = delay_words[0] + 124;
       delay_words[2] = random_below(5);
-      delay_words[3] = delay_words[2] + 130;
+      delay_words[3] = delay_words[2] + 125;
+      for (int lane = 1; lane < 4; lane += 2) begin
+        clock_phase[HRX_CLOCK + lane] = clock_phase[HRX_CLOCK + lane - 1];
+        bit_offset[lane] = bit_offset[lane - 1];
+        symbol_position[lane] = symbol_position[lane - 1];
+      end
       delay_words[4] = random_below(5);
       delay_words[5] = delay_words[4] + 120;
       delay_words[6] = 5;
