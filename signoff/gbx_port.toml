@@ -108,3 +108,11 @@ reason = "a fifo word is written before the Gray pointer that covers it, and is 
 what = "unread_input"
 names = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register bus is 32 bits wide and the port's widest register, AM_PERIOD, holds 20"
+
+# Synthesis simplifies the logic behind registers whose values from reset are limited (the aligner's found
+# column never exceeds the candidate count, and the line lock's state and counters keep to their encodings).
+# Compared register by register from arbitrary matching states, their next states differ, while the
+# equivalence run proves the netlist equal to the RTL from reset.
+[[retimed]]
+registers = ["u_aligner_0.*", "u_aligner_1.*", "u_line_lock.*"]
+reason = "synthesis uses the values these registers can reach from reset, which a comparison from matching start states can't follow; equivalence from reset holds"
