@@ -31,7 +31,8 @@ clock scripts are the project's own sign-off scripts in ``signoff/checks/``, run
      - high
      - Arm only when both lanes are locked, and start only on markers written within 124 entries of each other.
        Bench periods are at least 256 words.
-     - test=skew, test=reset_serdes, model test_no_start_at_125_entries
+     - test=skew (lanes on one phase 124 words apart pair with a DESKEW_SKEW of 124, and 125 apart never
+       start), test=reset_serdes, model test_no_start_at_125_entries
    * - R3
      - Rotating only to FEC lane 0 left the marker at symbol 0, 4 or 8 of a word, independently per lane. The upper
        lane then ran 4 or 8 symbols off its partner in 2 of 3 lock-ups.
@@ -57,21 +58,24 @@ clock scripts are the project's own sign-off scripts in ``signoff/checks/``, run
      - high
      - Overrun detection, and a restart on overrun, a wrong pair, a loss of lock or a closed gate, which empties
        both rings and sets a sticky bit.
-     - test=skew, test=reset_serdes, model test_overrun_on_a_stall and test_pair_mismatch
+     - test=skew, test=reset_serdes (a 1 us reset of one lane at 20 words of skew), model
+       test_overrun_on_a_stall and test_pair_mismatch
    * - R7
      - After a stall the ltx FIFO read stale entries and stayed one word from the wrap until a reset. The htx FIFO did
        the same after a loss of line lock.
      - high
      - A deskew restart resets ``gbx_ltx_fifo`` and a loss of line lock resets ``gbx_htx_fifo``, each through its
        carried reset.
-     - test=reset_serdes
+     - test=reset_serdes, test=gate (a closed gate runs the ltx FIFO dry, and the stream after the restart is
+       checked)
    * - R8
      - A core reset after the header of a three-word write. One data word was taken and the third was decoded as a
        header, and a cut response left the receiver out of step.
      - high
      - ``last`` on both streams. After a core reset the decoder drops input through the next word marked last, and
        ``cfg_in_ready`` falls as soon as the reset is asserted.
-     - test=reset_core, test=cfg
+     - test=reset_core (a reset just after the header of a three-word write whose data words look like headers,
+       and a reset that cuts a response), test=cfg
    * - R9
      - A port's gate closed under traffic with its group gate open. The port's output register froze with valid high
        and its band kept writing the same word into the rings.
@@ -115,7 +119,8 @@ clock scripts are the project's own sign-off scripts in ``signoff/checks/``, run
      - The search dwells on a set for a period plus one word. The sighting is the first marker and one confirmation
        gives lock.
      - model test_period_170_at_five_candidates and the lock-time tests; test=workload at the RTL's 5
-       candidates, with marker periods of 340, 425 and 510 words (multiples of 85) and the lock-time check
+       candidates, with marker periods of 340, 425 and 510 words (multiples of 85), one lane of each such port
+       in each candidate set, and the lock-time check
    * - R15
      - Both host lanes numbered their FEC lanes 0 to 3, so the host-bound path could not tell the lane order.
      - medium
@@ -132,7 +137,7 @@ clock scripts are the project's own sign-off scripts in ``signoff/checks/``, run
      - high
      - A marker is good with at most 2 of 8 fixed symbols wrong (4 of 16 on the line), and only three bad markers in
        a row end the lock. A bad marker that does not end it is still flagged.
-     - test=marker_errors, model marker error tests
+     - test=marker_errors (one lane with a single wrong bit in three markers in a row), model marker error tests
    * - S3
      - The first packet after a core reset was discarded with no response, so the user could not tell that it was
        lost.
