@@ -2,25 +2,16 @@
 # the landing checks; each step's log is kept under build/ci/
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-
-passed=0
-failed=0
-failures=""
 
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name ($((SECONDS - start)) s)"
-        tail -n 20 "build/ci/$name.log"
-    fi
+    local verdict=PASS
+    "$@" > "build/ci/$name.log" 2>&1 || verdict=FAIL
+    echo "$verdict  $name ($((SECONDS - start)) s)" | tee "build/ci/$name.result"
 }
 
 # a sign-off run passes with OPEN or PARTIAL, whose exit status is 0
@@ -39,22 +30,64 @@ floorplan_check_rejects_bad_input() {
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 port_def=build/gbx_port/results/asap7/gbx_port/base/3_place.def
 
-step model make model
-step lock signoff lock
-step bench_port signoff_step signoff/gbx_port.toml --only lock,design,bench,mutants --out build/ci/bench_port
-step bench_top signoff_step signoff/klaipeda_gbx.toml --only lock,design,bench,mutants --out build/ci/bench_top
-step xcheck make xcheck
-step synth make synth
-step equiv make equiv
-step place_port make place-gbx_port
-step check_place_port make check-place-gbx_port
-step check_floorplan_port make check-floorplan-gbx_port
-step check_floorplan_bad_input floorplan_check_rejects_bad_input
-step early_port signoff_step signoff/gbx_port.toml --early "$port_def" --out build/ci/early_port
-step early_top signoff_step signoff/klaipeda_gbx.toml --early build/klaipeda_gbx/synth.v -D port_views= --out build/ci/early_top
+# The two testbench lanes and the flow lane run side by side. The sign-off runs read only the sources,
+# and make runs in the flow lane alone, so the lanes share no output. Each sign-off run gets a little
+# under half of the cores, because the flow lane keeps about two busy on average.
+cores=$(nproc)
+BENCH_CORES=${BENCH_CORES:-$((cores > 6 ? cores / 2 - 1 : 2))}
 
+bench_port_lane() {
+    step bench_port signoff_step signoff/gbx_port.toml --only lock,design,bench,mutants,coverage \
+        -j "$BENCH_CORES" --out build/ci/bench_port
+}
+
+bench_top_lane() {
+    step bench_top signoff_step signoff/klaipeda_gbx.toml --only lock,design,bench,mutants,coverage \
+        -j "$BENCH_CORES" --out build/ci/bench_top
+}
+
+flow_lane() {
+    step model make model
+    step lock signoff lock
+    step xcheck make xcheck
+    step synth make synth
+    step equiv make equiv
+    step early_top signoff_step signoff/klaipeda_gbx.toml --early build/klaipeda_gbx/synth.v -D port_views= \
+        --out build/ci/early_top
+    step place_port make place-gbx_port
+    step equiv_place make equiv-place
+    step check_place_port make check-place-gbx_port
+    step check_floorplan_port make check-floorplan-gbx_port
+    step check_floorplan_bad_input floorplan_check_rejects_bad_input
+    step early_port signoff_step signoff/gbx_port.toml --early "$port_def" --out build/ci/early_port
+}
+
+# the lanes named on the command line, else all three
+start=$SECONDS
+for lane in ${@:-bench_port bench_top flow}; do
+    "${lane}_lane" &
+done
+wait
+
+# summary, in the order the steps ended
+passed=0
+failed=0
+failures=""
+for result in $(ls -tr build/ci/*.result); do
+    name=$(basename "$result" .result)
+    if grep -q '^PASS' "$result"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name"
+        tail -n 20 "build/ci/$name.log"
+    fi
+done
+
+echo "total $((SECONDS - start)) s"
 if [ $failed -ne 0 ]; then
     echo "failed:$failures"
 fi
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -gt 0 ]

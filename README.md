@@ -56,15 +56,18 @@ The picture is the routed top, drawn by `flow/picture.tcl` from the final DEF (`
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`): the reference model's tests, the lock, design, bench and mutant
-checks of the sign-off command on both levels, the four-state check, synthesis, equivalence of the port's netlist
-with its RTL, the port's placement with its placement and floorplan checks, and the early sign-off of both levels. It
-ends with a line `N passed, N failed`.
+The test command is `make ci` (run by `.ci/run`): the reference model's tests, the lock, design, bench, mutant and
+coverage checks of the sign-off command on both levels, the four-state check, synthesis, equivalence of the port's
+netlist with its RTL, the port's placement with its placement and floorplan checks, equivalence of the placed port
+with its RTL in function mode, and the early sign-off of both levels. The testbench checks of each level run beside
+the flow in lanes of their own, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line
+`N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesizes both levels into `build/<level>/synth.v` |
 | `make equiv` | proves the port's netlist equal to its RTL |
+| `make equiv-place` | proves the placed port's netlist equal to its RTL, with the test inputs held low |
 | `make place` | floorplan, scan swap and stitching, placement of both levels |
 | `make signoff` | both levels to GDS and the full sign-off run of each (outside CI) |
 | `make model` | the reference model's tests |
