@@ -31,19 +31,21 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 port_def=build/gbx_port/results/asap7/gbx_port/base/3_place.def
 
 # The two testbench lanes and the flow lane run side by side. The sign-off runs read only the sources,
-# and make runs in the flow lane alone, so the lanes share no output. Each sign-off run gets a little
-# under half of the cores, because the flow lane keeps about two busy on average.
+# and make runs in the flow lane alone, so the lanes share no output. The top's lane has about a third
+# more to simulate than the port's, so it gets half of the cores and the port's lane a third, and the
+# flow lane keeps about two busy.
 cores=$(nproc)
-BENCH_CORES=${BENCH_CORES:-$((cores > 6 ? cores / 2 - 1 : 2))}
+TOP_BENCH_CORES=${TOP_BENCH_CORES:-$((cores / 2 > 2 ? cores / 2 : 2))}
+PORT_BENCH_CORES=${PORT_BENCH_CORES:-$((cores / 3 > 2 ? cores / 3 : 2))}
 
 bench_port_lane() {
     step bench_port signoff_step signoff/gbx_port.toml --only lock,design,bench,mutants,coverage \
-        -j "$BENCH_CORES" --out build/ci/bench_port
+        -j "$PORT_BENCH_CORES" --out build/ci/bench_port
 }
 
 bench_top_lane() {
     step bench_top signoff_step signoff/klaipeda_gbx.toml --only lock,design,bench,mutants,coverage \
-        -j "$BENCH_CORES" --out build/ci/bench_top
+        -j "$TOP_BENCH_CORES" --out build/ci/bench_top
 }
 
 flow_lane() {
