@@ -70,6 +70,11 @@ package gbx_tb_pkg;
   int line_marker_bad [PORTS];
   int line_marker_symbols;
 
+  // line markers with one wrong bit, sent from a line receive release until the first real marker at least ten
+  // words later, and the time at which that marker was sent
+  bit line_near_markers [PORTS] = '{default: 1'b0};
+  realtime line_marker_time [PORTS];
+
   // checker control and status, streams 0 to 3 are the line ports and 4 to 11 the host lanes
   localparam int STREAMS = 12;
 

@@ -1180,6 +1180,41 @@ module klaipeda_gbx_tb;
     end
   endtask
 
+  // the line must lock one period after the first marker that follows the markers with a wrong bit, and not before
+  task automatic await_line_confirmation(string what);
+    logic [31:0] status;
+    logic [3:0] pending;
+    realtime asked;
+    realtime limit;
+    real due;
+    limit = $realtime + 3 * 256 * SERDES_PERIOD_NS;
+    pending = 4'b1111;
+    while (pending != 0 && $realtime < limit) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (!pending[port]) begin
+          continue;
+        end
+        read_register(port, 1, status);
+        asked = cfg_taken_time;
+        due = line_marker_time[port] + marker_period[port] * SERDES_PERIOD_NS;
+        // the register is sampled a few cycles after the request is taken, which the 30 ns allow for
+        if (status[2] && (line_near_markers[port] || asked < due - 30.0)) begin
+          fail($sformatf("%s: line %0d locked before the marker after the near markers was confirmed", what, port));
+          pending[port] = 1'b0;
+        end else if (status[2]) begin
+          pending[port] = 1'b0;
+        end else if (!line_near_markers[port] && asked > due + LOCK_PIPELINE_NS) begin
+          fail($sformatf("%s: line %0d not locked %0.1f ns after the marker that followed the near markers, bound %0.1f ns", what,
+                         port, asked - line_marker_time[port], due + LOCK_PIPELINE_NS - line_marker_time[port]));
+          pending[port] = 1'b0;
+        end
+      end
+    end
+    if (pending != 0) begin
+      fail($sformatf("%s: line not locked on ports %b within three marker periods", what, pending));
+    end
+  endtask
+
   task automatic check_lane_fields(int port, string what);
     logic [31:0] status;
     logic [31:0] wanted;
@@ -1262,15 +1297,16 @@ module klaipeda_gbx_tb;
       stream_may_stop[PORTS + lane] = 1'b1;
     end
 
-    // line positions alone, the line streams running on
+    // line positions alone, the line streams running on. the line searches through markers with one wrong bit
     for (int step = 1; step < 11; step++) begin
       for (int port = 0; port < PORTS; port++) begin
         loop_shift[port] = (loop_shift[port] + 1) % 24;
       end
       lrx_rst_n = '0;
       cycles(6);
+      line_near_markers = '{default: 1'b1};
       lrx_rst_n = '1;
-      await_line_lock(4'b1111, $sformatf("line position step %0d", step));
+      await_line_confirmation($sformatf("line position step %0d", step));
       for (int port = 0; port < PORTS; port++) begin
         check_lock_fields(port);
       end
