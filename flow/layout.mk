@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_THREADS ?= 4
+# the layout repeats exactly only at a fixed thread count
+LAYOUT_THREADS ?= 8
 LAYOUT_LEVELS = gbx_port klaipeda_gbx
 PICTURE_EXE ?= openroad
 

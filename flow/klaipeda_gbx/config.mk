@@ -64,7 +64,7 @@ CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS) $(CTS_LATENCY_ARGS) \
 	-buf_list "$(addsuffix _ASAP7_75t_L,$(CLOCK_BUFFERS))"
 export PRE_CTS_TCL = $(LEVEL_DIR)/macro_skew.tcl
-export MACRO_CLOCK_LEAD = -100
+export MACRO_CLOCK_LEAD = -40
 export PORT_INPUT_LEAD = -40
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(SDC_FILE)

@@ -6,8 +6,10 @@
 # is most crowded. The registers that take the ports' deskew words
 # straight from the port pins took another 2,400 on the global routes,
 # because the ports launch them at the same time through a short path.
-# Both are clocked ahead instead. The macros lead the input registers,
-# which write them.
+# Both are clocked ahead instead. A macro lead of 100 ps put the macros'
+# clock pins 124 ps before the ports' latest registers, over the 100 ps of
+# block-wide skew, so the macros now lead by as much as the input
+# registers, and hold repair pads the rest (about 1,600 more buffers).
 set block [ord::get_db_block]
 set macro_clocks {}
 set input_clocks {}
