@@ -331,8 +331,8 @@ top starts at about 18.5% of its rows.
      - about 18.5%
 
 Across, the die holds a core margin of 1.08 um, the host buffer strip (3.24 um), the port stack (112.428 um) and the
-column (31.86 um, with the line buffer strip and the east margin). Its height is four port heights and three 2.16 um channels, with up to
-0.192 um a port to bring the pins onto tracks, rounded up to whole rows, plus the two margins.
+column (31.86 um, with the line buffer strip and the east margin). Its height is four port heights and three 2.16 um
+channels, with up to 0.192 um a port to bring the pins onto tracks, rounded up to whole rows, plus the two margins.
 
 Clocking
 --------
@@ -381,6 +381,11 @@ Skew budget
 The block-wide core_clk skew limit is 100 ps. It is split as 25 ps between the trunk arrivals at the four partition
 clock pins and 70 ps inside a partition, which sums to 95 ps. The top's registers must fall inside the ports' window.
 The 70 ps design budget inside the port keeps 10 ps in hand against the 80 ps partition limit.
+
+The deskew macros' clock pins and the top's registers that take the ports' deskew words straight from the port pins
+are clocked 40 ps ahead of the others, which saves hold buffers at the column's most crowded pin edges. Every sink
+counts toward the skew limits, these included. A lead of 100 ps put the macros 124 ps before the ports' latest
+registers, so the lead is held at 40 ps.
 
 Gate enables
 ~~~~~~~~~~~~

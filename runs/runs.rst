@@ -128,3 +128,73 @@ runs that decided something are beside this table.
      - 0 (router), deck not run
      - about 2,035 of its own
      - top_route.rst
+   * - route-4
+     - gbx_port
+     - final, extracted; the same RTL and scripts as route-3, rebuilt after its database was lost
+     - +106.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,603
+     - signoff_whole.rst
+   * - route-3a
+     - klaipeda_gbx
+     - detailed route; port buffers, M6 and M7 at 5.4 um; stopped
+     -
+     -
+     -
+     - 226 edges over adjusted capacity
+     - 1,307 (router)
+     -
+     - top_route2.rst
+   * - route-3b
+     - klaipeda_gbx
+     - detailed route; M6 0.544 um at 10.8 um; extraction stopped on shorts
+     -
+     -
+     -
+     - 49 edges
+     - 468 (router)
+     -
+     - top_route2.rst
+   * - route-3c
+     - klaipeda_gbx
+     - detailed route; line buffers in the east strip
+     - +43.2 (global route)
+     -
+     - +12.4 (global route)
+     - 19 edges
+     - 302 (router)
+     -
+     - top_route2.rst
+   * - route-3e
+     - klaipeda_gbx
+     - final, extracted; straps off the ports' pins, three reroutes
+     - +74.0
+     - 0
+     - +11.4
+     - 19 edges
+     - 0 (router)
+     -
+     - top_route2.rst
+   * - route-4
+     - klaipeda_gbx
+     - final, extracted; trees placed between drivers and loads; whole sign-off run
+     - +74.6
+     - 0
+     - +11.3
+     - 11 edges
+     - 0 (router and deck)
+     - 2,287 of its own
+     - signoff_whole.rst
+   * - route-5
+     - klaipeda_gbx
+     - final, extracted; macros clocked 40 ps ahead; whole sign-off run
+     - +74.6
+     - 0
+     - +12.2
+     - 27 edges
+     - 0 (router)
+     - see signoff_whole.rst
+     - signoff_whole.rst
