@@ -309,7 +309,7 @@ Outline at RTL freeze
 The RTL was frozen with the outlines below, which the floorplan scripts derive from the cell area after the scan swap.
 The port meets its 58%. The top's own cells would fill a column of 21.6 um at 52%, but the bands need 31.8 um for
 the deskew registers, two macro stacks with their halos and the line buffer strip, so the column is 31.86 um and the
-top starts at about 18.5% of its rows.
+top starts at 16.4% of its 7,913 um2 of rows (floorplan check on the placed top).
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ top starts at about 18.5% of its rows.
      - 148.608
      - 471.690
      - 70,096.9
-     - about 18.5%
+     - 16.4%
 
 Across, the die holds a core margin of 1.08 um, the host buffer strip (3.24 um), the port stack (112.428 um) and the
 column (31.86 um, with the line buffer strip and the east margin). Its height is four port heights and three 2.16 um

@@ -6,10 +6,19 @@ with a 1.0 GHz core clock. It is built in two levels: the port partition `gbx_po
 times, and the top `klaipeda_gbx`, which holds the deskew buffer in sixteen 128x64 two-port macros, the deskew
 pointers, the configuration decoder, the six regional clock gates and the core clock trunk.
 
-**Status: not signed off.** Both levels are routed to GDS. The port has had one whole sign-off run (on a database one RTL change older than
-the current one) and the top has had a whole run and a run of the layout checks; neither ends in SIGNOFF PASS. Every
-open item stands in `signoff/pending` with its figure, and the list below gives the main ones. The figures come from
-the runs recorded in `runs/` on the RTL of commit 8bab079 and the layout scripts of commit ae451ab.
+**Status: the port partition is signed off; the top is not yet.** Both levels are routed to GDS with their views.
+The port's whole sign-off run ends in SIGNOFF PASS. The top's whole run passes every check of its own, and its
+`levels` check stays open until it is run again after the port's pass (see below). The project's own scripts all
+pass. The figures come from the whole runs on commit c99c62d, recorded in `runs/signoff_whole.rst` and
+`runs/signoff.csv`.
+
+The RTL is frozen at the RTL of commit 8bab079, which has not changed since. From here on an RTL change needs a
+reason from a report, a review finding or a failing test. The outlines are fixed with it:
+
+| Level | Outline (um) | Area (um2) |
+|---|---|---|
+| `gbx_port` | 112.428 x 115.560 | 12,992.2 |
+| `klaipeda_gbx` (die) | 148.608 x 471.690 | 70,096.9 |
 
 ![layout](doc/layout.png)
 
@@ -18,39 +27,43 @@ the runs recorded in `runs/` on the RTL of commit 8bab079 and the layout scripts
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | bench test=workload |
-| Port setup at SS, 1.0 GHz and 1.1294 ns | slack not negative | +106.7 ps (flow, extracted); sign-off slack 42 of 42 on the earlier database | runs/port_route.rst, route-3 and route-2 |
-| Port hold at FF | slack not negative | +6.3 ps | route-3 |
-| Top setup and hold, every mode and corner | slack not negative | **open**: -3.30 ns shift-mode reset path, -67 ps scan_out, -1.5 ps hold in shift | runs/top_route.rst |
-| Clock uncertainty and derates | 30 ps setup (300 scan), 10 ps hold, 5% OCV | in the SDC, sdc check PASS at both levels | sign-off sdc |
-| core_clk insertion | at most 595 ps | 433 ps worst, block-wide | flow report, top route-2 |
-| core_clk skew | 100 ps block-wide, 80 ps per level | **open**: 153.6 ps block-wide and 114.1 ps in the top by the own script (93.8 and 52.8 ps by the layout flow's report); port 68 ps | own script on route-2 and route-3 |
-| Trunk arrivals at the port clock pins | within 25 ps | 13.0 ps at SS (own script); 12.4 ps at SS, 9.7 ps at FF (flow report) | top route-2 |
-| SerDes clock insertion and skew | at most 350 ps and 80 ps | 227 ps and 44 ps | port route-2 |
-| Regional gate enables, setup and hold at SS and FF | not negative | met; worst hold slack 200.8 ps at FF | own script on top route-2 |
-| Standby power | at most 15% of sustained | 2.1% (2.53 of 118.1 mW of standard cells, TT) | own script on top route-2 and port route-3 |
+| Setup, every mode and corner | slack not negative | port +83.1 ps, top +74.6 ps (sign-off, worst of func and shift) | whole runs |
+| Hold, every mode and corner | slack not negative | port +5.6 ps, top +12.2 ps at FF (flow); flat across both levels +6.3 ps | whole runs, own flat timing |
+| Clock uncertainty and derates | 30 ps setup (300 scan), 10 ps hold, 5% OCV | in the SDC; sdc check passes at both levels | sign-off sdc |
+| core_clk insertion | at most 595 ps | 423.9 ps, block-wide | own clock script |
+| core_clk skew | 100 ps block-wide, 80 ps per level | 55.9 ps block-wide; 29.2 ps in each port, 51.7 ps in the top (macros included) | own clock script |
+| Trunk arrivals at the port clock pins | within 25 ps | 4.4 ps at SS | own trunk script |
+| SerDes clock insertion and skew | at most 350 ps and 80 ps | 249.4 ps and 10.9 ps worst | own clock script |
+| Regional gate enables, setup and hold at SS and FF | not negative | met; worst hold slack 180.0 ps at FF | own gate script |
+| Standby power | at most 15% of sustained | 2.0% (2.463 of 121.41 mW of standard cells, TT) | own standby script |
 | SLVT share | at most 32% | 0% at both levels | own script |
-| Starting utilization | 58% port, 52% top | 58.1% port; **21.7% top** | floorplan check |
-| Channels between ports | at most 10 um | 2.16 um | floorplan |
+| Starting utilization | 58% port, 52% top | 58.0% port; **16.4% top** (open) | floorplan |
+| Channels between ports | at most 10 um | 2.16 um | floorplan check |
 | Routing layers | M1-M6 port, M1-M7 top | as set | floorplan check |
-| Static IR drop | 1.5% per level | port 0.29%; **top 2.55%** | sign-off ir |
+| Static IR drop | 1.5% per level | port 0.26%, top 0.87% | sign-off ir |
+| Port buffers | a buffer at every switching port | every top port buffered | sign-off electrical |
 | Latency, host FIFO read to line FIFO write | at most 14 core cycles | within the bench's derived bound on the lagging lane | bench |
 | Marker lock at 5 candidates | at most 3 periods (plan), 6 (requirement) | within 3 periods in every run | bench |
-| Port cells (planned) | about 27,000 | **33,614** | synthesis |
-| Top cells of its own (planned) | about 15,000 | 7,359 | synthesis |
-| Coverage, lines and branches | at least 90% | top 98.4% and 96.3%; port 98.9% and 97.2% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | **top 25 of 30**, 16 of 20; port 26 of 30, **13 of 20** | sign-off mutants |
+| Port cells (planned) | about 27,000 | **33,685** (open) | synthesis |
+| Top cells of its own (planned) | about 15,000 | 7,339 | synthesis |
+| Coverage, lines and branches | at least 90% | port 98.9% and 97.2%, top 98.4% and 96.3% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | port 27 of 30 and 15 of 20, top 26 of 30 and 17 of 20 | sign-off mutants |
 
-Closed: the bench and its twelve runs, coverage, the throughput goal, equivalence of the port's netlist, the port's
-layout checks and timing, the trunk arrivals, insertion, SerDes clocks, gate enables, standby power and SLVT share,
-the scan shift through all 72 chains of the routed top and ports, and the routing and LVS of the top's second
-database.
+Closed: every sign-off check of the port, and every check of the top but `levels`; the own scripts for clock
+insertion and skew, trunk arrivals, SerDes clocks, gate enables, flat timing at SS, TT and FF, utilization, SLVT
+share, standby power and the scan shift through all 72 chains; equivalence of the synthesized and the placed port
+with the RTL; the mutant bars and coverage.
 
-Open, each in `signoff/pending`: the top's IR drop, its shift-mode and scan_out timing, its test_mode slew and
-unbuffered host and line ports, a DRC run on the top's second database, a whole sign-off run of the current port,
-gate-level runs on the current bench, two mutant bars, the top's starting utilization (the macro stacks set the
-column), the port's cell count, the block-wide core_clk skew by the own script, and flat timing at FF. The locked planned sizes (54,000
-and 30,000 cells) are twice the specification's 27,000 and 15,000, and the size check runs against the locked ones.
-Scan chains in the port's core domain hold 1,047 flip-flops against the aim of about 1,000.
+Open, each in `signoff/pending`:
+
+- the top's `levels` check, which needs the port's passing run on the same GDS, and which the top's whole run on
+  commit c99c62d read while the port's run was still going;
+- the top starts at 16.4% of its rows against 52%, because the bands need two macro stacks with their halos
+  and the line buffer strip, which the top's own cells do not fill;
+- the port synthesizes to 33,685 cells against about 27,000, most of it the flip-flop FIFO storage;
+- the locked planned sizes (54,000 cells for the port, 30,000 for the top) are twice the specification's 27,000 and
+  15,000, and the size check runs against the locked figures;
+- the port's core-domain scan chains hold 1,047 flip-flops against the aim of about 1,000.
 
 The picture is the routed top, drawn by `flow/picture.tcl` from the final DEF (`make final-klaipeda_gbx`).
 
