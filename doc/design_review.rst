@@ -88,8 +88,8 @@ clock scripts are the project's own sign-off scripts in ``signoff/checks/``, run
      - high
      - Enable registers are clocked from the balanced tree and placed beside the gates, with 425 ps left for the
        enable path at SS.
-     - the gate timing script on the routed top (worst hold slack 200.8 ps at FF, setup met at SS); the top's
-       skew script finds 114.1 ps inside the top, over the 80 ps limit, listed as open
+     - the gate timing script on the routed top (worst hold slack 180.0 ps at FF, setup met at SS) and the clock
+       script (51.7 ps of core_clk skew inside the top, macros included)
    * - R11
      - Outlines taken at 58% from the synthesized netlist. The scan swap put about 9,900 port flip-flops at 67% and
        the top at 57%.
@@ -102,15 +102,15 @@ clock scripts are the project's own sign-off scripts in ``signoff/checks/``, run
      - medium
      - The column width follows from 52% over the placeable area, and the share is reported. The utilization target
        rules where both can't hold, and the stacks of ports 1 and 2 move clear of the keep-out.
-     - floorplan check on the placed top: the stacks clear the keep-out, but the top starts at 21.7%, because
-       the macro stacks and not the cell area set the column width (listed as open)
+     - floorplan check on the placed top: the stacks clear the keep-out, but the top starts at 16.4%, because
+       the macro stacks and the line buffer strip, not the cell area, set the column width (listed as open)
    * - R13
      - Trunks 25 ps apart and 80 ps inside each port give 105 ps block-wide, over the 100 ps limit.
      - medium
      - A design budget of 70 ps inside the port and 25 ps on the trunks, with the top's registers inside the ports'
        window.
-     - the trunk script (13.0 ps between the port clock pins at SS) and the clock script on the routed levels,
-       which finds 153.6 ps block-wide, over the limit, listed as open
+     - the trunk script (4.4 ps between the port clock pins at SS) and the clock script on the routed levels
+       (55.9 ps block-wide, 29.2 ps in each port)
    * - R14
      - At 5 candidates with the set alternating every cycle, a period that is a multiple of 85 words brings every
        marker on one cycle parity, so one set is never searched. Waiting for two markers after the search also
