@@ -22,7 +22,7 @@ klaipeda_gbx,exceptions,12
 klaipeda_gbx,hold_slack_ns,0.011902
 klaipeda_gbx,max_delays_ns,1
 klaipeda_gbx,period_ns,1
-klaipeda_gbx,power_mw,149.635
+klaipeda_gbx,power_mw,235.735
 klaipeda_gbx,setup_slack_ns,0.074697
 klaipeda_gbx,synth_cells,7339
 klaipeda_gbx,timed_endpoints,19376

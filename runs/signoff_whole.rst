@@ -63,7 +63,13 @@ The whole run on route-5 (commit c99c62d) ends::
 
 The levels check reads the port's report when the top's run starts, and the port's second run, which had emptied
 its folder, was still going then. Run alone once the port had passed, the levels check passed. A second whole run
-of the top on the same database followed.
+of the top on the same database, on commit d1b4451, ends::
+
+   SIGNOFF PASS klaipeda_gbx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of that run equals the first one's except power, which now counts each port copy at its own run's
+21.5 mW (235.7 mW in all, 222.5 mW of it in the macros and the ports). The levels check counts 141,997 cells over
+both levels.
 
 .. list-table::
    :header-rows: 1

@@ -6,11 +6,11 @@ with a 1.0 GHz core clock. It is built in two levels: the port partition `gbx_po
 times, and the top `klaipeda_gbx`, which holds the deskew buffer in sixteen 128x64 two-port macros, the deskew
 pointers, the configuration decoder, the six regional clock gates and the core clock trunk.
 
-**Status: the port partition is signed off; the top is not yet.** Both levels are routed to GDS with their views.
-The port's whole sign-off run ends in SIGNOFF PASS. The top's whole run passes every check of its own, and its
-`levels` check stays open until it is run again after the port's pass (see below). The project's own scripts all
-pass. The figures come from the whole runs on commit c99c62d, recorded in `runs/signoff_whole.rst` and
-`runs/signoff.csv`.
+**Status: signed off.** Both levels are routed to GDS with their views, and the sign-off command ends in
+SIGNOFF PASS on each: `gbx_port` on commit c99c62d and `klaipeda_gbx` on commit d1b4451, both on the same layout.
+The project's own scripts all pass. The figures below come from those runs and the own scripts on the same
+databases, recorded in `runs/signoff_whole.rst` and `runs/signoff.csv`. Items that the specification asks for and
+the sign-off command does not judge stay open in `signoff/pending` (see below).
 
 The RTL is frozen at the RTL of commit 8bab079, which has not changed since. From here on an RTL change needs a
 reason from a report, a review finding or a failing test. The outlines are fixed with it:
@@ -28,7 +28,7 @@ reason from a report, a review finding or a failing test. The outlines are fixed
 |---|---|---|---|
 | Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | bench test=workload |
 | Setup, every mode and corner | slack not negative | port +83.1 ps, top +74.6 ps (sign-off, worst of func and shift) | whole runs |
-| Hold, every mode and corner | slack not negative | port +5.6 ps, top +12.2 ps at FF (flow); flat across both levels +6.3 ps | whole runs, own flat timing |
+| Hold, every mode and corner | slack not negative | port +5.6 ps, top +11.9 ps at FF (sign-off); flat across both levels +6.3 ps | whole runs, own flat timing |
 | Clock uncertainty and derates | 30 ps setup (300 scan), 10 ps hold, 5% OCV | in the SDC; sdc check passes at both levels | sign-off sdc |
 | core_clk insertion | at most 595 ps | 423.9 ps, block-wide | own clock script |
 | core_clk skew | 100 ps block-wide, 80 ps per level | 55.9 ps block-wide; 29.2 ps in each port, 51.7 ps in the top (macros included) | own clock script |
@@ -49,15 +49,13 @@ reason from a report, a review finding or a failing test. The outlines are fixed
 | Coverage, lines and branches | at least 90% | port 98.9% and 97.2%, top 98.4% and 96.3% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | port 27 of 30 and 15 of 20, top 26 of 30 and 17 of 20 | sign-off mutants |
 
-Closed: every sign-off check of the port, and every check of the top but `levels`; the own scripts for clock
+Closed: every sign-off check of both levels; the own scripts for clock
 insertion and skew, trunk arrivals, SerDes clocks, gate enables, flat timing at SS, TT and FF, utilization, SLVT
 share, standby power and the scan shift through all 72 chains; equivalence of the synthesized and the placed port
 with the RTL; the mutant bars and coverage.
 
 Open, each in `signoff/pending`:
 
-- the top's `levels` check, which needs the port's passing run on the same GDS, and which the top's whole run on
-  commit c99c62d read while the port's run was still going;
 - the top starts at 16.4% of its rows against 52%, because the bands need two macro stacks with their halos
   and the line buffer strip, which the top's own cells do not fill;
 - the port synthesizes to 33,685 cells against about 27,000, most of it the flip-flop FIFO storage;
@@ -74,7 +72,8 @@ coverage checks of the sign-off command on both levels, the four-state check, sy
 netlist with its RTL, the port's placement with its placement and floorplan checks, equivalence of the placed port
 with its RTL in function mode, and the early sign-off of both levels. The testbench checks of each level run beside
 the flow in lanes of their own, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line
-`N passed, N failed`.
+`N passed, N failed`. On commit 0e5a31b, in a fresh clone with an empty build folder and an empty HOME, it
+ended with 14 passed, 0 failed in 2,011 s, with the testbench lanes at three cores each beside a sign-off run.
 
 | Command | What it does |
 |---|---|
