@@ -118,6 +118,20 @@ in the top, macros included. Flat timing across both levels gave setup +74.6, +2
 +18.2 and +6.3 ps at SS, TT and FF. The floorplan check on the placed top fails its starting utilization (16.4% of
 7,913 um2 of rows against 52%), which stays open in ``signoff/pending``.
 
+Pictures
+--------
+
+``gbx_port_route.png`` and ``klaipeda_gbx_route.png`` beside this record are the routed port (route-4) and top
+(route-5), drawn by ``flow/picture.tcl`` from the final DEFs.
+
+Pending list
+------------
+
+After these runs ``signoff/pending`` holds only rows of the project's own keys, for targets that the sign-off
+command does not judge: the top's starting utilization (16.4% against 52%), the port's cell count (33,685 against
+about 27,000), the locked planned sizes that are twice the specification's, and the port's core scan chains of
+1,047 flip-flops against the aim of about 1,000.
+
 Not run
 -------
 
