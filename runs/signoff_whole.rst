@@ -132,6 +132,20 @@ command does not judge: the top's starting utilization (16.4% against 52%), the 
 about 27,000), the locked planned sizes that are twice the specification's, and the port's core scan chains of
 1,047 flip-flops against the aim of about 1,000.
 
+Surviving mutants
+-----------------
+
+The default draw leaves these survivors, which the bench can't reach within the specification:
+
+- port, all: one needs a marker period of 4 words or less (the least supported is 256), one changes a reset value
+  of words that the deskew never reads, and one shows only while a synchronizer settles under the core reset;
+- port, control: four change reset timing or writes that are overwritten before they are read, and one changes the
+  line fields of LOCK_STATUS only while the line searches, which the interface specification leaves open;
+- top, all: one needs a period of 5 words or less, one causes macro reads that no output uses, one shortens a reset
+  hold by two edges, and one lets a select register skip its reset value;
+- top, control: three. A second stall meant to fill the line transmit FIFO to 16 entries reached only 14 and was
+  not kept.
+
 Not run
 -------
 
