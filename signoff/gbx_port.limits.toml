@@ -32,3 +32,7 @@ uncertainty_ns = [0.010, 0.300]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 12992.2

@@ -68,3 +68,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_gbps"
 min = 849.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 70097.0
