@@ -141,36 +141,55 @@ final-gbx_port: $(PORT_RESULTS)/6_final.gds $(PORT_LOGS)/6_final_timing.log $(ca
 	@grep -h "^worst slack\|^tns" $(PORT_LOGS)/6_final_timing.log
 
 # The views are written in sessions of their own, one a corner for the
-# timing models and one a mode for the constraints.
-$(PORT_VIEWS)/gbx_port.lef: $(PORT_RESULTS)/6_final.gds flow/views.tcl \
-		$(foreach mode,$(PORT_MODES),constraints/gbx_port/$(mode).sdc)
-	mkdir -p $(PORT_VIEWS)
-	for corner in $(PORT_CORNERS); do \
-		$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_KIND=timing VIEW_CORNER=$$corner VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/gbx_port/func.sdc \
-			VIEWS_DIR=$(PORT_VIEWS); \
-		test -s $(PORT_VIEWS)/gbx_port_$$corner.lib || exit 1; \
-	done
-	for mode in $(PORT_MODES); do \
-		$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-			VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/gbx_port/$$mode.sdc \
-			VIEWS_DIR=$(PORT_VIEWS); \
-		test -s $(PORT_VIEWS)/gbx_port_$$mode.sdc || exit 1; \
-	done
-	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/gbx_port.gds
-	cp $(PORT_RESULTS)/6_final.v $(PORT_VIEWS)/gbx_port.v
-	cp $(PORT_RESULTS)/6_final.spef $(PORT_VIEWS)/gbx_port.spef
-	test -s $(PORT_VIEWS)/gbx_port.lef
+# timing model and the parasitics and one a mode for the constraints. The
+# constraint sessions read the slow corner's parasitics, so they run last.
+# The SDCs source the sign-off helper, which is read as a prerequisite.
+SDC_HELPER ?= /opt/signoff/sdc.tcl
+view_files = $(addprefix $(2)/$(1),.gds .lef .v $(foreach corner,$(3),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(4),_$(mode).sdc))
 
-views-gbx_port: $(PORT_VIEWS)/gbx_port.lef
+# $(call views_level,LEVEL,RESULTS,VIEWS,CORNERS,MODES,PREREQUISITES)
+define views_level
+$(call view_files,$(1),$(3),$(4),$(5)) &: $(2)/6_final.odb $(2)/6_final.gds flow/views.tcl flow/wire_rc.tcl \
+		flow/$(1)/config.mk $(SDC_HELPER) $(foreach mode,$(5),constraints/$(1)/$(mode).sdc) $(6)
+	rm -f $(call view_files,$(1),$(3),$(4),$(5))
+	mkdir -p $(3)
+	for corner in $(4); do \
+		$$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+			VIEW_KIND=timing VIEW_CORNER=$$$$corner VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/$(1)/func.sdc \
+			VIEWS_DIR=$(3) || exit 1; \
+	done
+	for mode in $(5); do \
+		$$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$mode \
+			VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$$$$mode VIEW_SDC=$(CURDIR)/constraints/$(1)/$$$$mode.sdc \
+			VIEWS_DIR=$(3) || exit 1; \
+	done
+	cp $(2)/6_final.gds $(3)/$(1).gds
+	cp $(2)/6_final.v $(3)/$(1).v
+	for view in $(call view_files,$(1),$(3),$(4),$(5)); do \
+		test -s $$$$view || { echo "$$$$view is missing or empty" >&2; exit 1; }; \
+	done
+	! grep -n "^ *source\|at_mean_arrival\|mean_clock_arrival" $(foreach mode,$(5),$(3)/$(1)_$(mode).sdc)
+endef
+
+PORT_VIEW_FILES = $(call view_files,gbx_port,$(PORT_VIEWS),$(PORT_CORNERS),$(PORT_MODES))
+$(eval $(call views_level,gbx_port,$(PORT_RESULTS),$(PORT_VIEWS),$(PORT_CORNERS),$(PORT_MODES),))
+
+views-gbx_port: $(PORT_VIEW_FILES)
 
 # The port as the top sees it. Each corner's timing view is written in a
 # session of its own: with several corners loaded, every view gets the
 # slow corner's clock-to-output.
-$(PORT_RESULTS)/gbx_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
+PORT_ABSTRACT_FILES = $(addprefix $(PORT_RESULTS)/gbx_port,.lef _slow.lib _typical.lib _fast.lib)
+
+$(PORT_ABSTRACT_FILES) &: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb flow/abstract.tcl flow/wire_rc.tcl \
+		flow/gbx_port/config.mk constraints/gbx_port/func.sdc $(SDC_HELPER)
 	for corner in slow typical fast; do \
 		$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 			ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
+	done
+	for view in $(PORT_ABSTRACT_FILES); do \
+		test -s $$view || { echo "$$view is missing or empty" >&2; exit 1; }; \
 	done
 
 # Clock tree, routing, the final stage and the views of the top, as for
@@ -232,27 +251,12 @@ final-klaipeda_gbx: $(TOP_RESULTS)/6_final.gds $(TOP_LOGS)/6_final_timing.log $(
 	@grep -h "^worst slack\|^tns" $(TOP_LOGS)/6_final_timing.log
 	@grep -h $(top_trunk_lines) $(TOP_LOGS)/6_final_trunks.log
 
-$(TOP_VIEWS)/klaipeda_gbx.lef: $(TOP_RESULTS)/6_final.gds flow/views.tcl \
-		$(foreach mode,$(TOP_MODES),constraints/klaipeda_gbx/$(mode).sdc)
-	mkdir -p $(TOP_VIEWS)
-	for corner in $(TOP_CORNERS); do \
-		$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_KIND=timing VIEW_CORNER=$$corner VIEW_MODE=func \
-			VIEW_SDC=$(CURDIR)/constraints/klaipeda_gbx/func.sdc VIEWS_DIR=$(TOP_VIEWS); \
-		test -s $(TOP_VIEWS)/klaipeda_gbx_$$corner.lib || exit 1; \
-	done
-	for mode in $(TOP_MODES); do \
-		$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-			VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$$mode \
-			VIEW_SDC=$(CURDIR)/constraints/klaipeda_gbx/$$mode.sdc VIEWS_DIR=$(TOP_VIEWS); \
-		test -s $(TOP_VIEWS)/klaipeda_gbx_$$mode.sdc || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/klaipeda_gbx.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/klaipeda_gbx.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/klaipeda_gbx.spef
-	test -s $(TOP_VIEWS)/klaipeda_gbx.lef
+# The top's sessions read the port's abstract at each corner, as its
+# layout did.
+TOP_VIEW_FILES = $(call view_files,klaipeda_gbx,$(TOP_VIEWS),$(TOP_CORNERS),$(TOP_MODES))
+$(eval $(call views_level,klaipeda_gbx,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_CORNERS),$(TOP_MODES),$(PORT_ABSTRACT_FILES)))
 
-views-klaipeda_gbx: $(TOP_VIEWS)/klaipeda_gbx.lef
+views-klaipeda_gbx: $(TOP_VIEW_FILES)
 
 # Checks on a level right after global placement: unconstrained endpoints,
 # constraint queries that match nothing, macro placement and supply pins.
