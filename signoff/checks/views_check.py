@@ -120,7 +120,7 @@ def main():
         difference = views - flat
         print("  %-6s %-6s %-20s %10.1f %10.1f %+10.1f" % (corner, check, GROUPS[group], views, flat, difference))
         if worst is None or abs(difference) > abs(worst[0]):
-            worst = (difference, corner, check, group)
+            worst = (difference, corner, check, GROUPS[group])
     judged = [row for row in clock_rows if row[3] not in BOUNDS]
     bounds = [row for row in clock_rows if row[3] in BOUNDS]
     failed_groups = [row for row in judged if abs(row[4] - row[5]) > args.tolerance]
@@ -142,8 +142,6 @@ def main():
         corner, check, selection, group, views, flat = largest
         if abs(views - flat) > abs(worst[0]):
             worst = (views - flat, corner, check, "%s, group %s" % (GROUPS[selection], group))
-    if len(worst[3]) < 5:
-        worst = worst[:3] + (GROUPS[worst[3]],)
     difference, corner, check, paths = worst
     figure = "views against flat: largest difference %+.1f ps, %s at %s, paths %s" % (difference, check, corner,
                                                                                            paths)
