@@ -95,6 +95,55 @@ package gbx_tb_pkg;
   bit counting;
   longint counted_words [PORTS];
 
+  // core-cycle latency from the hrx FIFO read to the ltx FIFO write, less the deskew hold
+  localparam int LATENCY_LIMIT = 14;
+
+  typedef struct packed {
+    logic [119:0] data;
+    longint       time_fs;
+  } host_read_t;
+
+  typedef struct packed {
+    logic [239:0] word;
+    longint       time_fs;
+    longint       origin_fs_0;
+    longint       origin_fs_1;
+    int           hold_0;
+    int           hold_1;
+  } pair_read_t;
+
+  int latency_hrx_probes;
+  int latency_ring_probes;
+  int latency_ltx_probes;
+  host_read_t host_reads [HOST_LANES][$];
+  longint ring_write_fs [HOST_LANES][128];
+  longint ring_origin_fs [HOST_LANES][128];
+  logic [119:0] ring_data [HOST_LANES][128];
+  pair_read_t pair_reads [PORTS][$];
+  longint latency_gap_fs [PORTS];
+  int latency_worst [PORTS];
+  longint latency_samples [PORTS];
+  longint latency_dropped [PORTS];
+  int latency_histogram [PORTS][32];
+
+  function automatic longint now_fs();
+    return longint'($realtime * 1.0e6);
+  endfunction
+
+  function automatic int core_cycles_between(longint from_fs, longint to_fs);
+    return $rtoi((to_fs - from_fs) / (clock_period[CORE_CLOCK] * 1.0e6) + 0.5);
+  endfunction
+
+  // which port or lane a probe serves, from the instance name of the block it is bound into
+  function automatic int instance_digit(string path, string prefix);
+    for (int index = 0; index + prefix.len() < path.len(); index++) begin
+      if (path.substr(index, index + prefix.len() - 1) == prefix) begin
+        return path[index + prefix.len()] - "0";
+      end
+    end
+    return -1;
+  endfunction
+
   int errors;
   bit verbose;
 

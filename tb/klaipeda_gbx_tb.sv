@@ -620,6 +620,41 @@ module klaipeda_gbx_tb;
         $display("ltx %0d: %0d starts, longest start latency %0.3f ns (bound %0.3f ns)", port, stream_starts[port], stream_latency_max[port], latency_bound_ns);
       end
     end
+    report_latency_cycles();
+  endtask
+
+  task automatic report_latency_cycles();
+    int worst;
+    string spread;
+    if (latency_hrx_probes != 8 || latency_ring_probes != 4 || latency_ltx_probes != 4) begin
+      $display("latency in core cycles not measured: probes in %0d of 8 hrx FIFOs, %0d of 4 deskew bands and %0d of 4 ltx FIFOs, as in a netlist",
+               latency_hrx_probes, latency_ring_probes, latency_ltx_probes);
+      return;
+    end
+    worst = -1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (latency_samples[port] == 0) begin
+        if (stream_good_words[port] > 0) begin
+          fail($sformatf("latency: ltx %0d carried %0d words, and none was traced from its hrx FIFO read (%0d not traced)", port,
+                         stream_good_words[port], latency_dropped[port]));
+        end
+        continue;
+      end
+      spread = "";
+      for (int cycles = 0; cycles < 32; cycles++) begin
+        if (latency_histogram[port][cycles] > 0) begin
+          spread = {spread, $sformatf(" %0d:%0d", cycles, latency_histogram[port][cycles])};
+        end
+      end
+      $display("ltx %0d: %0d host words traced, worst %0d core cycles from hrx FIFO read to ltx FIFO write less deskew hold (limit %0d), %0d not traced; cycles:words%s",
+               port, latency_samples[port], latency_worst[port], LATENCY_LIMIT, latency_dropped[port], spread);
+      if (latency_worst[port] > worst) begin
+        worst = latency_worst[port];
+      end
+    end
+    if (worst >= 0) begin
+      $display("FIGURE latency_cycles %0d", worst);
+    end
   endtask
 
   // sustained traffic on every port, which also gives the activity for power
@@ -1618,7 +1653,8 @@ module klaipeda_gbx_tb;
     // the lagging lane's marker word is captured one SerDes period after launch and seen in the core after a
     // two-flop pointer synchronizer (3 core cycles), then has 14 core cycles to the line FIFO. The line FIFO
     // starts on its second word (a SerDes period and a core cycle later) and its synchronizer, start and output
-    // register add 5 ltx periods.
+    // register add 5 ltx periods. The probes count the core cycles alone; this bound stays for the two FIFO
+    // crossings and the line FIFO's start, and for netlists, which have no probes.
     latency_bound_ns = 7.0 * SERDES_PERIOD_NS + 18.0 * core_period_ns;
 
     // phases in steps of a 32nd of a period keep the number of distinct edge times small
