@@ -184,6 +184,14 @@ Latency
 From the host FIFO read to the line FIFO write, a word takes at most 14 core cycles, not counting the time it is held
 in a ring for deskew. The stages are listed in the specification, section Latency.
 
+The count is taken in ``core_clk`` edges. It starts at the edge that loads a host word into the read register of
+``gbx_hrx_fifo`` and ends at the edge that writes the line word carrying it into ``gbx_ltx_fifo``. An aligned word is
+shifted out of two consecutive host words, and is counted from the read of the first of them, so the wait for the
+second is included. The deskew hold is the number of edges from the macro write of the word's ring entry to its
+macro read, less one, because an entry can be read on the edge after its write at the earliest. A word read from
+its ring on that edge is counted with no hold. Each line word carries one word of each host lane, and each of the
+two is counted on its own.
+
 Clocks and resets
 -----------------
 
