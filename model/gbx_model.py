@@ -176,6 +176,12 @@ class MarkerLock:
         self.events = []
         self._search()
 
+    def restart(self):
+        # an lrx or hrx FIFO reset or overflow: back to search, with no pair across the gap. the fields of
+        # the last sighting are kept
+        self.previous = None
+        self._search()
+
     def _search(self):
         # every return to search starts again at the first candidate set
         self.state = "search"
@@ -281,11 +287,19 @@ class HostAligner(MarkerLock):
 class LineLock(MarkerLock):
     def __init__(self, period):
         super().__init__(period, LINE_FIXED, LINE_TOLERANCE, LINE_SYMBOLS, [[0]], 1)
+
+    def reset(self):
+        super().reset()
         self.swapped = False
 
     def _sighted(self, pair, start):
         follower = bits_to_symbols(pair[start + 16 * SYMBOL_BITS:start + 17 * SYMBOL_BITS])[0]
         self.swapped = bool(follower & 0b100)
+
+    def status_bits(self):
+        # LOCK_STATUS bits 8:2. only a sighting loads the position and lane order, so they read the last
+        # sighting's values while the line searches, and zero when there was none since the core reset
+        return (int(self.locked) << 2) | (int(self.swapped) << 3) | (self.symbol_position() << 4)
 
 
 def run_lane(aligner, words):

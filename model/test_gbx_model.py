@@ -366,6 +366,66 @@ def test_single_bad_marker_keeps_the_pair(rng):
     assert result.restarts == [] and result.deskew.state == "running"
 
 
+def near_line_markers(count, rng):
+    # the fixed part with one wrong bit, back to back, which no exact search takes
+    words = []
+    for k in range(count):
+        symbols = np.concatenate([line_marker_block()[:16], line_marker_block()[:8]])
+        symbols[k % 16] ^= 1 << (k % 10)
+        symbols[16 + k % 8] ^= 1 << (k % 10)
+        words.append(symbols_to_word(symbols))
+    return words
+
+
+def locked_line(rng, rotation, swapped):
+    _, _, result = line_path(rng, periods=6)
+    words = swap_line_lanes(result.line_words) if swapped else result.line_words
+    words = rotate_line_stream(words, rotation, rng)
+    lock = LineLock(PERIOD)
+    for word in words[:3 * PERIOD]:
+        lock.step(word)
+    assert lock.locked
+    return lock, words
+
+
+def test_line_fields_zero_before_any_sighting(rng):
+    lock = LineLock(PERIOD)
+    for word in near_line_markers(40, rng):
+        lock.step(word)
+        assert lock.status_bits() == 0
+
+
+@pytest.mark.parametrize("rotation,swapped", [(13, True), (5, False)])
+def test_line_fields_hold_the_last_sighting_while_searching(rng, rotation, swapped):
+    lock, _ = locked_line(rng, rotation, swapped)
+    held = (int(swapped) << 3) | (rotation << 4)
+    assert lock.status_bits() == held | 0b100
+    lock.restart()
+    for word in near_line_markers(2 * PERIOD, rng):
+        lock.step(word)
+        assert lock.state == "search"
+        assert lock.status_bits() == held
+
+
+def test_line_fields_follow_a_new_sighting_before_lock(rng):
+    lock, _ = locked_line(rng, 13, True)
+    lock.restart()
+    _, _, result = line_path(rng, periods=4)
+    words = rotate_line_stream(result.line_words, 7, rng)
+    for word in words[:PERIOD]:
+        lock.step(word)
+        if lock.state == "confirm":
+            break
+    assert lock.state == "confirm"
+    assert lock.status_bits() == 7 << 4
+
+
+def test_core_reset_clears_the_line_fields(rng):
+    lock, _ = locked_line(rng, 13, True)
+    lock.reset()
+    assert lock.status_bits() == 0
+
+
 def test_cases_match_the_generator(tmp_path, monkeypatch):
     monkeypatch.setattr(sys, "argv", ["make_cases.py", "--out", str(tmp_path)])
     make_cases.main()
