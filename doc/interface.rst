@@ -523,6 +523,12 @@ Port registers (target p):
      - bit 0 lane 0 lock lost, 1 lane 1 lock lost, 2 line lock lost, 3 hrx 0 overflow, 4 hrx 1 overflow, 5 lrx
        overflow, 6 ltx overflow, 7 ltx underflow, 8 htx overflow, 9 htx underflow
 
+The fields of ``LOCK_STATUS`` that a sighting sets (the line's lane order and marker position in bits 8:3, and each
+host lane's bit offset and symbol position in bits 24:9) are loaded by a sighting and by nothing else. While a lane
+or the line searches, and from a sighting until it is confirmed, they read the values of its latest sighting since
+the core reset, or zero if there was none. A loss of lock, an hrx or lrx reset and a FIFO overflow leave them
+unchanged. A core reset clears them.
+
 Unused bits read as zero and ignore writes. A write to a read-only register has no effect and answers OK. Writing 1
 to a sticky bit clears it, and an event in the same cycle as the clear keeps the bit set. A write to ``AM_PERIOD``
 takes effect at the next expected marker, so a locked lane may lose lock if the period changes. A write to

@@ -47,6 +47,7 @@ module klaipeda_gbx_tb;
   logic [71:0] scan_out;
 
   realtime hrx_release_time [8];
+  logic [5:0] line_fields_held [PORTS];
   bit release_soon;
   bit lane_lock_late [8];
   int release_extra_periods [8];
@@ -793,6 +794,10 @@ module klaipeda_gbx_tb;
     expect_reset_response(request);
     expect_no_response(40);
 
+    // read first, because the line can't sight a marker until the lanes lock again
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(port, 1, 32'h1fc, 0, "line fields of LOCK_STATUS after a core reset");
+    end
     expect_register(TOP, 0, 32'hffff_ffff, 32'h3f, "GATE_ENABLE after a core reset");
     expect_register(TOP, 2, 32'hffff_ffff, 0, "DESKEW_RESTART after a core reset");
     expect_register(TOP, 1, 32'hffff_ffff, 0, "DESKEW_STATE after a core reset");
@@ -885,6 +890,10 @@ module klaipeda_gbx_tb;
     if (status[lane] || !status[1 - lane]) begin
       fail($sformatf("hrx %0d in reset: LOCK_STATUS %h, expected only the other lane locked", lane, status));
     end
+    if (status[9 + 8 * lane +: 4] != bit_offset[lane] || status[13 + 8 * lane +: 4] != symbol_position[lane]) begin
+      fail($sformatf("hrx %0d in reset: LOCK_STATUS %h, expected the lane's last offset %0d and symbol position %0d", lane, status,
+                     bit_offset[lane], symbol_position[lane]));
+    end
     cycles(int'(1000.0 / core_period_ns) - 60);
     #(random_below(1000) / 1000.0);
     hrx_rst_n[lane] = 1'b1;
@@ -898,8 +907,8 @@ module klaipeda_gbx_tb;
     sample_zero(1'b0, 2, 20, "lrx 1 in reset");
     sample_zero(1'b0, 3, 20, "lrx 1 in reset");
     read_register(1, 1, status);
-    if (status[2]) begin
-      fail("lrx 1 in reset: line lock still shown");
+    if (status[2] || status[8:3] != {5'(loop_shift[1]), loop_swap[1]}) begin
+      fail($sformatf("lrx 1 in reset: LOCK_STATUS %h, expected the line unlocked with its last position %0d", status, loop_shift[1]));
     end
     #(random_below(1000) / 1000.0);
     lrx_rst_n[1] = 1'b1;
@@ -1232,6 +1241,11 @@ module klaipeda_gbx_tb;
         read_register(port, 1, status);
         asked = cfg_taken_time;
         due = line_marker_time[port] + marker_period[port] * SERDES_PERIOD_NS;
+        // still sending near markers when the answer came, so the register was read before any sighting
+        if (line_near_markers[port] && status[8:3] != line_fields_held[port]) begin
+          fail($sformatf("%s: line %0d searching, LOCK_STATUS shows position %0d swapped %0d, expected the last sighting's %0d and %0d",
+                         what, port, status[8:4], status[3], line_fields_held[port][5:1], line_fields_held[port][0]));
+        end
         // the register is sampled a few cycles after the request is taken, which the 30 ns allow for
         if (status[2] && (line_near_markers[port] || asked < due - 30.0)) begin
           fail($sformatf("%s: line %0d locked before the marker after the near markers was confirmed", what, port));
@@ -1334,10 +1348,12 @@ module klaipeda_gbx_tb;
 
     // line positions alone, the line streams running on. the line searches through markers with one wrong bit
     for (int step = 1; step < 11; step++) begin
-      for (int port = 0; port < PORTS; port++) begin
-        loop_shift[port] = (loop_shift[port] + 1) % 24;
-      end
       lrx_rst_n = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        line_fields_held[port] = {5'(loop_shift[port]), loop_swap[port]};
+        loop_shift[port] = (loop_shift[port] + 1) % 24;
+        loop_swap[port] = (step + port) % 2;
+      end
       cycles(6);
       line_near_markers = '{default: 1'b1};
       lrx_rst_n = '1;
