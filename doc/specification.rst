@@ -334,6 +334,67 @@ Across, the die holds a core margin of 1.08 um, the host buffer strip (3.24 um),
 column (31.86 um, with the line buffer strip and the east margin). Its height is four port heights and three 2.16 um
 channels, with up to 0.192 um a port to bring the pins onto tracks, rounded up to whole rows, plus the two margins.
 
+Floorplan attempts
+~~~~~~~~~~~~~~~~~~
+
+Two arrangements besides the outline above were derived and placed, and neither reaches 52%, so the top's start
+stays below its target. The figures are those of the utilization script on each DEF, from the runs recorded in
+``runs/floorplan_attempts.rst`` (scripts of commit 1ea450a in ``flow/floorplan_attempts``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Port (um)
+     - Die (um)
+     - Die area (um2)
+     - Start
+     - Placed
+     - WNS at placement
+   * - 1, two stacks of two a band
+     - 112.428 x 115.560
+     - 148.608 x 471.690
+     - 70,096.9
+     - 16.4%
+     - 27.1%
+     - -175.0 ps
+   * - 2, one stack of four a band
+     - 78.624 x 165.240
+     - 102.654 x 670.410
+     - 68,820.3
+     - 20.5%
+     - 36.5%
+     - -406.0 ps
+   * - 3, two groups against the keep-out
+     - 112.428 x 115.560
+     - 144.558 x 471.690
+     - 68,186.6
+     - 21.1%
+     - 40.7%
+     - -378.0 ps
+
+Attempt 1 is the outline at RTL freeze. Its column of 31.86 um is set by the bands, and 3,689 um2 of its 7,913 um2
+of rows lie where the column holds no macro.
+
+Attempt 2 puts one stack of four macros (140.88 um with the halos between them) in each band, in a column of
+19.71 um. The stacks of ports 0 and 1 must both fit above the keep-out, which reaches D/16 above the middle of a
+die D tall, so 7D/16 - 1.08 um must hold two stacks, four halos and two 2.16 um snaps (290.40 um). That gives
+D >= 666.24 um and a port at least 164.21 um high. The port keeps its frozen area and rounds to 604 rows, a die
+of 78.624 x 165.240 um that starts at 58.2%. The 217 configuration and test pins need 21.0 um of the north edge,
+more than the column, so they continue over port 0's north margin. The strips grow with the die to 3,174 um2 of
+rows, more than the 2,492 um2 that 52% allows for the whole top, and the configuration paths lengthen with it.
+
+Attempt 3 places the macros in the clock structure's two groups, two macros wide and four high, directly north and
+south of the keep-out, with a register channel one SDFHx1 wide (1.35 um) between the ports and the groups. The
+column narrows to 27.81 um, but 3,872 um2 of rows remain north and south of the groups and beside the keep-out, and
+the deskew registers moved there are the worst paths at placement (TNS -42.1 ns).
+
+Both buffer strips take 1,757 to 3,174 um2 of rows in these outlines, which leaves at most 735 um2 of the 52%
+budget for the column. The sixteen macros with their halos are 572 um of stack against a core height of 469.5 um
+in the frozen die, so a column two stacks wide keeps at least 183 um of its height as rows, and a taller die for
+one stack lengthens both strips. While the strips keep their rows, no arrangement of the sixteen macros in the
+column reaches 52% short of a placement blockage that the routing demand does not call for.
+
 Clocking
 --------
 
