@@ -628,7 +628,7 @@ module klaipeda_gbx_tb;
     int worst;
     string spread;
     if (latency_hrx_probes != 8 || latency_ring_probes != 4 || latency_ltx_probes != 4) begin
-      $display("latency in core cycles not measured: probes in %0d of 8 hrx FIFOs, %0d of 4 deskew bands and %0d of 4 ltx FIFOs, as in a netlist",
+      $display("latency in core cycles not measured: probes in %0d of 8 hrx FIFOs, %0d of 4 deskew bands and %0d of 4 ltx FIFOs (tests/latency_stage/run.sh adds them)",
                latency_hrx_probes, latency_ring_probes, latency_ltx_probes);
       return;
     end
@@ -1669,8 +1669,8 @@ module klaipeda_gbx_tb;
     // the lagging lane's marker word is captured one SerDes period after launch and seen in the core after a
     // two-flop pointer synchronizer (3 core cycles), then has 14 core cycles to the line FIFO. The line FIFO
     // starts on its second word (a SerDes period and a core cycle later) and its synchronizer, start and output
-    // register add 5 ltx periods. The probes count the core cycles alone; this bound stays for the two FIFO
-    // crossings and the line FIFO's start, and for netlists, which have no probes.
+    // register add 5 ltx periods. The latency probes count the core cycles alone, and only in their own runs, so
+    // this bound stays for the two FIFO crossings, the line FIFO's start and every run of the sign-off bench.
     latency_bound_ns = 7.0 * SERDES_PERIOD_NS + 18.0 * core_period_ns;
 
     // phases in steps of a 32nd of a period keep the number of distinct edge times small
