@@ -3,8 +3,43 @@ Integration
 
 Klaipeda-GBX sits between the host SerDes and the line SerDes of one cable end. Each of its four ports takes two host
 lanes and one line lane, and the whole block runs from the core PLL, the SerDes clocks and an in-band configuration
-stream. These notes give what the chip around it must provide. Ports, registers and packets are specified in the
-interface specification.
+stream. These notes give what the chip around it must provide to place, clock, power and test it. Ports, registers
+and packets are specified in the interface specification. Measured figures are collected in the table at the end
+(see Figures), each with the run that gave it.
+
+Placement
+---------
+
+The block is a hard macro of 148.608 um x 471.690 um, taller than wide. The four port partitions stack along its west
+side with ``u_port_0`` at the north, and the top's column runs along the east side. Each port has a band of the
+column at its own height, with its deskew registers and two stacks of two macros, so the sixteen macros form a north
+group (ports 0 and 1) and a south group (ports 2 and 3).
+
+.. image:: layout.png
+   :alt: the routed top without signal wires, with the macros, the PLL keep-out and the six clock gates
+
+The core PLL of the chip is placed in the block's keep-out, the east half of the column for an eighth of the die
+height at mid-height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Position (um, from the block's lower left corner)
+   * - west
+     - x = 132.678
+   * - east
+     - x = 148.608, the block's east edge
+   * - south
+     - y = 206.364
+   * - north
+     - y = 265.326
+
+The keep-out holds no cells of the block and no wires on M1 to M5, and its rows end 1.08 um west of it. M6 and M7
+above it carry the block's signal wires and supply straps, so the PLL must keep to M5 and below there.
+
+.. image:: layout_root.png
+   :alt: the PLL keep-out at mid-height with core_clk on the east edge and the six gates west of it
 
 Clocks
 ------
@@ -27,7 +62,7 @@ Clocks
    * - ``htx_clk_<p>``
      - host SerDes transmit
      - 885.42 MHz
-     - frequency-locked to ``lrx_clk_<p>``
+     - frequency-locked to ``lrx_clk_<p>`` of the same port
    * - ``lrx_clk_<p>``
      - line SerDes, recovered
      - 885.42 MHz
@@ -35,52 +70,300 @@ Clocks
    * - ``ltx_clk_<p>``
      - line SerDes transmit
      - 885.42 MHz
-     - frequency-locked to the host lanes of port p
+     - frequency-locked to the host rate, the host lanes of port p
    * - ``scan_clk``
      - tester
      - 100 MHz
      - scan shift only
 
-All clocks are otherwise asynchronous to each other. The locking rules matter because neither path has rate
-adaptation. The host path moves line words through an 8-entry FIFO into htx_clk, and a free-running htx_clk 200 ppm
-off its lrx_clk overflows that FIFO after about 23 us and then every 45 us. The line path likewise reads its FIFO on
-every ltx_clk edge at the host word rate. A port whose clocks break these rules shows it as overflow and underflow
-bits in ``STICKY`` and, on the line side, as deskew restarts with cause transmit.
+All clocks are otherwise asynchronous to each other, and no phase relation is needed between any two of them. Every
+crossing lies inside a port partition, behind synchronizers, and is bounded there to 1.0 ns of data path without
+clock latency, with no hold check.
+
+The locking rules matter because neither path has rate adaptation. The host path moves line words through an 8-entry
+FIFO into htx_clk, and a free-running htx_clk 200 ppm off its lrx_clk overflows that FIFO after about 23 us and then
+every 45 us. The line path likewise reads its FIFO on every ltx_clk edge at the host word rate. A port whose clocks
+break these rules shows it as overflow and underflow bits in ``STICKY`` and, on the line side, as deskew restarts with
+cause transmit.
+
+Core clock entry
+~~~~~~~~~~~~~~~~
+
+``core_clk`` is a pin on M6 on the block's east edge at y = 235.852 um, at mid-height inside the keep-out, because M1
+to M5 are closed there. The PLL output must reach it on M6 from the keep-out. From the pin the block's own tree runs
+west to ``gbx_clk_mux`` and the six regional gates (``gbx_clk_gate``), which are placed together just west of the
+keep-out. Each port gate drives a trunk of equal length to its port's clock pin, and the two group gates drive the
+macro groups. The insertion from the pin to the registers is given in Figures.
+
+``core_rst_n`` enters on M6 beside ``core_clk``, 1.5 um to 3.5 um south of it, so that its tree reaches the ports'
+reset pins at the two channels within the 250 ps that the top's route may take.
+
+SerDes clocks
+~~~~~~~~~~~~~
+
+The hrx and htx clocks enter on the west edge beside their port, and the lrx and ltx clocks on the east edge in their
+port's band. Each is routed as a buffered net with a non-default rule to a shallow local tree at the FIFO that it
+serves.
 
 Resets
 ------
 
 Every clock domain has its own active-low reset, asserted asynchronously and released inside the block two edges of
-its own clock after the input rises. A domain's clock must therefore run for the release to take effect. The resets
-are ``core_rst_n``, ``hrx_rst_n_0`` to ``hrx_rst_n_7``, ``htx_rst_n_0`` to ``htx_rst_n_3``, ``lrx_rst_n_0`` to
-``lrx_rst_n_3`` and ``ltx_rst_n_0`` to ``ltx_rst_n_3``. A SerDes reset can be
-asserted alone while the rest of the block carries traffic, and the interface specification gives what each one does.
-Words that reach a port while the logic behind it is in reset are dropped.
+its own clock after the input rises. A domain's clock must therefore run for the release to take effect, and each
+reset must be held for at least two edges of its clock. A reset port is bounded to 1.0 ns from the pin to its
+synchronizers and has no hold check, so it can come from any clock or from none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Edge
+   * - ``core_rst_n``
+     - ``core_clk``, the decoder, the deskew and every port's core logic
+     - east, beside ``core_clk``
+   * - ``hrx_rst_n_0`` to ``hrx_rst_n_7``
+     - ``hrx_clk_<l>``, one host receive FIFO
+     - west
+   * - ``htx_rst_n_0`` to ``htx_rst_n_3``
+     - ``htx_clk_<p>``, the host transmit FIFO of port p
+     - west
+   * - ``lrx_rst_n_0`` to ``lrx_rst_n_3``
+     - ``lrx_clk_<p>``, the line receive FIFO of port p
+     - east
+   * - ``ltx_rst_n_0`` to ``ltx_rst_n_3``
+     - ``ltx_clk_<p>``, the line transmit FIFO of port p
+     - east
+
+A SerDes reset can be asserted alone while the rest of the block carries traffic, and the interface specification
+gives what each one does. Words that reach a port while the logic behind it is in reset are dropped. A clock may be
+stopped once its domain is in reset.
+
+SerDes words
+------------
+
+The SerDes words are timed against the block's clock pins, so the block's own clock insertion is inside the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Clock
+     - At the pins
+   * - ``hrx_data_<l>`` (120 bits), ``lrx_data_<p>`` (240 bits)
+     - ``hrx_clk_<l>``, ``lrx_clk_<p>``
+     - valid from 450 ps after the rising edge until the next rising edge
+   * - ``htx_data_<l>`` (120 bits), ``ltx_data_<p>`` (240 bits)
+     - ``htx_clk_<l/2>``, ``ltx_clk_<p>``
+     - launched on the rising edge, changing only after it, and stable from 450 ps before the next rising edge
+
+The period is 1,129.4 ps for every SerDes clock. Every host and line port has a buffer beside its pin (BUFx2 on an
+input, BUFx4 on an output), and the block's timing assumes a BUFx4 driver on every input and 10 fF on every output.
+Both budgets must hold at the SerDes side with the chip's own wires between it and the block.
 
 Configuration
 -------------
 
-The configuration stream runs on ``core_clk`` with 500 ps of input and output delay. After every core reset the
-decoder discards input up to and including the next word marked last and answers it with status RESET, because a
-packet that the reset cut can't be told from a new one. The user must therefore send the first packet after a reset
-again, even when the reset did not cut it. ``cfg_in_ready`` is low while the core reset is asserted.
+The configuration stream runs on ``core_clk``. Its inputs arrive at most 500 ps after the clock edge and its
+outputs are due 500 ps before it, both counted from the mean arrival of ``core_clk`` at the block's registers, not
+from the pin. The chip's configuration logic must therefore be clocked from the same PLL output with about the
+block's insertion (see Figures).
+
+After every core reset the decoder discards input up to and including the next word marked last and answers it with
+status RESET, because a packet that the reset cut can't be told from a new one. The user must therefore send the
+first packet after a reset again, even when the reset did not cut it. ``cfg_in_ready`` is low while the core reset is
+asserted.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+   * - west
+     - M4
+     - ``hrx_clk_*``, ``hrx_rst_n_*``, ``hrx_data_*``, ``htx_clk_*``, ``htx_rst_n_*``, ``htx_data_*``, each facing
+       its port
+     - 1,944
+   * - east
+     - M6
+     - ``lrx_clk_*``, ``lrx_rst_n_*``, ``lrx_data_*``, ``ltx_clk_*``, ``ltx_rst_n_*``, ``ltx_data_*``, in their
+       port's band outside the keep-out
+     - 1,936
+   * - east, mid-height
+     - M6
+     - ``core_clk``, ``core_rst_n``
+     - 2
+   * - north, over the column
+     - M5
+     - ``cfg_*``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[71:0]``, ``scan_out[71:0]``
+     - 217
+
+No pin stands on the south edge. The pins of an edge are spread evenly over its tracks, never closer than every
+second track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Supply
+   * - ``gbx_port``
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - ``klaipeda_gbx``
+     - M2 to M7
+     - M1 and M2 rails, M5 and M6 straps, M7 straps over the whole die, pins on M7
+
+The block has no shapes above M7.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains or switches. Its pins are the M7 straps,
+0.544 um wide at a 5.4 um pitch over the whole die, and the chip's grid must join every one of them. The top's M7
+straps land on the partitions' M6 pins, and the macros take their supply from M5 straps over their M4 pins.
+
+The static IR-drop limit is 3% per rail, shared as 1.5% inside the partition, measured from its M6 pins, and 1.5% in
+the top, from the block's M7 pins to the partition pins and the top's own cells. Each macro is counted at 3 mW (48 mW
+for the sixteen). The drops in Figures are measured with ideal supplies at the pins of each level, so the chip's own
+drop to the block's M7 pins adds to them.
+
+Standby
+-------
+
+Standby is the state with every gate closed, the SerDes clocks stopped and configuration traffic only. The chip
+enters it in three steps:
+
+#. Every hrx, htx, lrx and ltx reset is asserted while its clock still runs, for at least two edges.
+#. The SerDes clocks are stopped, with their resets held.
+#. With ``core_clk`` running, 0 is written to ``GATE_ENABLE``, which closes the four port gates and both group gates.
+
+The top's registers can still be read and written. A packet to a port is answered with status UNAVAILABLE. The
+standby run of the testbench follows these steps, and its standard-cell power against that of the workload run is in
+Figures. The macros are counted apart.
 
 Unused ports
-------------
+~~~~~~~~~~~~
 
 Half-width cables leave ports unused. These are stopped at run time, not in a separate mode, by clearing the port's
 bit in ``GATE_ENABLE``, and the SerDes stops their SerDes clocks. A macro group's gate (bit 4 for ports 0 and 1, bit 5
 for ports 2 and 3) may be closed only when both of its ports are unused. A closed port answers configuration packets
-with status UNAVAILABLE, and its deskew stays idle. Standby power is specified with every gate closed, the SerDes
-clocks stopped and configuration traffic only.
+with status UNAVAILABLE, and its deskew stays idle.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are held at 0 in function. In scan shift both are 1, and every clock root is switched to
-``scan_clk``. ``scan_in`` and ``scan_out`` carry 72 chains, 16 for each port and 8 for the top. ``test_mode`` also
-takes every reset port past its synchronizer, so the tester must hold all reset ports high while it shifts. The top's
-shift constraints hold them so.
+The block has two modes, ``func`` and ``shift``. In function ``test_mode`` and ``scan_en`` are held at 0. In scan
+shift both are 1, and every clock root is switched to ``scan_clk`` by ``gbx_clk_mux``, at the top for ``core_clk`` and
+at the ports' pins for the SerDes clocks, and the six gates are forced open. ``test_mode`` also takes every reset port
+past its synchronizer, so the tester must hold all reset ports high while it shifts, or the chains' registers are
+cleared. The shift constraints hold them so, and hold the SerDes clock inputs at 0, where they reach no register.
+
+In shift the tester drives ``scan_in`` and the data and configuration inputs at most 4 ns after the ``scan_clk``
+edge, and samples every output 4 ns before it, against the mean arrival of ``scan_clk`` at the registers.
+
+``scan_in`` and ``scan_out`` carry 72 chains. Bit ``16p+c`` is chain c of port p, and bits 64 to 71 are the top's own
+chains. Each chain stays inside one clock domain. The lengths below are those of the signed-off layout, as its
+stitching step reported them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Level
+     - Domain
+     - Flip-flops a chain
+   * - ``16p`` to ``16p+8``
+     - port p
+     - ``core_clk``
+     - 1,046 to 1,047
+   * - ``16p+9``, ``16p+10``
+     - port p
+     - ``hrx_clk_0``, ``hrx_clk_1`` of the port
+     - 970
+   * - ``16p+11``
+     - port p
+     - ``htx_clk``
+     - 255
+   * - ``16p+12`` to ``16p+14``
+     - port p
+     - ``lrx_clk``
+     - 725
+   * - ``16p+15``
+     - port p
+     - ``ltx_clk``
+     - 253
+   * - 64 to 71
+     - top
+     - ``core_clk``
+     - 328 to 329
+
+The synchronizer stages are not scanned. Only shift is constrained. Capture cycles (``test_mode`` at 1 and
+``scan_en`` at 0) are neither constrained nor checked by the block's sign-off, so the chip's test flow must time
+them if it uses them.
+
+Figures
+-------
+
+The figures come from the sign-off runs of ``gbx_port`` on commit c99c62d and of ``klaipeda_gbx`` on commit d1b4451,
+on the same layout, and from the project's own scripts on those databases (``runs/signoff_whole.rst``,
+``runs/signoff.csv``). Setup is at SS and hold at FF. Figures that rest on the macros' Liberty are estimates,
+because that view is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gbx_port``
+     - ``klaipeda_gbx``
+     - Run
+   * - setup slack, worst of func and shift
+     - +83.1 ps
+     - +74.7 ps
+     - sign-off, ``runs/signoff.csv``
+   * - hold slack at FF
+     - +5.6 ps
+     - +11.9 ps
+     - sign-off, ``runs/signoff.csv``
+   * - core_clk insertion from the pin, block-wide
+     -
+     - 423.9 ps
+     - own clock script, ``runs/signoff_whole.rst``
+   * - core_clk skew
+     - 29.2 ps
+     - 51.7 ps (55.9 ps block-wide)
+     - own clock script, ``runs/signoff_whole.rst``
+   * - SerDes clock insertion and skew, worst
+     -
+     - 249.4 ps and 10.9 ps
+     - own clock script, ``runs/signoff_whole.rst``
+   * - static IR drop, worst rail
+     - 0.26% (1.82 mV, VDD)
+     - 0.88% (6.13 mV, VSS)
+     - sign-off, ``runs/signoff_whole.rst``
+   * - power in the workload
+     - 21.5 mW
+     - 235.7 mW, of which 222.5 mW in the macros and the four ports
+     - sign-off, ``runs/signoff.csv``
+   * - standby over workload, standard cells at TT
+     -
+     - 2.0% (2.463 of 121.41 mW)
+     - own standby script, ``runs/signoff_whole.rst``
+   * - scan shift
+     - 16 chains, 14,044 flip-flops
+     - 72 chains, 58,802 flip-flops
+     - own scan script, ``runs/signoff_whole.rst``
+   * - line-side throughput, 4 ports
+     -
+     - 850.19 Gb/s
+     - testbench, ``runs/signoff.csv``
+
+The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same drops are 0.29% and 0.97%.
 
 Hand-off views
 --------------
@@ -115,59 +398,3 @@ The Makefile builds these views of each level from a clean checkout:
 The macros' Liberty is typical only, so timing that passes through them is an estimate in every view. The top's SDC
 gives the SerDes data budgets against the clock pins (450 ps after the edge for receive, 450 ps before it for
 transmit), and these must hold at the SerDes side of the integration.
-
-How the views are made
-----------------------
-
-Every view is written from the routed database of its level (``6_final``) by ``make views-gbx_port`` and
-``make views-klaipeda_gbx``, which run ``flow/views.tcl`` in sessions of their own. Each corner has one session for
-its timing model and parasitics, and each mode one session for its constraints, because a timing model written with
-several corners loaded takes the slow corner's clock-to-output. The views land in ``build/<level>/views/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - How it is made
-   * - GDS
-     - ``<level>.gds``
-     - copy of the routed level's GDS
-   * - LEF
-     - ``<level>.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session
-   * - Liberty
-     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``write_timing_model`` in the session of the corner, from ``func.sdc`` without its ``set_driving_cell`` lines
-   * - netlist
-     - ``<level>.v``
-     - copy of the routed netlist
-   * - SPEF
-     - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - extracted afresh in the session of the corner
-   * - SDC
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - ``write_sdc`` after the mode's SDC is read with the SS parasitics
-
-The driving cell is left out of the timing models because its delay would be counted into every arc of the model.
-The kit has one set of extraction rules, so the three SPEF files of a level carry the same resistance and
-capacitance. The committed SDCs place the core port budgets at the clock tree's mean arrival through a helper of the
-sign-off command. The written SDCs carry the result instead, as a ``-reference_pin`` at the register nearest the mean,
-and read nothing outside the views and the kit. The top's sessions read the port's abstract from
-``build/gbx_port/results``, which is written per corner by ``flow/abstract.tcl`` and matches the port's own Liberty
-view except for the library name.
-
-``make check-views`` times the top at SS and FF in function mode twice, once with the port's Liberty views and once
-flat with the port's netlist and parasitics, and compares the worst setup and hold slack of every path group. It
-passes within 5 ps. A path crosses a port's edge through at most three table look-ups of the view (the launch clock
-pin, the data pin and the capture clock pin), each of which carries the interpolation and lumped-load error of about
-one cell stage, or roughly 1 ps at SS. That is well below the 25 ps of a driving cell counted into the model and the
-70 ps and more of a fast view with the slow clock-to-output. The script is ``signoff/checks/views_check.py``, and
-``make check-views-reject`` shows it failing on such a fast view.
-
-Bounds under ``set_max_delay -ignore_clock_latency`` (scan ports, resets and crossings) are printed by the check but
-not judged. The view folds the port's own clock insertion into its arcs, where such a bound can't take it out, so the
-view times the scan inputs into the ports optimistically and the scan outputs pessimistically, by up to the port's
-insertion. Flat timing (``make check-flat-timing``) judges these paths in full.
-
-The views handed off come from the release run recorded in ``runs/``.
