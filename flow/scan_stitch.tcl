@@ -1,22 +1,55 @@
 source [file join [file dirname [info script]] pin_edges.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# Chains are cut by clock domain, then by location: the registers of a
-# domain are ordered along horizontal bands, in alternate directions, and
-# the order is cut into chains of equal length.
-proc scan_order { registers band } {
-  set keyed {}
-  foreach inst $registers {
-    lassign [$inst getLocation] x y
+# Chains are cut by clock domain, then ordered by clock branch and by
+# location. A hop between two clock gates' branches sees their skew in
+# shift, which took about 4,000 hold buffers in the port when the whole
+# domain was ordered by location alone. Each gate's registers now follow
+# one another, and the branches are taken in the order of their centres.
+proc scan_snake { keyed band } {
+  set rows {}
+  foreach entry $keyed {
+    lassign $entry x y item
     set row [expr { int($y / $band) }]
     if { $row % 2 } {
       set x [expr { -$x }]
     }
-    lappend keyed [list $row $x $inst]
+    lappend rows [list $row $x $item]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
     lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc scan_order { registers band } {
+  set branches {}
+  foreach inst $registers {
+    set clock [[$inst findITerm CLK] getNet]
+    set key [expr { $clock == "NULL" ? "" : [$clock getName] }]
+    dict lappend branches $key $inst
+  }
+  set centres {}
+  dict for {key members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend centres [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $key]
+  }
+  set ordered {}
+  foreach key [scan_snake $centres [expr { 2 * $band }]] {
+    set keyed {}
+    foreach inst [dict get $branches $key] {
+      lassign [$inst getLocation] x y
+      lappend keyed [list $x $y $inst]
+    }
+    lappend ordered {*}[scan_snake $keyed $band]
   }
   return $ordered
 }
