@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/router.mk
 
 # a file keeps its last build's date while its content is unchanged
 _ := $(shell python3 flow/source_dates.py build/.source_dates)

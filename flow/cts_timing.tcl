@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 # setup and hold repair at both corners
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

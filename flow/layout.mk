@@ -5,8 +5,14 @@ LAYOUT_LEVELS = gbx_port klaipeda_gbx
 PICTURE_EXE ?= openroad
 
 # The platform sets DONT_USE_CELLS and MAKE_TRACKS itself, so both are
-# given on the command line. DFFHQx4 has no scan twin.
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# given on the command line. DFFHQx4 has no scan twin. The platform bars
+# every cell of fractional drive (*xp*), the hold buffers HB1xp67 to
+# HB4xp67 among them. Those are made for hold delay (34 ps at FF for
+# HB4xp67 against 18 ps for BUFx4 of the same area), so the weak gates are
+# barred by name and the hold buffers are left to hold repair.
+LAYOUT_WEAK_CELLS = *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+	INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7*
+LAYOUT_DONT_USE = *x1p*_ASAP7* $(LAYOUT_WEAK_CELLS) SDF* ICG* DFFHQx4*
 LAYOUT_TRACKS = $(CURDIR)/flow/tracks.tcl
 
 # The top is placed against the port's abstract from this stage. An
@@ -18,7 +24,8 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 layout_work = $(CURDIR)/build/$(1)
 layout_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
 layout_logs = $(CURDIR)/build/$(1)/logs/asap7/$(1)/base
-layout_scripts = $(wildcard flow/scan_*.tcl flow/pin_edges.tcl flow/tracks.tcl flow/$(1)/*.tcl) flow/$(1)/config.mk
+layout_scripts = $(wildcard flow/scan_*.tcl flow/pin_edges.tcl flow/tracks.tcl flow/$(1)/*.tcl) flow/$(1)/config.mk \
+	tools/router.mk $(wildcard tools/hooks/*.tcl)
 layout_lefs = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(if $(filter klaipeda_gbx,$(1)),$(PLATFORM_LEF)/fakeregfile_128x64.lef $(PORT_RESULTS)/gbx_port.lef)
@@ -109,9 +116,11 @@ $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb
 	rm -f $(PORT_RESULTS)/[56]_*
 	$(call layout_make,gbx_port) do-5_1_grt
 
-$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb flow/eco_hold.tcl
 	rm -f $(PORT_RESULTS)/5_[23]_* $(PORT_RESULTS)/5_route.* $(PORT_RESULTS)/6_*
-	$(call layout_make,gbx_port) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call layout_make,gbx_port) do-5_2_route
+	$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
+	$(call layout_make,gbx_port) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb
 	rm -f $(PORT_RESULTS)/6_*
@@ -210,9 +219,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_RESULTS)/[56]_*
 	$(call layout_make,klaipeda_gbx) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/eco_hold.tcl
 	rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(call layout_make,klaipeda_gbx) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call layout_make,klaipeda_gbx) do-5_2_route
+	$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
+	$(call layout_make,klaipeda_gbx) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/6_*

@@ -39,14 +39,20 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable_release.tcl
 # skew on data paths, which leaves room under the 70 ps design budget for
 # routing. It is built from LVT buffers, which took the core clock's
 # insertion at SS from about 305 to 240 ps and leave the receive inputs
-# less hold to pad. Timing is repaired in the hook after the constraints
-# are read again, because the core port budgets count from the built tree.
+# less hold to pad. Its leaves aim at 50 ps of slew, under the 60 ps limit
+# at TT, which took 270 hold buffers off the receive inputs. Timing is
+# repaired in the hook after the constraints are read again, because the
+# core port budgets count from the built tree.
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/wire_rc.tcl
 CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS) \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS) $(CTS_SLEW_ARGS) \
 	-buf_list "$(addsuffix _ASAP7_75t_L,$(CLOCK_BUFFERS))"
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_timing.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# routing
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] clock_window.tcl]
 # timing alone. The guides are written again for the nets that changed.
 set_propagated_clock [all_clocks]
 balance_clock_window -global_routing
-repair_timing_helper
+repair_timing_helper {*}$::env(REPAIR_TIMING_ARGS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
