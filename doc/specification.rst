@@ -170,16 +170,25 @@ Sizes
 
    * - Level
      - Copies
+     - Estimated cells
      - Planned cells
      - Starting utilization
    * - ``gbx_port``
      - 4
      - 27,000
+     - 33,700
      - 58%
    * - ``klaipeda_gbx`` (own)
      - 1
      - 15,000 and 16 macros
+     - 7,300 and 16 macros
      - 52%
+
+The first estimates are corrected to the first full synthesis with ``BOUNDARY_CANDIDATES`` at 5, the value nearest
+the estimate. The port holds more than estimated because its FIFO storage, which the function needs, is 9,600
+flip-flops with their entry gates and read multiplexers. The top holds less because its deskew storage is in the
+macros. The cell ceiling of each level's limits is twice its planned size, because synthesis settings alone move the
+count by about half.
 
 Utilization is standard-cell area over the placeable area of the level. The placeable area leaves out macros with
 their halos, the PLL keep-out and any channel that a placement blockage keeps for routing. Such a channel takes its
@@ -228,8 +237,7 @@ by under 500 cells between 10 and 5, and 5 is the value nearest the plan.
      - set by the macro stacks
      - port width plus the column
 
-The port is 25% over its planned 27,000 cells and the top's own logic is half its planned 15,000. Both figures are
-from synthesis with registers kept by name. The top's column can't be narrower than its two macro stacks with their
+Both figures are from synthesis with registers kept by name. The top's column can't be narrower than its two macro stacks with their
 halos, so the top starts near 22% rather than 52% (see Floorplan), and the difference is recorded as open.
 
 Each macro (``fakeregfile_128x64``) is 8.36 um x 33.6 um, so the sixteen take 4,494 um2 before halos.
@@ -466,6 +474,13 @@ is placed next to its pins with a shallow local tree. Receive budgets count from
 registers must see an insertion small enough for hold to close with few delay cells. The insertion limit is 350 ps
 from the port and the skew limit 80 ps.
 
+A receive bit is valid from the clock edge at the pin, so its capture register needs hold delay equal to its whole
+insertion, about 220 ps at SS and 140 ps at FF for the line word. This delay is built from the kit's hold buffers
+(HB1xp67 to HB4xp67), which give about twice the delay of a plain buffer of the same area. Clocking the capture
+registers ahead of the rest of their domain did not shorten their own insertion: the tree builder delayed the other
+registers instead. The 480 receive bits of a port therefore carry about 1,800 hold buffers, most of the port's
+hold cells.
+
 Resets and modes
 ----------------
 
@@ -505,6 +520,12 @@ macro draws 4.8 mA, which the M5 straps over each stack carry to the M7 grid.
 Scan
 ----
 
-Flip-flops are mapped to DFFHQN and swapped for SDFH scan cells after the floorplan, then stitched by location after a
-first global placement. A chain stays inside one clock domain and holds at most about 1,000 flip-flops. Each port has
-16 chains and the top 8. Synchronizer stages are not scanned, and no chain ends on one.
+Flip-flops are mapped to DFFHQN and swapped for SDFH scan cells after the floorplan, then stitched after a first
+global placement. A chain stays inside one clock domain. Within a domain the registers are ordered by clock gate
+branch and then by location, because a hop between two branches sees their skew in shift and needs hold delay.
+Each port has 16 chains and the top 8. Synchronizer stages are not scanned, and no chain ends on one.
+
+The longest chain sets the shift time. The five SerDes domains of a port take 7 chains (three for the 2,175
+flip-flops of lrx_clk), which leaves 9 chains for the 9,420 core flip-flops, 1,047 in the longest. At the tester's
+100 MHz a load of every chain then shifts in 10.5 us. The top's chains hold 329 flip-flops at most and shift at the
+same time.
