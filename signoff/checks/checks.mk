@@ -49,3 +49,4 @@ check-own-checks-reject:
 	$(call rejects,python3 $(CHECKS_DIR)/slvt_share.py --netlist tests/cases/slvt_heavy/netlist.v)
 	$(call rejects,python3 $(CHECKS_DIR)/utilization.py --level gbx_port --max 50)
 	$(call rejects,python3 $(CHECKS_DIR)/clock_tree.py --level gbx_port --serdes-skew 1)
+	$(call rejects,python3 $(CHECKS_DIR)/standby_power.py --standby-test workload)

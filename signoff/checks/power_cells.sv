@@ -1,5 +1,5 @@
-// The kit's models of these cells use primitives that Verilator can't read, so the activity run
-// takes these behavioural ones.
+// The kit's models of these cells are written with primitives, which not every two-state simulator
+// reads, so the activity run takes these behavioural ones.
 module ICGx2_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enabled;
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -17,52 +19,75 @@ NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\)(?: \(T[ZXB] \d+\))* \(TC (
 HEADER = re.compile(r"^\((SAIFVERSION|DIRECTION|DESIGN|DATE|VENDOR|PROGRAM_NAME|VERSION|DIVIDER|TIMESCALE|DURATION)"
                     r"\s*(.*?)\s*\)$")
 SUFFIX = re.compile(r"\$.*$")
+SIMULATOR = os.path.join(ROOT, "tools", "activity_sim.sh")
 
 
 def sources():
+    """the design's and the sign-off bench's files, as the design description lists them, packages first"""
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        description = json.load(handle)
+    patterns = description["files"] + [path for macro in description["macros"] for path in macro["model"]]
     rtl = []
-    for folder in ("rtl/common", "rtl/port", "rtl/top", "rtl/macros"):
-        rtl += sorted(glob.glob(os.path.join(ROOT, folder, "*.sv")))
-    bench = sorted(glob.glob(os.path.join(ROOT, "tb", "*.sv")))
-    first = [path for path in rtl + bench if path.endswith("_pkg.sv")]
-    rest = [path for path in rtl + bench if not path.endswith("_pkg.sv") and not path.endswith("klaipeda_gbx_tb.sv")]
-    return first + rest + [os.path.join(ROOT, "tb", "klaipeda_gbx_tb.sv")]
+    for pattern in patterns:
+        for path in sorted(glob.glob(os.path.join(ROOT, pattern))):
+            if path not in rtl:
+                rtl.append(path)
+    bench = [os.path.join(ROOT, path) for path in description["bench"]["files"]]
+    files = rtl + bench
+    return [path for path in files if path.endswith("_pkg.sv")] + [path for path in files
+                                                                  if not path.endswith("_pkg.sv")]
 
 
-def build(folder):
-    includes = ["-I%s" % os.path.join(ROOT, name) for name in ("rtl/common", "rtl/port", "rtl/top", "rtl/macros", "tb")]
+def build(folder, files):
+    includes = ["incdir=%s" % os.path.join(ROOT, name) for name in ("rtl/common", "rtl/port", "rtl/top", "rtl/macros",
+                                                                   "tb")]
     wrappers = [os.path.join(os.path.dirname(os.path.abspath(__file__)), name)
                 for name in ("power_cells.sv", "power_bench.sv")]
     # the bench's files carry no timescale and count in nanoseconds
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1fs", "--trace-saif", "--trace-underscore",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "power_bench", "-j", THREADS,
-               "--Mdir", os.path.join(folder, "obj"), "-o", "Vpower_bench"] + includes + sources() + wrappers
+    options = ["timescale=1ns/1fs"] + includes + files + wrappers
 
-    # the build takes minutes, so a binary newer than every input and built by the same command is kept
-    binary = os.path.join(folder, "obj", "Vpower_bench")
-    stamp = os.path.join(folder, "build.command")
-    recipe = " ".join(word for index, word in enumerate(command) if "-j" not in command[index - 1:index + 1])
-    inputs = sources() + wrappers
+    # a binary whose inputs, options and simulator are unchanged in content is kept
+    try:
+        version = subprocess.run([SIMULATOR, "version"], capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return "the simulator's version was not read: %s" % error
+    if version.returncode != 0 or not version.stdout.strip():
+        return "the simulator's version was not read (exit %d)" % version.returncode
+    inputs = [SIMULATOR] + files + wrappers
     for name in ("rtl/common", "rtl/port", "rtl/top", "rtl/macros", "tb"):
-        inputs += glob.glob(os.path.join(ROOT, name, "*"))
-    if (os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == recipe
-            and os.path.getmtime(binary) > max(os.path.getmtime(path) for path in inputs)):
-        print("  bench binary is up to date")
+        inputs += sorted(glob.glob(os.path.join(ROOT, name, "*.svh")) + glob.glob(os.path.join(ROOT, name, "*.vh")))
+    digest = hashlib.sha256()
+    digest.update(version.stdout.strip().encode() + b"\n")
+    digest.update(" ".join(os.path.relpath(word, ROOT) if word.startswith(ROOT) else word
+                           for word in options).encode() + b"\n")
+    for path in inputs:
+        with open(path, "rb") as source:
+            digest.update(("%s %s\n" % (hashlib.sha256(source.read()).hexdigest(),
+                                         os.path.relpath(path, ROOT))).encode())
+    content = digest.hexdigest()
+    binary = os.path.join(folder, "obj", "power_bench")
+    stamp = os.path.join(folder, "build.stamp")
+    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read().strip() == content:
+        print("  bench binary kept, its inputs are unchanged (%s)" % content[:12])
         return None
 
     if os.path.isfile(stamp):
         os.remove(stamp)
+    if os.path.isfile(binary):
+        os.remove(binary)
+    command = [SIMULATOR, "build", "power_bench", os.path.join(folder, "obj"), THREADS] + options
     with open(os.path.join(folder, "build.log"), "w") as log:
-        if subprocess.call(command, stdout=log, stderr=subprocess.STDOUT) != 0:
+        if subprocess.call(command, stdout=log, stderr=subprocess.STDOUT) != 0 or not os.path.isfile(binary):
             return "the bench did not build, see %s" % log.name
     with open(stamp, "w") as output:
-        output.write(recipe)
+        output.write(content + "\n")
+    print("  bench binary built (%s)" % content[:12])
     return None
 
 
 def simulate(folder, test, stop=None):
     """runs one test of the bench, or its start up to a stop, and leaves its activity in SAIF"""
-    binary = os.path.join(folder, "obj", "Vpower_bench")
+    binary = os.path.join(folder, "obj", "power_bench")
     run = test if stop is None else "%s_%s" % (test, stop)
     saif = os.path.join(folder, "%s.saif" % run)
     log = os.path.join(folder, "%s.log" % run)
@@ -266,6 +291,7 @@ def main():
     parser.add_argument("--limit", type=float, default=15.0, help="standby share of the workload's power, in percent")
     parser.add_argument("--min-registers", type=float, default=95.0,
                         help="lowest share of registers that must take their activity from the dump, in percent")
+    parser.add_argument("--out", help="folder for the bench and the reports, in place of build/checks")
     args = parser.parse_args()
     layout = args.top_def or (os.path.join(results("klaipeda_gbx"), "%s.def" % args.stage)
                               if args.stage != "6_final" else None)
@@ -274,8 +300,14 @@ def main():
     name = "standby_power_estimate_%s" % label if estimate else "standby_power"
     if args.standby_test != "standby":
         name += "_%s_as_standby" % args.standby_test
-    folder = work(name)
-    bench = work("standby_power")
+    if args.out:
+        folder = os.path.join(os.path.abspath(args.out), name)
+        bench = os.path.join(os.path.abspath(args.out), "standby_power")
+        os.makedirs(folder, exist_ok=True)
+        os.makedirs(bench, exist_ok=True)
+    else:
+        folder = work(name)
+        bench = work("standby_power")
 
     settings, files = design("flat", args.corner)
     if estimate:
@@ -291,9 +323,13 @@ def main():
         for instance in PARTITIONS:
             spefs += [instance, port_spef]
         settings["CHECK_SPEFS"] = " ".join(spefs)
-    need(name, *(files + sources()))
+    try:
+        bench_files = sources()
+    except (OSError, ValueError, KeyError) as error:
+        return verdict(name, False, "design description not read", str(error))
+    need(name, *(files + bench_files))
 
-    problem = build(bench)
+    problem = build(bench, bench_files)
     if problem:
         return verdict(name, False, "no activity", problem)
 
