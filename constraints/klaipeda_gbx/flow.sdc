@@ -80,6 +80,8 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 # Function mode bounds the idle chains' outputs at 1 ns from their last register, which is tighter than
 # shift. The bound here adds the 4 ns output delay of shift, so that repair sees the same 1 ns on chip.
 set_max_delay -ignore_clock_latency 5000 -to [get_ports {scan_out[*]}]
+# The same holds for the chains' inputs, bounded at 1 ns to their first register in function mode.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_in[*]}]
 
 # configuration inputs in shift mode, driven by the tester on scan_clk, for hold repair
 set_input_delay {*}$scan_outside -max 4000 -add_delay $config_inputs
