@@ -101,6 +101,11 @@ endif
 model:
 	python3 -m pytest -q -p no:cacheprovider model
 
+# latency in core cycles on every test, and the check failing on a copy with four more stages
+.PHONY: latency
+latency:
+	tests/latency_stage/run.sh
+
 # four-state check of the control outputs after reset
 .PHONY: xcheck
 xcheck:

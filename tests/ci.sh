@@ -52,6 +52,7 @@ flow_lane() {
     step model make model
     step lock signoff lock
     step xcheck make xcheck
+    step latency make latency
     step synth make synth
     step equiv make equiv
     step early_top signoff_step signoff/klaipeda_gbx.toml --early build/klaipeda_gbx/synth.v -D port_views= \
