@@ -96,6 +96,11 @@ The wait takes up to 2 cycles because host words arrive on 885 of every 1,000 co
 between two words. The 2 cycles left in hand are for stages that timing closure adds. Every added stage is entered in
 this table, and the testbench checks the bound.
 
+The bench counts core edges from the read of a word to the write that carries it, less the deskew hold, as the
+interface specification (section Latency) defines them, and fails any word over 14 (``make latency``). The RTL
+takes 11 at most, because the read register and the wait for the second word take 1 or 2 edges together where the
+table allows up to 3. A copy with four added stages fails the check.
+
 Marker lock
 -----------
 
