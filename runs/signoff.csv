@@ -1,29 +1,29 @@
 name,figure,value
 gbx_port,bench_line_gbps,850.19
-gbx_port,cell_area_um2,8554.32
+gbx_port,cell_area_um2,7900.68
 gbx_port,core_area_um2,12504.4
 gbx_port,die_area_um2,12992.2
 gbx_port,excepted_endpoints,5414
 gbx_port,exceptions,16
-gbx_port,hold_slack_ns,0.005611
+gbx_port,hold_slack_ns,0.006679
 gbx_port,max_delays_ns,1.75
 gbx_port,period_ns,1
-gbx_port,power_mw,21.525
-gbx_port,setup_slack_ns,0.083064
+gbx_port,power_mw,19.2995
+gbx_port,setup_slack_ns,0.089402
 gbx_port,synth_cells,33685
 gbx_port,timed_endpoints,58199
-gbx_port,wire_length_um,277472
+gbx_port,wire_length_um,270515
 klaipeda_gbx,bench_line_gbps,850.19
-klaipeda_gbx,cell_area_um2,2441.52
+klaipeda_gbx,cell_area_um2,2287.14
 klaipeda_gbx,core_area_um2,68761.7
 klaipeda_gbx,die_area_um2,70096.9
 klaipeda_gbx,excepted_endpoints,356
 klaipeda_gbx,exceptions,12
-klaipeda_gbx,hold_slack_ns,0.011902
+klaipeda_gbx,hold_slack_ns,0.007109
 klaipeda_gbx,max_delays_ns,1
 klaipeda_gbx,period_ns,1
-klaipeda_gbx,power_mw,235.735
-klaipeda_gbx,setup_slack_ns,0.074697
+klaipeda_gbx,power_mw,226.155
+klaipeda_gbx,setup_slack_ns,0.083915
 klaipeda_gbx,synth_cells,7339
 klaipeda_gbx,timed_endpoints,19376
-klaipeda_gbx,wire_length_um,291691
+klaipeda_gbx,wire_length_um,293177
