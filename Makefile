@@ -90,6 +90,7 @@ bench:
 # layout, views and sign-off
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include flow/views_check.mk
 else
 place route signoff views:
 	@echo "flow/layout.mk is missing, so the layout stages can't run" >&2
