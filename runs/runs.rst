@@ -198,3 +198,53 @@ runs that decided something are beside this table.
      - 0 (router)
      - see signoff_whole.rst
      - signoff_whole.rst
+   * - hold-1
+     - gbx_port
+     - global route; hold buffers freed, chains by clock branch, capture registers 50 ps ahead (3,779 hold buffers)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - hold_padding.rst
+   * - hold-2
+     - gbx_port
+     - global route; as hold-1 without the lead (3,261 hold buffers)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - hold_padding.rst
+   * - hold-3
+     - gbx_port
+     - final; hold padded to the margin alone (2,488 hold buffers), before the repair after routing
+     - +113.9
+     - 0
+     - -0.4
+     - 0
+     - 0 (router)
+     -
+     - hold_padding.rst
+   * - hold-4
+     - gbx_port
+     - final; leaves at 50 ps of slew, repair after routing (2,227 hold buffers); whole sign-off run
+     - +89.4
+     - 0
+     - +6.7
+     - 0
+     - 0 (router and deck)
+     - 7,900.7
+     - hold_padding.rst
+   * - hold-5
+     - klaipeda_gbx
+     - final on hold-4's port, extracted (660 hold buffers); timing, area and power sign-off checks
+     - +83.9
+     - 0
+     - +7.1
+     - 0
+     - 0 (router)
+     - 2,287.1 of its own
+     - hold_padding.rst
