@@ -368,32 +368,58 @@ The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same
 Hand-off views
 --------------
 
-The Makefile builds these views of each level from a clean checkout:
+Every view is written from the routed database of its level (``6_final``) by ``make views-gbx_port`` and
+``make views-klaipeda_gbx``, which run ``flow/views.tcl`` in sessions of their own. Each corner has one session for
+its timing model and parasitics, and each mode one session for its constraints, because a timing model written with
+several corners loaded takes the slow corner's clock-to-output. The views land in ``build/<level>/views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``gbx_port``
-     - ``klaipeda_gbx``
+     - File
+     - How it is made
    * - GDS
-     - layout of the partition
-     - merged layout with the four partitions and the macros
+     - ``<level>.gds``
+     - copy of the routed level's GDS
    * - LEF
-     - abstract with pins and blockages
-     - abstract of the whole block
+     - ``<level>.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session
    * - Liberty
-     - timing model at SS, TT and FF
-     - timing model at SS, TT and FF
+     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model`` in the session of the corner, from ``func.sdc`` without its ``set_driving_cell`` lines
    * - netlist
-     - routed Verilog
-     - routed Verilog of the top, instantiating the partition
+     - ``<level>.v``
+     - copy of the routed netlist
    * - SPEF
-     - parasitics at each corner
-     - parasitics of the top at each corner
+     - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted afresh in the session of the corner
    * - SDC
-     - constraints for ``func`` and ``shift``
-     - constraints for ``func`` and ``shift``
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``write_sdc`` after the mode's SDC is read with the SS parasitics
+
+The driving cell is left out of the timing models because its delay would be counted into every arc of the model.
+The kit has one set of extraction rules, so the three SPEF files of a level carry the same resistance and
+capacitance. The committed SDCs place the core port budgets at the clock tree's mean arrival through a helper of the
+sign-off command. The written SDCs carry the result instead, as a ``-reference_pin`` at the register nearest the mean,
+and read nothing outside the views and the kit. The top's sessions read the port's abstract from
+``build/gbx_port/results``, which is written per corner by ``flow/abstract.tcl`` and matches the port's own Liberty
+view except for the library name.
+
+``make check-views`` times the top at SS and FF in function mode twice, once with the port's Liberty views and once
+flat with the port's netlist and parasitics, and compares the worst setup and hold slack of every path group. It
+passes within 5 ps. A path crosses a port's edge through at most three table look-ups of the view (the launch clock
+pin, the data pin and the capture clock pin), each of which carries the interpolation and lumped-load error of about
+one cell stage, or roughly 1 ps at SS. That is well below the 25 ps of a driving cell counted into the model and the
+70 ps and more of a fast view with the slow clock-to-output. The script is ``signoff/checks/views_check.py``, and
+``make check-views-reject`` shows it failing on such a fast view.
+
+Bounds under ``set_max_delay -ignore_clock_latency`` (scan ports, resets and crossings) are printed by the check but
+not judged. The view folds the port's own clock insertion into its arcs, where such a bound can't take it out, so the
+view times the scan inputs into the ports optimistically and the scan outputs pessimistically, by up to the port's
+insertion. Flat timing (``make check-flat-timing``) judges these paths in full.
+
+The views handed off come from the release run recorded in ``runs/release_1_0.rst``.
 
 The macros' Liberty is typical only, so timing that passes through them is an estimate in every view. The top's SDC
 gives the SerDes data budgets against the clock pins (450 ps after the edge for receive, 450 ps before it for
