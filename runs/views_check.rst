@@ -99,3 +99,32 @@ Not run
 ``make views`` and ``make check-views`` were not run on the main databases, which were being rebuilt. TT was not
 compared, and the shift mode was not timed flat. The top's views were written with the port's abstract from its
 results folder, not with the port's new views, which differed from it only in the library name.
+
+On the release databases
+------------------------
+
+The views of the release run (commit 911bfa4, ``runs/release_1_0.rst``) were checked with ``make check-views`` in
+that run's clone. The worst slack of all paths through the port pins at SS then came from the bounds that ignore
+clock latency (the scan and reset bounds, 99.4 ps by the views against 106.2 ps flat), and the script, which took the
+worst of all paths for its verdict, failed at -6.8 ps while every path group of a clock agreed within 5 ps. The
+verdict now rests on the path groups of clocks alone, as the bounds were already left unjudged (commit after
+911bfa4, ``signoff/checks/views_check.py``). Run again on the same views:
+
+::
+
+     corner check  paths                     views       flat difference
+     SS     setup  to top endpoints           80.2       80.2       +0.0
+     SS     setup  through port pins          99.4      106.2       -6.8
+     SS     hold   to top endpoints           44.3       44.3       +0.0
+     SS     hold   through port pins          95.8       95.9       -0.1
+     FF     setup  to top endpoints          274.2      274.2       +0.0
+     FF     setup  through port pins         402.6      403.2       -0.6
+     FF     hold   to top endpoints           10.4       10.4       +0.0
+     FF     hold   through port pins          22.9       22.7       +0.2
+     120 path groups of clocks compared, 0 beyond 5.0 ps
+   PASS views_check views against flat: largest difference -1.7 ps, setup at FF, paths through port pins, group lrx_clk_0
+
+The rejection of a fast port view that carries the slow delays still fails, as it must:
+``FAIL views_check views against flat: largest difference -233.8 ps, setup at FF, paths through port pins, group
+lrx_clk_1 tolerance 5.0 ps``. The rows under the bounds differ by up to -70.3 ps at FF (scan paths through the port
+pins), which flat timing judges in full (``make check-flat-timing``).

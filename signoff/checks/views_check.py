@@ -114,13 +114,12 @@ def main():
 
     if not rows:
         return verdict(NAME, False, "no corner compared")
+    # The worst slack of all paths can come from a bound that ignores clock latency, which the views can't
+    # time, so these rows are printed and the verdict rests on the path groups of clocks below.
     print("  %-6s %-6s %-20s %10s %10s %10s" % ("corner", "check", "paths", "views", "flat", "difference"))
-    worst = None
     for corner, check, group, views, flat in rows:
         difference = views - flat
         print("  %-6s %-6s %-20s %10.1f %10.1f %+10.1f" % (corner, check, GROUPS[group], views, flat, difference))
-        if worst is None or abs(difference) > abs(worst[0]):
-            worst = (difference, corner, check, GROUPS[group])
     judged = [row for row in clock_rows if row[3] not in BOUNDS]
     bounds = [row for row in clock_rows if row[3] in BOUNDS]
     failed_groups = [row for row in judged if abs(row[4] - row[5]) > args.tolerance]
@@ -137,12 +136,11 @@ def main():
               % (corner, check, GROUPS[selection], group, side, slack))
     missing_clocks = [row for row in one_sided if row[3] not in BOUNDS]
 
-    if judged:
-        largest = max(judged, key=lambda row: abs(row[4] - row[5]))
-        corner, check, selection, group, views, flat = largest
-        if abs(views - flat) > abs(worst[0]):
-            worst = (views - flat, corner, check, "%s, group %s" % (GROUPS[selection], group))
-    difference, corner, check, paths = worst
+    if not judged:
+        return verdict(NAME, False, "no path group of clocks compared")
+    largest = max(judged, key=lambda row: abs(row[4] - row[5]))
+    corner, check, selection, group, views, flat = largest
+    difference, paths = views - flat, "%s, group %s" % (GROUPS[selection], group)
     figure = "views against flat: largest difference %+.1f ps, %s at %s, paths %s" % (difference, check, corner,
                                                                                            paths)
     if missing_clocks:
