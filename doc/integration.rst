@@ -310,10 +310,9 @@ them if it uses them.
 Figures
 -------
 
-The figures come from the sign-off runs of ``gbx_port`` on commit c99c62d and of ``klaipeda_gbx`` on commit d1b4451,
-on the same layout, and from the project's own scripts on those databases (``runs/signoff_whole.rst``,
-``runs/signoff.csv``). Setup is at SS and hold at FF. Figures that rest on the macros' Liberty are estimates,
-because that view is typical only.
+The figures come from the release run of commit 911bfa4 (``runs/release_1_0.rst``): the sign-off runs of both levels
+and the project's own scripts on the databases that its ``make signoff`` built. Setup is at SS and hold at FF.
+Figures that rest on the macros' Liberty are estimates, because that view is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -323,47 +322,51 @@ because that view is typical only.
      - ``klaipeda_gbx``
      - Run
    * - setup slack, worst of func and shift
-     - +83.1 ps
-     - +74.7 ps
-     - sign-off, ``runs/signoff.csv``
-   * - hold slack at FF
-     - +5.6 ps
-     - +11.9 ps
-     - sign-off, ``runs/signoff.csv``
+     - +89.4 ps
+     - +83.9 ps
+     - sign-off slack
+   * - hold slack at FF, worst of func and shift
+     - +6.7 ps
+     - +7.1 ps
+     - sign-off slack
    * - core_clk insertion from the pin, block-wide
      -
-     - 423.9 ps
-     - own clock script, ``runs/signoff_whole.rst``
+     - 452.1 ps
+     - own clock script
    * - core_clk skew
-     - 29.2 ps
-     - 51.7 ps (55.9 ps block-wide)
-     - own clock script, ``runs/signoff_whole.rst``
+     - 20.1 ps
+     - 59.2 ps (77.9 ps block-wide)
+     - own clock script
+   * - trunk arrivals at the four partition clock pins
+     -
+     - 4.1 ps apart at SS, 3.2 ps at FF
+     - own trunk script, ``runs/trunk_report.rst``
    * - SerDes clock insertion and skew, worst
      -
-     - 249.4 ps and 10.9 ps
-     - own clock script, ``runs/signoff_whole.rst``
+     - 249.5 ps and 8.6 ps
+     - own clock script
    * - static IR drop, worst rail
-     - 0.26% (1.82 mV, VDD)
-     - 0.88% (6.13 mV, VSS)
-     - sign-off, ``runs/signoff_whole.rst``
+     - 0.26% (1.79 mV)
+     - 0.94% (6.56 mV)
+     - sign-off ir
    * - power in the workload
-     - 21.5 mW
-     - 235.7 mW, of which 222.5 mW in the macros and the four ports
-     - sign-off, ``runs/signoff.csv``
+     - 19.3 mW
+     - 226.2 mW, of which 213.6 mW in the macros and the four ports
+     - sign-off power
    * - standby over workload, standard cells at TT
      -
-     - 2.0% (2.463 of 121.41 mW)
-     - own standby script, ``runs/signoff_whole.rst``
+     - 2.1% (2.361 of 109.989 mW)
+     - own standby script
    * - scan shift
      - 16 chains, 14,044 flip-flops
      - 72 chains, 58,802 flip-flops
-     - own scan script, ``runs/signoff_whole.rst``
+     - own scan script
    * - line-side throughput, 4 ports
      -
      - 850.19 Gb/s
-     - testbench, ``runs/signoff.csv``
+     - sign-off bench
 
-The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same drops are 0.29% and 0.97%.
+The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same drops are 0.28% and 1.04%.
 
 Hand-off views
 --------------

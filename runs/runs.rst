@@ -248,3 +248,13 @@ runs that decided something are beside this table.
      - 0 (router)
      - 2,287.1 of its own
      - hold_padding.rst
+   * - release-1.0
+     - both
+     - fresh clone of commit 911bfa4, ``make signoff``: both levels to GDS and views, whole sign-off runs and own checks
+     - +89.4 port, +83.9 top
+     - 0
+     - +6.7 port, +7.1 top
+     - 0
+     - 0 (router and deck)
+     - 7,900.7 port, 2,287.1 top
+     - release_1_0.rst
