@@ -27,7 +27,7 @@ its `make signoff` built, unless the Run column names another.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | sign-off bench, workload test |
-| Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 core cycles, worst of every test | `make latency` on commit 911bfa4 |
+| Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 core cycles, worst of every test | `make latency` in CI on commit 2172422 (same RTL and bench) |
 | Setup, every mode and corner | slack not negative | port +89.4 ps, top +83.9 ps | sign-off slack |
 | Hold, every mode and corner | slack not negative | port +6.7 ps, top +7.1 ps at FF; flat across both levels +10.2 ps | sign-off slack, own flat timing |
 | Clock uncertainty and derates | 30 ps setup (300 scan), 10 ps hold, 5% OCV | in the SDC | sign-off sdc |
