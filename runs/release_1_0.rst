@@ -4,8 +4,9 @@ Release 1.0
 Release 1.0 is commit 911bfa4. From a fresh clone of that commit, with an empty build folder and an empty HOME,
 ``make signoff`` synthesized both levels, took each to GDS with its views, ran the whole sign-off of each level and
 then the project's own checks. Both levels end in SIGNOFF PASS and every own check passes. The run started at 05:12
-and ended at 07:33 on the same machine (8,453 s, ``make signoff`` exit 0). A sign-off run of the top on the main
-build ran beside it for its first hour, and CI beside its last 11 minutes.
+and ended at 07:33 on the same machine (8,453 s, ``make signoff`` exit 0). A whole sign-off run of the top on the main
+build ran beside it for its first hour and was stopped unfinished once the release's port had passed, and CI ran
+beside its last 11 minutes.
 
 The layout is that of ``hold_padding.rst``. The port's database is identical to the one of that record, and the
 top's differs only in the names of the clock balance buffers, which carry the time at which they were made, and in
