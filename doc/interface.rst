@@ -235,6 +235,83 @@ way, and comes back empty.
 An hrx or lrx FIFO that overflows (a word arrives while it holds 8) drops the word. The lane's aligner, or the line
 lock, then returns to search, and the overflow bit in ``STICKY`` is set.
 
+First word after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side of a FIFO leaves reset some edges after the two-edge release of its domain, because a carried reset is held
+until the far side's pointer is seen reset. The rules below fix the words that are taken and sent. They hold from
+release 1.1 and for release 1.2, and a figure that differs in release 1.2 is given for each release.
+
+Edges are counted on the named clock from the rise of the reset input, and edge 1 is the first rising edge after the
+rise. A receive word is numbered by the rising edge at which it is on the pins, so word n is launched after edge
+n-1 and sampled at edge n. A transmit word is numbered by the edge that launches it. For ``core_rst_n`` the SerDes
+side counts from the second ``core_clk`` edge after the rise, at which the port's core synchronizer releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset released alone
+     - Clock counted
+     - First word taken
+     - Words dropped
+   * - ``hrx_rst_n_<l>``
+     - ``hrx_clk_<l>``
+     - word 5, by the host receive FIFO
+     - 1 to 4
+   * - ``core_rst_n``
+     - ``hrx_clk_<l>``, from the second ``core_clk`` edge
+     - word 3, by the host receive FIFO
+     - 1 and 2
+   * - ``lrx_rst_n_<p>``
+     - ``lrx_clk_<p>``
+     - word 7, by the line receive FIFO
+     - 1 to 6
+   * - ``core_rst_n``
+     - ``lrx_clk_<p>``, from the second ``core_clk`` edge
+     - word 7, by the line receive FIFO
+     - 1 to 6
+
+Counted from the rise of ``core_rst_n`` itself, the first word taken is therefore ``hrx_clk`` word 3, 4 or 5 and
+``lrx_clk`` word 7, 8 or 9, depending on the phase of the clocks. The read side of either FIFO is out of reset before
+its first word arrives, so the first word taken is the first word that reaches the aligner or the line lock, and every
+later word follows in order. A word presented in the first cycle after the domain's reset ends (edge 3) is dropped
+like the words before it.
+
+The words taken are the same in both releases. In release 1.1 the line receive FIFO writes word n into its entry at
+``lrx_clk`` edge n+1, and in release 1.2 at edge n, so from release 1.2 every line word reaches the core side one
+``lrx_clk`` period sooner. The host receive FIFO writes word n at edge n in release 1.1 and at the falling edge just
+before edge n in release 1.2, and its pointer moves at edge n in both.
+
+After ``htx_rst_n_<p>`` rises, the read side of the host transmit FIFO is out of reset from ``htx_clk`` edge 7. The
+write side is out of reset from the seventh ``core_clk`` edge after ``htx_clk`` edge 2, which is ``core_clk`` edge
+8, 9 or 10 after the rise, depending on the phase. While the line is locked, the write side takes every line word
+that reaches it from that edge on and drops the words before. The read side sends its first word on the third
+``htx_clk`` edge after the ``core_clk`` edge that writes the second word, and no earlier than ``htx_clk`` edge 7.
+That first word is the first line word taken, and ``htx_data_0`` and ``htx_data_1`` are zeros before it. With
+``htx_clk`` running, the write side starts after the read side, so the first word comes from the fill rule. The edges
+are the same in both releases. Because line words reach the core side one ``lrx_clk`` period sooner in release 1.2,
+the line word that reaches the write side at a given ``core_clk`` edge can be one word later in the line stream than
+in release 1.1.
+
+If ``htx_clk`` stops after its second edge and before its seventh while the line is locked, the write side starts as
+above and fills the FIFO. It takes 8 words and then drops every word that reaches it while it sees 8 entries held,
+and each drop is an htx overflow in ``STICKY``. Edges of ``htx_clk`` are counted as the clock makes them, so when it
+runs again the read side sends the first word taken on ``htx_clk`` edge 7, or on the third edge after the restart if
+that is later. The 8 words taken are sent in order on consecutive edges. A read frees its entry for the write side
+from the third ``core_clk`` edge after the ``htx_clk`` edge that makes it, so the words dropped are every word that
+reaches the write side from the ninth on, before the third ``core_clk`` edge after the first read. The next word on
+``htx_data`` is the first word taken after that. Reads and writes then run at the same rate, so the FIFO stays full,
+and a later word is dropped by the same rule whenever it reaches the write side before the read that frees its entry.
+This holds until the next htx or core reset or loss of line lock. The figures are the same in both releases.
+
+After ``ltx_rst_n_<p>`` rises, ``dsk_rd_error`` falls at the third ``core_clk`` edge after ``ltx_clk`` edge 2, and
+the read side of the line transmit FIFO is out of reset from ``ltx_clk`` edge 5. A pair taken on ``dsk_rd_valid`` is
+written into the FIFO at the next ``core_clk`` edge. ``ltx_data`` stays all zeros until the read side sends its first
+word, on the fourth ``ltx_clk`` edge after the ``core_clk`` edge that writes the second pair and no earlier than
+``ltx_clk`` edge 6. Because the deskew starts from the first marker pair after the release, that word carries the
+line marker block at symbol 0, and the pairs after it follow on consecutive edges. The figures are the same in both
+releases.
+
 Top ports
 ---------
 
