@@ -154,3 +154,78 @@ clock scripts are the project's own sign-off scripts in ``signoff/checks/``, run
      - high
      - 16 entries with a stop level of 10, derived in the specification, section Line transmit FIFO.
      - test=phases, model test_ltx_stall_cannot_overflow
+
+Release 1.2 receive clocking
+----------------------------
+
+Release 1.2 moves the capture of the receive words to the falling edge of their SerDes clock (the specification,
+section Receive capture). The plan of that change was reviewed against the requirements in the same way, before
+the RTL changed. Rows C1 to C8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan did not say that a FIFO's two sides are reset together. Read so, a reset of the hrx write side
+       alone, with the write pointer at 5 and the read pointer at 3, would send a three-bit step of the Gray pointer
+       to the core side and let it read about 96 stale words.
+     - high
+     - None needed in the RTL. Each FIFO carries a reset of either side to the other and holds it until the far
+       pointer is seen reset (the interface specification, section Clocks and resets). The plan now says so.
+     - test=reset_serdes, test=reset_core, the first-word checks of release 1.2's bench
+   * - C2
+     - The plan said that the lrx FIFO takes the same words as before. It takes the same first word after a
+       release, but each word one lrx_clk edge sooner, so the word taken last before a reset is asserted, and the
+       words dropped by an overflow, can move by one.
+     - medium
+     - The specification gives the first word after each release and says that an overflow drops words and returns
+       the line lock to search. It fixes no last word before a reset, because the reset empties both sides.
+     - the first-word checks of release 1.2's bench, test=reset_serdes
+   * - C3
+     - The kit's scan flip-flop has a hold check on its data input that no scan-enable condition turns off, so
+       sign-off's shift mode times the capture-mode paths that the plan left out of hold repair. One such path
+       from an lrx pointer register to a core register missed by about 300 ps in the plan's figures.
+     - medium
+     - The scan flip-flop's next state is its scan input whenever scan_en is high, so no path ends on its data
+       input in shift. Release 1.2's shift constraints and its layout constraints both leave those paths out, with
+       that reason.
+     - sign-off slack in shift, the hold buffer count by class in the release 1.2 record
+   * - C4
+     - scan_en reaches the 2,160 falling-edge scan flip-flops of a port half a cycle after the rising edge, and no
+       sign-off mode times it, because both modes hold it constant.
+     - medium
+     - The integration notes give the tester's timing of scan_en (at most 4 ns after a rising edge of scan_clk).
+       The layout constraints time scan_en against every scan-enable pin at that delay.
+     - the layout's timing of scan_en at the clock tree stage (+203 ps at SS), in the release 1.2 record
+   * - C5
+     - A port chain that starts on a falling-edge flip-flop loses one bit if a rising-edge flip-flop drives its
+       scan input.
+     - low
+     - None needed. The top drives each port chain straight from its own scan_in pin, and its own chains hold top
+       registers only.
+     - the scan shift simulation of both levels
+   * - C6
+     - A chain of falling-edge flip-flops alone would launch scan_out half a cycle late and leave about 0.4 ns
+       for the route to the tester.
+     - low
+     - The falling-edge registers of a domain come first in its chains and rising-edge registers follow, so each
+       such chain ends on a rising-edge flip-flop. The stitch log gives the count of each.
+     - sign-off setup in shift to the scan outputs, the scan shift simulation
+   * - C7
+     - A throughput limit of 849 Gb/s lets a design pass that drops one word in 850.
+     - low
+     - None needed. The limit is the requirements' figure, and the bench's stream checkers fail on any lost word.
+     - test=workload
+   * - C8
+     - Every half-cycle path assumes a 50% duty cycle of its SerDes clock, and each point of distortion takes
+       11.3 ps from it. No document bounds the duty cycle.
+     - low
+     - The integration notes bound the receive clocks' duty cycle at 45 to 55%, which the half-cycle paths must
+       hold with 56.5 ps of setup slack at SS.
+     - the half-cycle slacks in the release 1.2 record
