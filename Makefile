@@ -90,7 +90,7 @@ bench:
 # Release 1.1 changes the released design by ECO. The released sources stay as they are, and the
 # patches of eco/ are applied to a copy of them, which the release's synthesis, bench and sign-off read.
 .PHONY: eco-sources
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/10_tests.patch eco/20_rtl.patch eco/30_model.patch eco/40_bench.patch
 ECO_BASE_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py))
 ECO_SOURCES_STAMP := $(call content_stamp,build/eco/sources.stamp,$(ECO_PATCHES) $(ECO_BASE_SOURCES),)
 
@@ -107,7 +107,7 @@ eco-sources: build/eco/src/applied
 # the patched port's synthesis, the start of its functional ECO
 ECO_PORT_SOURCES := $(addprefix build/eco/src/,$(PORT_SOURCES))
 # Only the RTL patch counts here, so that a change of the tests leaves the ECO's netlist and layout alone.
-ECO_RTL_PATCHES := $(sort $(wildcard eco/*_rtl.patch))
+ECO_RTL_PATCHES := eco/20_rtl.patch
 ECO_PORT_SYNTH_STAMP := $(call content_stamp,build/gbx_port_1_1/synth.stamp, \
 	$(PORT_SOURCES) $(ECO_RTL_PATCHES) constraints/gbx_port/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
 
@@ -115,11 +115,47 @@ build/gbx_port_1_1/synth.v: $(ECO_PORT_SYNTH_STAMP) | build/eco/src/applied
 	$(call synthesize,gbx_port,build/gbx_port_1_1,constraints/gbx_port/func.sdc,,,$(ECO_PORT_SOURCES))
 	@sed -n '2,4p' build/gbx_port_1_1/results.txt
 
+# Release 1.2 is release 1.1's RTL, bench and model with the patches of release_1_2/ applied after
+# those of eco/, synthesized and laid out anew.
+.PHONY: sources-1.2
+R12_PATCHES := $(ECO_PATCHES) $(sort $(wildcard release_1_2/*.patch))
+R12_SOURCES_STAMP := $(call content_stamp,build/release_1_2/sources.stamp,$(R12_PATCHES) $(ECO_BASE_SOURCES),)
+
+build/release_1_2/src/applied: $(R12_SOURCES_STAMP)
+	rm -rf build/release_1_2/src
+	mkdir -p build/release_1_2/src
+	cp -r rtl tb model build/release_1_2/src/
+	rm -rf build/release_1_2/src/model/__pycache__
+	for patch in $(R12_PATCHES); do patch -p1 -s -d build/release_1_2/src < $$patch || exit 1; done
+	touch $@
+
+sources-1.2: build/release_1_2/src/applied
+
+# Synthesis reads the sources that the RTL patches give, so a change of the tests leaves the netlists alone.
+R12_RTL_PATCHES := $(ECO_RTL_PATCHES) $(sort $(wildcard release_1_2/*_rtl.patch))
+R12_RTL_FILES = $(shell cd build/release_1_2/src 2>/dev/null && ls rtl/*/*.sv)
+R12_PORT_SOURCES = $(addprefix build/release_1_2/src/,$(call packages_first,$(sort $(filter rtl/common/% rtl/port/%,$(R12_RTL_FILES)))))
+R12_TOP_SOURCES = $(addprefix build/release_1_2/src/,$(call packages_first,$(sort $(filter rtl/common/% rtl/port/% rtl/top/%,$(R12_RTL_FILES)))))
+R12_PORT_SYNTH_STAMP := $(call content_stamp,build/gbx_port_1_2/synth.stamp, \
+	$(PORT_SOURCES) $(R12_RTL_PATCHES) constraints/gbx_port/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+R12_TOP_SYNTH_STAMP := $(call content_stamp,build/klaipeda_gbx_1_2/synth.stamp, \
+	$(TOP_SOURCES) $(R12_RTL_PATCHES) constraints/klaipeda_gbx/func.sdc tools/synth.tcl tools/tools.mk, \
+	$(SYNTH_VERSION) $(TOP_BLACKBOXES) $(TOP_MACROS))
+
+build/gbx_port_1_2/synth.v: $(R12_PORT_SYNTH_STAMP) | build/release_1_2/src/applied
+	$(call synthesize,gbx_port,build/gbx_port_1_2,constraints/gbx_port/func.sdc,,,$(R12_PORT_SOURCES))
+	@sed -n '2,4p' build/gbx_port_1_2/results.txt
+
+build/klaipeda_gbx_1_2/synth.v: $(R12_TOP_SYNTH_STAMP) | build/release_1_2/src/applied
+	$(call synthesize,klaipeda_gbx,build/klaipeda_gbx_1_2,constraints/klaipeda_gbx/func.sdc,$(TOP_BLACKBOXES),$(TOP_MACROS),$(R12_TOP_SOURCES))
+	@sed -n '2,4p' build/klaipeda_gbx_1_2/results.txt
+
 # layout, views and sign-off
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/views_check.mk
 include flow/eco.mk
+include flow/release_1_2.mk
 else
 place route signoff views:
 	@echo "flow/layout.mk is missing, so the layout stages can't run" >&2

@@ -157,22 +157,23 @@ SDC_HELPER ?= /opt/signoff/sdc.tcl
 view_files = $(addprefix $(2)/$(1),.gds .lef .def .v $(foreach corner,$(3),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(4),_$(mode).sdc))
 
-# $(call views_level,LEVEL,RESULTS,VIEWS,CORNERS,MODES,PREREQUISITES[,MAKE_FUNCTION])
+# the sign-off constraints of a level's mode
+view_sdc = constraints/$(1)/$(2).sdc
+
+# $(call views_level,LEVEL,RESULTS,VIEWS,CORNERS,MODES,PREREQUISITES[,MAKE_FUNCTION[,SDC_FUNCTION]])
 define views_level
 $(call view_files,$(1),$(3),$(4),$(5)) &: $(2)/6_final.odb $(2)/6_final.gds flow/views.tcl flow/keepout_lef.tcl \
-		flow/wire_rc.tcl flow/$(1)/config.mk $(SDC_HELPER) $(foreach mode,$(5),constraints/$(1)/$(mode).sdc) $(6)
+		flow/wire_rc.tcl flow/$(1)/config.mk $(SDC_HELPER) $(foreach mode,$(5),$(call $(or $(8),view_sdc),$(1),$(mode))) $(6)
 	rm -f $(call view_files,$(1),$(3),$(4),$(5))
 	mkdir -p $(3)
 	for corner in $(4); do \
 		$$(call $(or $(7),layout_make),$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
-			VIEW_KIND=timing VIEW_CORNER=$$$$corner VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/$(1)/func.sdc \
+			VIEW_KIND=timing VIEW_CORNER=$$$$corner VIEW_MODE=func VIEW_SDC=$(CURDIR)/$(call $(or $(8),view_sdc),$(1),func) \
 			VIEWS_DIR=$(3) || exit 1; \
 	done
-	for mode in $(5); do \
-		$$(call $(or $(7),layout_make),$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$mode \
-			VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$$$$mode VIEW_SDC=$(CURDIR)/constraints/$(1)/$$$$mode.sdc \
-			VIEWS_DIR=$(3) || exit 1; \
-	done
+	$(foreach mode,$(5),$$(call $(or $(7),layout_make),$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+		RUN_LOG_NAME_STEM=views_$(mode) VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$(mode) \
+		VIEW_SDC=$(CURDIR)/$(call $(or $(8),view_sdc),$(1),$(mode)) VIEWS_DIR=$(3) && ) true
 	cp $(2)/6_final.gds $(3)/$(1).gds
 	cp $(2)/6_final.v $(3)/$(1).v
 	for view in $(call view_files,$(1),$(3),$(4),$(5)); do \
