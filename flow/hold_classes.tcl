@@ -1,7 +1,7 @@
 # hold buffers by the class of path they sit on
 #
 # Each buffer that hold repair adds is named hold*. Its chain is followed
-# up to the first driver that is not such a buffer and down to its loads.
+# up through buffers to a port or a logic cell, and down to its loads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 
@@ -27,8 +27,9 @@ proc chain_source { inst } {
     if { $driver == "NULL" } {
       return "none"
     }
-    if { ![hold_buffer [$driver getInst]] } {
-      return "cell [[[$driver getInst] getMaster] getName]"
+    set master [[[$driver getInst] getMaster] getName]
+    if { ![hold_buffer [$driver getInst]] && ![string match BUF* $master] && ![string match HB* $master] } {
+      return "cell $master"
     }
     set inst [$driver getInst]
   }
