@@ -9,6 +9,8 @@ cd "$(dirname "$0")/../.."
 : "${FLOW_HOME:=/opt/orfs/flow}"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 out=${LATENCY_STAGE_OUT:-build/latency_stage}
+# LATENCY_SOURCE names a tree with rtl/ and tb/ of its own, such as a release's patched copy
+source=${LATENCY_SOURCE:-.}
 limit=14
 tests="workload standby reset_core reset_serdes skew gate marker_errors cfg phases host_order marker_limits positions"
 
@@ -17,9 +19,9 @@ run() {
   copy=$out/$1
   if [ ! -d "$copy/rtl" ]; then
     mkdir -p "$copy"
-    cp -r rtl "$copy/rtl"
+    cp -r "$source/rtl" "$copy/rtl"
     if [ $# -gt 2 ] && ! patch -s -p1 -d "$copy/rtl" < "tests/latency_stage/$3"; then
-      echo "LATENCY STAGE FAIL: $3 does not apply to rtl/"
+      echo "LATENCY STAGE FAIL: $3 does not apply to $source/rtl/"
       exit 1
     fi
     printf '`timescale 1ns/1fs\n' > "$copy/timescale.sv"
@@ -29,10 +31,10 @@ run() {
     "lib=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "lib=$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
     "lib=$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+    "lib=$cells/asap7sc7p5t_INVBUF_LVT_TT_201020.v" \
     "$copy/timescale.sv" "$copy"/rtl/common/*.sv "$copy"/rtl/port/*.sv "$copy"/rtl/top/*.sv \
     "$copy/rtl/macros/fakeregfile_128x64.sv" \
-    tb/gbx_tb_pkg.sv tb/gbx_tb_clock.sv tb/gbx_tb_host_source.sv tb/gbx_tb_stream_checker.sv \
-    tb/gbx_tb_loopback.sv tb/gbx_tb_latency_probes.sv tb/klaipeda_gbx_tb.sv \
+    "$source"/tb/gbx_tb_pkg.sv $(ls "$source"/tb/*.sv | grep -v '_pkg\.sv$') \
     "+test=$2" +period_ns=1
   worst=$(sed -n 's/^FIGURE latency_cycles \([0-9]*\)$/\1/p' "$log")
 }

@@ -7,13 +7,17 @@ cd "$(dirname "$0")/../.."
 : "${FLOW_HOME:=/opt/orfs/flow}"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 out=${XCHECK_OUT:-build/xcheck}
+# XCHECK_SOURCE names a tree with an rtl/ of its own, such as a release's patched copy
+source=${XCHECK_SOURCE:-.}
 mkdir -p "$out"
 
 tools/four_state_sim.sh xcheck_tb "$out/sim.log" \
   "lib=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "lib=$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "lib=$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-  tests/xcheck/xcheck_tb.sv rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv rtl/macros/fakeregfile_128x64.sv \
+  "lib=$cells/asap7sc7p5t_INVBUF_LVT_TT_201020.v" \
+  tests/xcheck/xcheck_tb.sv "$source"/rtl/common/*.sv "$source"/rtl/port/*.sv "$source"/rtl/top/*.sv \
+  "$source"/rtl/macros/fakeregfile_128x64.sv \
   "$@"
 status=$?
 
