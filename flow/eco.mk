@@ -29,9 +29,10 @@ $(PORT_ECO_RESULTS)/6_1_fill.odb: $(PORT_RESULTS)/6_final.odb build/gbx_port_1_1
 	cp $(PORT_ECO_RESULTS)/5_eco_start.sdc $(PORT_ECO_RESULTS)/5_route.sdc
 	cp $(PORT_ECO_RESULTS)/5_eco_start.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc
 
-$(PORT_ECO_RESULTS)/6_final.gds: $(PORT_ECO_RESULTS)/6_1_fill.odb
+$(PORT_ECO_RESULTS)/6_final.gds: $(PORT_ECO_RESULTS)/6_1_fill.odb flow/gds_dates.py
 	rm -f $(PORT_ECO_RESULTS)/6_final.* $(PORT_ECO_RESULTS)/6_1_merged.gds
 	$(call eco_make,gbx_port) do-6_final.sdc do-6_report do-gds
+	python3 flow/gds_dates.py $(PORT_ECO_RESULTS)/6_1_merged.gds $@
 
 $(PORT_ECO_RESULTS)/6_final.def $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.v: \
 	$(PORT_ECO_RESULTS)/6_final.gds
@@ -69,9 +70,11 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb eco/klaipeda_gbx.mk
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(PORT_ECO_ABSTRACT_FILES) $(PORT_ECO_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(PORT_ECO_ABSTRACT_FILES) $(PORT_ECO_RESULTS)/6_final.gds \
+		flow/gds_dates.py
 	rm -f $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/6_1_merged.gds
 	$(call eco_make,klaipeda_gbx) do-6_final.sdc do-6_report do-gds
+	python3 flow/gds_dates.py $(TOP_ECO_RESULTS)/6_1_merged.gds $@
 	$(call eco_make,klaipeda_gbx) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
 		ODB_FILE=$(TOP_ECO_RESULTS)/6_final.odb DEF_FILE=$(TOP_ECO_RESULTS)/6_final.def
 	grep -q "^BLOCKAGES" $(TOP_ECO_RESULTS)/6_final.def

@@ -32,7 +32,8 @@ r12_scripts = $(filter-out flow/scan_stitch.tcl,$(call layout_scripts,$(1))) \
 # $(call r12_level,LEVEL,EXTRA_PREREQUISITES)
 # One rule makes each file. The final DEF is written from the final
 # database by its own step, because the stock final stage leaves the
-# routing blockages out of the DEF that it writes.
+# routing blockages out of the DEF that it writes, and the stream writer's
+# dates are cleared from the GDS.
 define r12_level
 $(call r12_results,$(1))/1_2_yosys.v: build/$(1)_1_2/synth.v
 	mkdir -p $$(dir $$@)
@@ -73,9 +74,10 @@ $(call r12_results,$(1))/5_route.odb: $(call r12_results,$(1))/5_1_grt.odb flow/
 	$$(call r12_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
 	$$(call r12_make,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call r12_results,$(1))/6_final.gds: $(call r12_results,$(1))/5_route.odb
+$(call r12_results,$(1))/6_final.gds: $(call r12_results,$(1))/5_route.odb flow/gds_dates.py
 	rm -f $(call r12_results,$(1))/6_*
 	$$(call r12_make,$(1)) do-finish do-gds
+	python3 flow/gds_dates.py $(call r12_results,$(1))/6_1_merged.gds $$@
 
 $(call r12_results,$(1))/6_final.odb $(call r12_results,$(1))/6_final.v: $(call r12_results,$(1))/6_final.gds
 
@@ -190,3 +192,68 @@ check-place-1.2: $(R12_PORT_RESULTS)/3_place.odb
 	$(call r12_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_place \
 		CHECK_PLACE_SDC="$(foreach mode,flow_1_2 func shift,$(CURDIR)/constraints/gbx_port/$(mode).sdc)"
 	grep -q "^check_place: gbx_port .* passed$$" $(R12_PORT_LOGS)/3_check_place.log
+
+# the top's timing views against flat timing of both levels, and the
+# check's rejection of a fast view with the slow corner's delays
+R12_VIEWS_CHECK_OUT = $(CURDIR)/build/checks_release_1_2/views_check
+r12_views_check = PYTHONDONTWRITEBYTECODE=1 python3 signoff/checks/views_check.py \
+	--port-views $(R12_PORT_VIEWS) --top-views $(R12_TOP_VIEWS) --port-results $(R12_PORT_RESULTS) \
+	--top-results $(R12_TOP_RESULTS) --timer $(VIEWS_CHECK_TIMER) --threads $(VIEWS_CHECK_THREADS) \
+	--tolerance $(VIEWS_CHECK_TOLERANCE)
+
+.PHONY: check-views-1.2 check-views-reject-1.2 latency-1.2 xcheck-1.2 own-checks-1.2
+
+check-views-1.2:
+	$(r12_views_check) --out $(R12_VIEWS_CHECK_OUT)
+
+check-views-reject-1.2:
+	mkdir -p $(R12_VIEWS_CHECK_OUT)_reject
+	sed 's/library (gbx_port_slow)/library (gbx_port_fast)/' $(R12_PORT_VIEWS)/gbx_port_slow.lib \
+		> $(R12_VIEWS_CHECK_OUT)_reject/gbx_port_fast.lib
+	out=$$($(r12_views_check) --corners FF --port-libs $(R12_VIEWS_CHECK_OUT)_reject \
+		--out $(R12_VIEWS_CHECK_OUT)_reject); \
+		status=$$?; echo "$$out"; [ $$status -ne 0 ] && echo "$$out" | grep -q "^FAIL views_check "
+
+# latency in core cycles and the four-state check on release 1.2's RTL and bench
+latency-1.2: build/release_1_2/src/applied
+	LATENCY_SOURCE=build/release_1_2/src LATENCY_STAGE_OUT=build/latency_stage_1_2 tests/latency_stage/run.sh
+
+xcheck-1.2: build/release_1_2/src/applied
+	XCHECK_SOURCE=build/release_1_2/src XCHECK_OUT=build/xcheck_1_2 tests/xcheck/run.sh
+
+# the own checks on release 1.2's databases, then the release's further
+# checks, each with a PASS or FAIL line and its log
+R12_RELEASE_CHECKS = latency-1.2 xcheck-1.2 check-views-1.2 check-views-reject-1.2 check-own-checks-reject
+
+own-checks-1.2:
+	@mkdir -p build/checks_release_1_2
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	for target in $(R12_RELEASE_CHECKS); do \
+		if $(MAKE) --no-print-directory $$target > build/checks_release_1_2/$$target.log 2>&1; then \
+			echo "PASS $$target"; \
+		else \
+			echo "FAIL $$target (build/checks_release_1_2/$$target.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# the placed port against the floorplan and scan targets, with release 1.0's settings
+.PHONY: check-floorplan-1.2 equiv-place-1.2
+check-floorplan-1.2: $(R12_PORT_RESULTS)/2_floorplan.def $(R12_PORT_RESULTS)/3_place.def
+	python3 tests/check_floorplan.py --config flow/gbx_port/config.mk \
+		--floorplan $(R12_PORT_RESULTS)/2_floorplan.def --placed $(R12_PORT_RESULTS)/3_place.def \
+		$(foreach lef,$(call layout_lefs,gbx_port),--lef $(lef))
+
+# equivalence of the placed port with release 1.2's RTL in function mode
+equiv-place-1.2: build/gbx_port_1_2/equiv_place.pass
+
+build/gbx_port_1_2/place.v: $(R12_PORT_RESULTS)/3_place.odb flow/write_netlist.tcl
+	$(call r12_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_place_netlist \
+		NETLIST_STAGE=3_place NETLIST_FILE=$(CURDIR)/$@
+	test -s $@
+
+build/gbx_port_1_2/equiv_place.pass: build/gbx_port_1_2/place.v build/gbx_port_1_2/synth.v $(EQUIV_PLACE_STAMP)
+	$(call equivalence,gbx_port,$<,build/gbx_port_1_2/stages,$(PORT_CLOCKS),$(PORT_RESETS),$(@:.pass=), \
+		$(R12_PORT_SOURCES) $(addprefix --hold ,$(PORT_FUNCTION_INPUTS)) $(addprefix --drop-output ,$(PORT_SCAN_OUTPUTS)))
+	touch $@
