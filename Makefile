@@ -150,6 +150,14 @@ build/klaipeda_gbx_1_2/synth.v: $(R12_TOP_SYNTH_STAMP) | build/release_1_2/src/a
 	$(call synthesize,klaipeda_gbx,build/klaipeda_gbx_1_2,constraints/klaipeda_gbx/func.sdc,$(TOP_BLACKBOXES),$(TOP_MACROS),$(R12_TOP_SOURCES))
 	@sed -n '2,4p' build/klaipeda_gbx_1_2/results.txt
 
+# equivalence of release 1.2's synthesized port with its RTL
+.PHONY: equiv-1.2
+equiv-1.2: build/gbx_port_1_2/equiv.pass
+
+build/gbx_port_1_2/equiv.pass: build/gbx_port_1_2/synth.v $(EQUIV_STAMP)
+	$(call equivalence,gbx_port,build/gbx_port_1_2/synth.v,build/gbx_port_1_2/stages,$(PORT_CLOCKS),$(PORT_RESETS),build/gbx_port_1_2/equiv,$(R12_PORT_SOURCES))
+	touch $@
+
 # layout, views and sign-off
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
@@ -176,6 +184,14 @@ model-1.1: eco-sources
 	cp -r tests/cases build/eco/src/tests/
 	python3 -m pytest -q -p no:cacheprovider build/eco/src/model
 
+# release 1.2's model, which is release 1.1's, against the committed cases
+.PHONY: model-1.2
+model-1.2: sources-1.2
+	rm -rf build/release_1_2/src/tests
+	mkdir -p build/release_1_2/src/tests
+	cp -r tests/cases build/release_1_2/src/tests/
+	python3 -m pytest -q -p no:cacheprovider build/release_1_2/src/model
+
 # latency in core cycles on every test, and the check failing on a copy with four more stages
 .PHONY: latency
 latency:
@@ -186,10 +202,13 @@ latency:
 xcheck:
 	tests/xcheck/run.sh
 
-# the checks run on every landing
-.PHONY: ci
+# the checks run on every landing, and those of the older releases
+.PHONY: ci ci-older
 ci:
 	tests/ci.sh
+
+ci-older:
+	tests/ci.sh bench_port_1_0 bench_top_1_0 flow_1_0 eco_1_1
 
 # the project's own sign-off scripts
 include signoff/checks/checks.mk
@@ -200,14 +219,32 @@ include tests/names.mk
 # the released design's mutants under the added tests
 include tests/mutants.mk
 
-# Release 1.1: release 1.0's databases are rebuilt as the start, the ECO
-# is applied to the port, the top is finished again with the changed port,
-# and both levels get their whole sign-off and the project's own checks.
-route: final-gbx_port final-klaipeda_gbx eco
-views: views-1.1
+# Release 1.2: both levels are laid out anew from release 1.1's RTL with the
+# receive words captured on the falling edge. Each level gets its whole
+# sign-off, and the project's own checks run on its databases beside them,
+# with the latency count on its RTL, the views against flat timing and the
+# checks' rejections of their bad inputs. The top's run reads the port's
+# report, so the port runs first.
+route: final-1.2
+views: views-1.2
 
-# The own checks run beside the sign-off runs, and their output is printed after them.
-signoff: views-1.1 views-klaipeda_gbx
+signoff: views-1.2
+	mkdir -p build/checks_release_1_2
+	status=0; \
+	CHECK_VARIANT=release_1_2 CHECK_DESIGN=designs/klaipeda_gbx_1_2.json $(MAKE) own-checks-1.2 \
+		> build/checks_release_1_2/make_own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/gbx_port_1_2.toml --out build/signoff/gbx_port_1_2 || status=1; \
+	signoff run signoff/klaipeda_gbx_1_2.toml --out build/signoff/klaipeda_gbx_1_2 || status=1; \
+	wait $$own || status=1; \
+	cat build/checks_release_1_2/make_own_checks.log; \
+	exit $$status
+
+# release 1.1, as it was signed off: release 1.0's databases rebuilt as
+# the start, the ECO on the port and the top finished again with it
+.PHONY: route-1.1 signoff-1.1
+route-1.1: final-gbx_port final-klaipeda_gbx eco
+
+signoff-1.1: views-1.1 views-klaipeda_gbx
 	mkdir -p build/checks_eco_1_1
 	status=0; \
 	CHECK_VARIANT=eco_1_1 CHECK_DESIGN=designs/klaipeda_gbx_1_1.json $(MAKE) own-checks \

@@ -38,56 +38,84 @@ keepout_check_rejects_bad_input() {
 }
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-port_def=build/gbx_port/results/asap7/gbx_port/base/3_place.def
 
-# The two testbench lanes, the flow lane and the lane of release 1.1 run side by side. The sign-off runs
-# read only the sources, and make runs in the flow lane and in the release 1.1 lane, whose targets share no
-# output with the flow lane's. The top's lane has about a third more to simulate than the port's, so it gets
-# half of the cores and the port's lane a third, and the other two lanes keep about two busy each.
+# CI is centred on release 1.2. Its two testbench lanes and its flow lane run side by side. The sign-off
+# runs read only the patched sources, which are made before the lanes start. The top's lane has about a third
+# more to simulate than the port's, so it gets half of the cores and the port's lane a third, and the flow
+# lane keeps about two busy.
 cores=$(nproc)
 TOP_BENCH_CORES=${TOP_BENCH_CORES:-$((cores / 2 > 2 ? cores / 2 : 2))}
 PORT_BENCH_CORES=${PORT_BENCH_CORES:-$((cores / 3 > 2 ? cores / 3 : 2))}
 
 bench_port_lane() {
-    step bench_port signoff_step signoff/gbx_port.toml --only lock,design,bench,mutants,coverage \
+    step bench_port signoff_step signoff/gbx_port_1_2.toml --only lock,design,bench,mutants,coverage \
         -j "$PORT_BENCH_CORES" --out build/ci/bench_port
 }
 
 bench_top_lane() {
-    step bench_top signoff_step signoff/klaipeda_gbx.toml --only lock,design,bench,mutants,coverage \
+    step bench_top signoff_step signoff/klaipeda_gbx_1_2.toml --only lock,design,bench,mutants,coverage \
         -j "$TOP_BENCH_CORES" --out build/ci/bench_top
 }
 
 flow_lane() {
-    step model make model
+    step model make model-1.2
     step lock signoff lock
-    step xcheck make xcheck
-    step latency make latency
-    step synth make synth
-    step equiv make equiv
-    step early_top signoff_step signoff/klaipeda_gbx.toml --early build/klaipeda_gbx/synth.v -D port_views= \
+    step xcheck make xcheck-1.2
+    step latency make latency-1.2
+    step synth make synth-1.2
+    step equiv make equiv-1.2
+    step early_top signoff_step signoff/klaipeda_gbx_1_2.toml --early build/klaipeda_gbx_1_2/synth.v -D port_views= \
         --out build/ci/early_top
-    step place_port make place-gbx_port
-    step equiv_place make equiv-place
-    step check_place_port make check-place-gbx_port
-    step check_floorplan_port make check-floorplan-gbx_port
+    step place_port make place-gbx_port-1.2
+    step equiv_place make equiv-place-1.2
+    step check_place_port make check-place-1.2
+    step check_floorplan_port make check-floorplan-1.2
     step check_floorplan_bad_input floorplan_check_rejects_bad_input
     step check_keepout_bad_input keepout_check_rejects_bad_input
-    step early_port signoff_step signoff/gbx_port.toml --early "$port_def" --out build/ci/early_port
+    step early_port signoff_step signoff/gbx_port_1_2.toml --early build/gbx_port/results/asap7/gbx_port/release_1_2/3_place.def \
+        --out build/ci/early_port
 }
 
-# Release 1.1: the patched sources, the patched model's tests, the port's patched design and the patched bench at
-# RTL. Both levels run the same testbench on the whole top, so the bench runs once, under the top's configuration.
-eco_lane() {
+# Release 1.0's and release 1.1's landing checks no longer fit in the time. They stay as lanes that are named
+# on the command line (make ci-older): release 1.0's benches and flow through global placement, and release
+# 1.1's patched sources, model, port design and bench.
+bench_port_1_0_lane() {
+    step bench_port_1_0 signoff_step signoff/gbx_port.toml --only lock,design,bench,mutants,coverage \
+        -j "$PORT_BENCH_CORES" --out build/ci/bench_port_1_0
+}
+
+bench_top_1_0_lane() {
+    step bench_top_1_0 signoff_step signoff/klaipeda_gbx.toml --only lock,design,bench,mutants,coverage \
+        -j "$TOP_BENCH_CORES" --out build/ci/bench_top_1_0
+}
+
+flow_1_0_lane() {
+    step model_1_0 make model
+    step xcheck_1_0 make xcheck
+    step latency_1_0 make latency
+    step synth_1_0 make synth
+    step equiv_1_0 make equiv
+    step early_top_1_0 signoff_step signoff/klaipeda_gbx.toml --early build/klaipeda_gbx/synth.v -D port_views= \
+        --out build/ci/early_top_1_0
+    step place_port_1_0 make place-gbx_port
+    step equiv_place_1_0 make equiv-place
+    step check_place_port_1_0 make check-place-gbx_port
+    step check_floorplan_port_1_0 make check-floorplan-gbx_port
+    step early_port_1_0 signoff_step signoff/gbx_port.toml --early build/gbx_port/results/asap7/gbx_port/base/3_place.def \
+        --out build/ci/early_port_1_0
+}
+
+eco_1_1_lane() {
     step eco_sources make eco-sources
     step model_1_1 make model-1.1
     step design_port_1_1 signoff_step signoff/gbx_port_1_1.toml --only lock,design -j 2 --out build/ci/design_port_1_1
     step bench_top_1_1 signoff_step signoff/klaipeda_gbx_1_1.toml --only lock,design,bench -j 2 --out build/ci/bench_top_1_1
 }
 
-# the lanes named on the command line, else all four
+# the lanes named on the command line, else release 1.2's three
 start=$SECONDS
-for lane in ${@:-bench_port bench_top flow eco}; do
+step sources_1_2 make sources-1.2
+for lane in ${@:-bench_port bench_top flow}; do
     "${lane}_lane" &
 done
 wait
