@@ -154,6 +154,27 @@ proc scan_output { bterm register index } {
   $buffer setPlacementStatus PLACED
 }
 
+# Each scan input gets a buffer of its own beside its pin. A chain that
+# starts on a falling-edge register needs no hold delay there, so repair
+# adds none, and the pin would meet the register directly.
+proc scan_input { bterm index } {
+  set block [ord::get_db_block]
+  set from [scan_net $bterm]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] "scan_in_buffer_$index"]
+  set to [odb::dbNet_create $block "scan_in_net_$index"]
+  foreach term [$buffer getITerms] {
+    if { [$term isInputSignal] } {
+      $term connect $from
+    } elseif { [$term isOutputSignal] } {
+      $term connect $to
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $to
+}
+
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set first_bit $::env(SCAN_FIRST_BIT)
@@ -224,7 +245,7 @@ foreach domain [lsort [dict keys $domains]] {
     set bit [expr { $first_bit + $index }]
     set start [expr { $chain * $size / $count }]
     set end [expr { ($chain + 1) * $size / $count - 1 }]
-    set previous [scan_net [$block findBTerm "scan_in\[$bit\]"]]
+    set previous [scan_input [$block findBTerm "scan_in\[$bit\]"] $bit]
     foreach inst [lrange $registers $start $end] {
       [$inst findITerm SI] connect $previous
       [$inst findITerm SE] connect $enable
