@@ -154,10 +154,11 @@ proc scan_output { bterm register index } {
   $buffer setPlacementStatus PLACED
 }
 
-# Each scan input gets a buffer of its own beside its pin. A chain that
-# starts on a falling-edge register needs no hold delay there, so repair
-# adds none, and the pin would meet the register directly.
-proc scan_input { bterm index } {
+# Each scan input gets a buffer of its own beside the chain's first
+# register, kept from repair. A chain that starts on a falling-edge
+# register needs no hold delay there, and repair took the flow's port
+# buffer out of that path, so the pin met the register directly.
+proc scan_input { bterm index register } {
   set block [ord::get_db_block]
   set from [scan_net $bterm]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] "scan_in_buffer_$index"]
@@ -169,9 +170,10 @@ proc scan_input { bterm index } {
       $term connect $to
     }
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $to
 }
 
@@ -245,7 +247,7 @@ foreach domain [lsort [dict keys $domains]] {
     set bit [expr { $first_bit + $index }]
     set start [expr { $chain * $size / $count }]
     set end [expr { ($chain + 1) * $size / $count - 1 }]
-    set previous [scan_input [$block findBTerm "scan_in\[$bit\]"] $bit]
+    set previous [scan_input [$block findBTerm "scan_in\[$bit\]"] $bit [lindex $registers $start]]
     foreach inst [lrange $registers $start $end] {
       [$inst findITerm SI] connect $previous
       [$inst findITerm SE] connect $enable
