@@ -615,3 +615,6 @@ Unused bits read as zero and ignore writes. A write to a read-only register has 
 to a sticky bit clears it, and an event in the same cycle as the clear keeps the bit set. A write to ``AM_PERIOD``
 takes effect at the next expected marker, so a locked lane may lose lock if the period changes. A write to
 ``GATE_ENABLE`` changes the gates from the second core edge after the write's data word is taken.
+
+Release 1.2 changes no register. The tables above hold for releases 1.1 and 1.2, and release 1.0 lacks bits 10 to
+12 of ``STICKY``.

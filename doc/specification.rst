@@ -483,8 +483,53 @@ A receive bit is valid from the clock edge at the pin, so its capture register n
 insertion, about 220 ps at SS and 140 ps at FF for the line word. This delay is built from the kit's hold buffers
 (HB1xp67 to HB4xp67), which give about twice the delay of a plain buffer of the same area. Clocking the capture
 registers ahead of the rest of their domain did not shorten their own insertion: the tree builder delayed the other
-registers instead. The 480 receive bits of a port therefore carry about 1,800 hold buffers, most of the port's
-hold cells.
+registers instead. In releases 1.0 and 1.1 the 480 receive bits of a port therefore carry about 1,800 hold
+buffers, most of the port's hold cells. Release 1.2 takes the words on the falling edge instead (see Receive
+capture).
+
+Receive capture
+~~~~~~~~~~~~~~~
+
+From release 1.2 the receive words are captured on the falling edge of their SerDes clock. A word is valid from
+450 ps after the rising edge at the pin until the next rising edge, so a capture half a period (564.7 ps) after the
+change needs no hold delay for the insertion of the tree, and the hold check against the falling edge a period
+earlier holds by more than 390 ps at FF.
+
+In ``gbx_hrx_fifo`` each entry's clock gate takes the hrx clock through an inverter (``gbx_clk_invert``). The gate's
+latch is then open while the clock is high and closes at the falling edge, so the entry enable, launched on the
+rising edge, is a half-cycle path. The entry takes the word at the falling edge before the rising edge on which the
+write pointer and its Gray code move past it, which is the word that a rising-edge capture took at that edge. The
+word is therefore written half a cycle before the pointer that covers it, and the core side reads it only after that
+pointer is synchronized, as before.
+
+In ``gbx_lrx_fifo`` the pin register takes ``lrx_data`` on the inverted lrx clock, and the entries take it on the
+next rising edge, a half-cycle path inside the FIFO. The write side starts on the release of its reset rather than a
+register stage later, so it takes the same first word and the same words in order, each one ``lrx_clk`` period
+sooner (the interface specification, section Clocks and resets).
+
+The half-cycle paths have the budgets below at SS. Each point of duty-cycle distortion of a SerDes clock takes
+11.3 ps from them, so the receive clocks must keep a duty cycle of 45% to 55%, and each path must hold at least
+56.5 ps of setup slack at SS for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch
+     - Capture
+     - Budget
+   * - receive word to an hrx entry or the lrx pin register
+     - pin, 450 ps after the rising edge
+     - falling edge
+     - 114.7 ps plus the capture insertion
+   * - entry enable to the hrx entry gate
+     - rising edge
+     - falling edge
+     - 564.7 ps
+   * - lrx pin register to an lrx entry
+     - falling edge
+     - rising edge
+     - 564.7 ps
 
 Resets and modes
 ----------------
@@ -529,6 +574,14 @@ Flip-flops are mapped to DFFHQN and swapped for SDFH scan cells after the floorp
 global placement. A chain stays inside one clock domain. Within a domain the registers are ordered by clock gate
 branch and then by location, because a hop between two branches sees their skew in shift and needs hold delay.
 Each port has 16 chains and the top 8. Synchronizer stages are not scanned, and no chain ends on one.
+
+From release 1.2 the hrx entries and the lrx pin register shift on the falling edge of scan_clk. In each domain that
+holds them, the falling-edge registers come first in the chain order and the rising-edge registers follow. A chain
+then has at most one hop from a falling to a rising register, which is a half-cycle path, and none the other way,
+where the falling register would take its neighbour's new bit in the same cycle and the chain would shift one bit
+short. Each such chain also ends on a rising-edge register, so its scan output leaves on the rising edge. In shift
+the scan enable reaches the falling-edge registers half a cycle after the rising edge, so the tester must change
+``scan_en`` no later than 4 ns after a rising edge of scan_clk, the same time as the scan inputs.
 
 The longest chain sets the shift time. The five SerDes domains of a port take 7 chains (three for the 2,175
 flip-flops of lrx_clk), which leaves 9 chains for the 9,420 core flip-flops, 1,047 in the longest. At the tester's
