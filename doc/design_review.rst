@@ -180,13 +180,14 @@ the RTL changed. Rows C1 to C8 are its findings.
        pointer is seen reset (the interface specification, section Clocks and resets). The plan now says so.
      - test=reset_serdes, test=reset_core, the first-word checks of release 1.2's bench
    * - C2
-     - The plan said that the lrx FIFO takes the same words as before. It takes the same first word after a
-       release, but each word one lrx_clk edge sooner, so the word taken last before a reset is asserted, and the
-       words dropped by an overflow, can move by one.
+     - The plan started the lrx write side on its reset release so that it took the same words as before. It takes
+       the same first word, but each word one lrx_clk edge sooner, so the word taken last before a reset, the
+       words dropped by an overflow and the core edge of every line marker event move by one.
      - medium
-     - The specification gives the first word after each release and says that an overflow drops words and returns
-       the line lock to search. It fixes no last word before a reset, because the reset empties both sides.
-     - the first-word checks of release 1.2's bench, test=reset_serdes
+     - The plan's change of the write side is dropped. A rising-edge word register behind the falling-edge pin
+       register writes every word on the edge of release 1.1, for 240 more flip-flops.
+     - test=marker_errors+sticky_markers+sticky_reset, whose line clears failed on the plan's change, the first-word
+       checks of release 1.2's bench
    * - C3
      - The kit's scan flip-flop has a hold check on its data input that no scan-enable condition turns off, so
        sign-off's shift mode times the capture-mode paths that the plan left out of hold repair. One such path

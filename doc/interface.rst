@@ -277,10 +277,9 @@ its first word arrives, so the first word taken is the first word that reaches t
 later word follows in order. A word presented in the first cycle after the domain's reset ends (edge 3) is dropped
 like the words before it.
 
-The words taken are the same in both releases. In release 1.1 the line receive FIFO writes word n into its entry at
-``lrx_clk`` edge n+1, and in release 1.2 at edge n, so from release 1.2 every line word reaches the core side one
-``lrx_clk`` period sooner. The host receive FIFO writes word n at edge n in release 1.1 and at the falling edge just
-before edge n in release 1.2, and its pointer moves at edge n in both.
+The words taken, and the edges at which they are written, are the same in both releases. The line receive FIFO
+writes word n into its entry at ``lrx_clk`` edge n+1. The host receive FIFO writes word n at edge n in release 1.1
+and at the falling edge just before edge n in release 1.2, and its pointer moves at edge n in both.
 
 After ``htx_rst_n_<p>`` rises, the read side of the host transmit FIFO is out of reset from ``htx_clk`` edge 7. The
 write side is out of reset from the seventh ``core_clk`` edge after ``htx_clk`` edge 2, which is ``core_clk`` edge
@@ -289,9 +288,7 @@ that reaches it from that edge on and drops the words before. The read side send
 ``htx_clk`` edge after the ``core_clk`` edge that writes the second word, and no earlier than ``htx_clk`` edge 7.
 That first word is the first line word taken, and ``htx_data_0`` and ``htx_data_1`` are zeros before it. With
 ``htx_clk`` running, the write side starts after the read side, so the first word comes from the fill rule. The edges
-are the same in both releases. Because line words reach the core side one ``lrx_clk`` period sooner in release 1.2,
-the line word that reaches the write side at a given ``core_clk`` edge can be one word later in the line stream than
-in release 1.1.
+are the same in both releases.
 
 If ``htx_clk`` stops after its second edge and before its seventh while the line is locked, the write side starts as
 above and fills the FIFO. It takes 8 words and then drops every word that reaches it while it sees 8 entries held,

@@ -502,10 +502,11 @@ write pointer and its Gray code move past it, which is the word that a rising-ed
 word is therefore written half a cycle before the pointer that covers it, and the core side reads it only after that
 pointer is synchronized, as before.
 
-In ``gbx_lrx_fifo`` the pin register takes ``lrx_data`` on the inverted lrx clock, and the entries take it on the
-next rising edge, a half-cycle path inside the FIFO. The write side starts on the release of its reset rather than a
-register stage later, so it takes the same first word and the same words in order, each one ``lrx_clk`` period
-sooner (the interface specification, section Clocks and resets).
+In ``gbx_lrx_fifo`` the pin register takes ``lrx_data`` on the inverted lrx clock, and a word register behind it
+takes the word on the next rising edge, a half-cycle path inside the FIFO. That is the edge on which the rising pin
+register of release 1.1 took it, so the FIFO writes the same words on the same edges as before. The register adds
+240 flip-flops to the port. Starting the write side a stage sooner instead would have saved them, but every line
+word would then reach the core one ``lrx_clk`` period sooner, which moves the core edge of the line's marker events.
 
 The half-cycle paths have the budgets below at SS. Each point of duty-cycle distortion of a SerDes clock takes
 11.3 ps from them, so the receive clocks must keep a duty cycle of 45% to 55%, and each path must hold at least
@@ -526,7 +527,7 @@ The half-cycle paths have the budgets below at SS. Each point of duty-cycle dist
      - rising edge
      - falling edge
      - 564.7 ps
-   * - lrx pin register to an lrx entry
+   * - lrx pin register to the word register
      - falling edge
      - rising edge
      - 564.7 ps
