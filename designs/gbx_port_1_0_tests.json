@@ -32,6 +32,7 @@
       "build/eco/tests_1_0/tb/gbx_tb_host_source.sv",
       "build/eco/tests_1_0/tb/gbx_tb_stream_checker.sv",
       "build/eco/tests_1_0/tb/gbx_tb_loopback.sv",
+      "build/eco/tests_1_0/tb/gbx_tb_reset_checks.sv",
       "build/eco/tests_1_0/tb/klaipeda_gbx_tb.sv"
     ],
     "inc": [],

@@ -61,6 +61,7 @@
       "build/release_1_2/src/tb/gbx_tb_host_source.sv",
       "build/release_1_2/src/tb/gbx_tb_stream_checker.sv",
       "build/release_1_2/src/tb/gbx_tb_loopback.sv",
+      "build/release_1_2/src/tb/gbx_tb_reset_checks.sv",
       "build/release_1_2/src/tb/klaipeda_gbx_tb.sv"
     ],
     "inc": [],

@@ -1,17 +1,17 @@
-# the tests of eco/10_tests.patch on the released design, with the release's draw of mutants
+# the test patches of releases 1.1 and 1.2 on the released design, with the release's draw of mutants
 .PHONY: mutants-1.0-tests
 
-TESTS_1_0_PATCH := eco/10_tests.patch
-TESTS_1_0_STAMP := $(call content_stamp,build/eco/tests_1_0.stamp,$(TESTS_1_0_PATCH) $(ECO_BASE_SOURCES),)
+TESTS_1_0_PATCHES := eco/10_tests.patch release_1_2/50_tests.patch
+TESTS_1_0_STAMP := $(call content_stamp,build/eco/tests_1_0.stamp,$(TESTS_1_0_PATCHES) $(ECO_BASE_SOURCES),)
 MUTANTS_1_0_OUT ?= build/mutants_1_0
 
-# released rtl, model and tb, with the test patch alone
+# released rtl, model and tb, with the test patches alone
 build/eco/tests_1_0/applied: $(TESTS_1_0_STAMP)
 	rm -rf build/eco/tests_1_0
 	mkdir -p build/eco/tests_1_0
 	cp -r rtl tb model build/eco/tests_1_0/
 	rm -rf build/eco/tests_1_0/model/__pycache__
-	patch -p1 -s -d build/eco/tests_1_0 < $(TESTS_1_0_PATCH)
+	for patch in $(TESTS_1_0_PATCHES); do patch -p1 -s -d build/eco/tests_1_0 < $$patch || exit 1; done
 	touch $@
 
 mutants-1.0-tests: build/eco/tests_1_0/applied
