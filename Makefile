@@ -228,13 +228,15 @@ include tests/mutants.mk
 route: final-1.2
 views: views-1.2
 
+SIGNOFF_JOBS ?= 6
+
 signoff: views-1.2
 	mkdir -p build/checks_release_1_2
 	status=0; \
 	CHECK_VARIANT=release_1_2 CHECK_DESIGN=designs/klaipeda_gbx_1_2.json $(MAKE) own-checks-1.2 \
 		> build/checks_release_1_2/make_own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/gbx_port_1_2.toml --out build/signoff/gbx_port_1_2 || status=1; \
-	signoff run signoff/klaipeda_gbx_1_2.toml --out build/signoff/klaipeda_gbx_1_2 || status=1; \
+	signoff run signoff/gbx_port_1_2.toml -j $(SIGNOFF_JOBS) --out build/signoff/gbx_port_1_2 || status=1; \
+	signoff run signoff/klaipeda_gbx_1_2.toml -j $(SIGNOFF_JOBS) --out build/signoff/klaipeda_gbx_1_2 || status=1; \
 	wait $$own || status=1; \
 	cat build/checks_release_1_2/make_own_checks.log; \
 	exit $$status

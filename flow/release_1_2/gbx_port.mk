@@ -8,3 +8,6 @@ export FLOW_VARIANT = release_1_2
 # release 1.0's outline, and chains that shift the falling-edge registers first
 export PRE_FLOORPLAN_TCL = $(RELEASE_DIR)/port_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RELEASE_DIR)/scan_stitch.tcl
+
+# the port buffers stay through the repairs after placement
+export POST_RESIZE_TCL = $(RELEASE_DIR)/port_buffers.tcl
