@@ -31,7 +31,6 @@ run() {
     "lib=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "lib=$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
     "lib=$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-    "lib=$cells/asap7sc7p5t_INVBUF_LVT_TT_201020.v" \
     "$copy/timescale.sv" "$copy"/rtl/common/*.sv "$copy"/rtl/port/*.sv "$copy"/rtl/top/*.sv \
     "$copy/rtl/macros/fakeregfile_128x64.sv" \
     "$source"/tb/gbx_tb_pkg.sv $(ls "$source"/tb/*.sv | grep -v '_pkg\.sv$') \

@@ -15,7 +15,6 @@ tools/four_state_sim.sh xcheck_tb "$out/sim.log" \
   "lib=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "lib=$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "lib=$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-  "lib=$cells/asap7sc7p5t_INVBUF_LVT_TT_201020.v" \
   tests/xcheck/xcheck_tb.sv "$source"/rtl/common/*.sv "$source"/rtl/port/*.sv "$source"/rtl/top/*.sv \
   "$source"/rtl/macros/fakeregfile_128x64.sv \
   "$@"
