@@ -489,3 +489,72 @@ Nothing changes at the top's pins, in its clocks, resets, modes, power pins or t
 that integrated release 1.0 takes the new GDS and Liberty views and, for the new bits, its software may read and clear
 ``STICKY`` bits 10 to 12.
 
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 has the function of release 1.1. The receive words are now captured on the falling edge of their
+SerDes clock inside the port (specification, Receive capture), which takes the hold buffers off the receive inputs,
+and both levels are laid out anew from the RTL on release 1.0's floorplan: the same outlines, pins, partition and
+macro placement, PLL keep-out and core clock trunk. Every word at every pin keeps the edge that release 1.1 gives
+it, so no latency, budget or reset behaviour changes (interface specification, Clocks and resets).
+
+For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Port (``gbx_port``)
+     - Top (``klaipeda_gbx``)
+   * - LEF
+     - unchanged
+     - pins, size and the open keep-out unchanged; a few obstruction shapes at the keep-out's west edge follow the
+       new routing
+   * - DEF, netlist, GDS, SPEF
+     - new
+     - new; the ports, macros, clock gates and trunk buffers stand where they stood
+   * - Liberty
+     - new arcs, the same pins
+     - new arcs, the same pins
+   * - SDC
+     - function unchanged; shift leaves the scan flip-flops' data inputs out, since scan_en holds them on their scan
+       inputs
+     - as for the port
+
+Two rules are new. The receive clocks (``hrx_clk_<l>`` and ``lrx_clk_<p>``) must keep a duty cycle of 45% to 55%,
+because the receive words and the FIFOs' entry enables are now half-cycle paths. In shift, ``scan_en`` must change
+no later than 4 ns after a rising edge of ``scan_clk``, as the scan inputs do, because the hrx entries and the lrx
+pin register shift on the falling edge. Each port chain that holds such registers shifts them first, so the chain
+lengths change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Domain
+     - Flip-flops a chain (release 1.2)
+     - Of them on the falling edge
+   * - ``16p`` to ``16p+8``
+     - ``core_clk``
+     - 1,047 to 1,048
+     - 0
+   * - ``16p+9``, ``16p+10``
+     - ``hrx_clk_0``, ``hrx_clk_1``
+     - 970
+     - 960
+   * - ``16p+11``
+     - ``htx_clk``
+     - 255
+     - 0
+   * - ``16p+12`` to ``16p+14``
+     - ``lrx_clk``
+     - 805
+     - 240 in ``16p+12``
+   * - ``16p+15``
+     - ``ltx_clk``
+     - 253
+     - 0
+
+The top's own chains (bits 64 to 71) keep their registers. A chip that integrated release 1.1 takes every view of
+release 1.2, updates its scan chain lengths and checks the two rules above.

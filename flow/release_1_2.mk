@@ -257,3 +257,13 @@ build/gbx_port_1_2/equiv_place.pass: build/gbx_port_1_2/place.v build/gbx_port_1
 	$(call equivalence,gbx_port,$<,build/gbx_port_1_2/stages,$(PORT_CLOCKS),$(PORT_RESETS),$(@:.pass=), \
 		$(R12_PORT_SOURCES) $(addprefix --hold ,$(PORT_FUNCTION_INPUTS)) $(addprefix --drop-output ,$(PORT_SCAN_OUTPUTS)))
 	touch $@
+
+# the routed pictures of the release record, scaled down for the repository
+.PHONY: pictures-1.2
+pictures-1.2: runs/gbx_port_route_1_2.png runs/klaipeda_gbx_route_1_2.png
+
+runs/gbx_port_route_1_2.png: build/gbx_port_1_2/6_final.png
+	convert $< -resize 800x800 -strip -colors 64 $@
+
+runs/klaipeda_gbx_route_1_2.png: build/klaipeda_gbx_1_2/6_final.png
+	convert $< -resize 400x1200 -strip -colors 64 $@
