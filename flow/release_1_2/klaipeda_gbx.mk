@@ -5,3 +5,6 @@ export SDC_FILE = $(abspath $(RELEASE_DIR)/../..)/constraints/klaipeda_gbx/flow_
 include $(RELEASE_DIR)/../klaipeda_gbx/config.mk
 export FLOW_VARIANT = release_1_2
 PORT_DIR = $(PROJECT_DIR)/build/gbx_port/results/asap7/gbx_port/release_1_2
+
+# the port buffers stay through the repairs after placement
+export POST_RESIZE_TCL = $(RELEASE_DIR)/port_buffers.tcl
