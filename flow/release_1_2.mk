@@ -25,9 +25,11 @@ R12_PORT_VIEWS = $(CURDIR)/build/gbx_port_1_2/views
 R12_TOP_VIEWS = $(CURDIR)/build/klaipeda_gbx_1_2/views
 
 # the scripts that the floorplan and placement read: release 1.0's, the
-# release's own and the tool settings
+# level's own of the release and the tool settings
+r12_hooks_gbx_port = port_floorplan.tcl scan_stitch.tcl port_buffers.tcl
+r12_hooks_klaipeda_gbx = top_buffers.tcl
 r12_scripts = $(filter-out flow/scan_stitch.tcl,$(call layout_scripts,$(1))) \
-	$(wildcard flow/release_1_2/*.tcl) flow/release_1_2/$(1).mk
+	$(addprefix flow/release_1_2/,$(r12_hooks_$(1))) flow/release_1_2/$(1).mk
 
 # $(call r12_level,LEVEL,EXTRA_PREREQUISITES)
 # One rule makes each file. The final DEF is written from the final

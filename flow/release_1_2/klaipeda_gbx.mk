@@ -7,4 +7,4 @@ export FLOW_VARIANT = release_1_2
 PORT_DIR = $(PROJECT_DIR)/build/gbx_port/results/asap7/gbx_port/release_1_2
 
 # the port buffers stay through the repairs after placement
-export POST_RESIZE_TCL = $(RELEASE_DIR)/port_buffers.tcl
+export POST_RESIZE_TCL = $(RELEASE_DIR)/top_buffers.tcl
