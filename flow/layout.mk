@@ -100,9 +100,9 @@ $(eval $(call layout_level,klaipeda_gbx,$(PORT_RESULTS)/gbx_port.lef))
 
 # Clock tree, routing, the final stage and the hand-off views of the port.
 # One rule makes each file, and each depends on its inputs' content alone:
-# the final DEF is written from the final database, because the stock
-# final stage leaves the routing blockages out of its own, and the stream
-# writer's dates are cleared from every GDS.
+# the final stage's rule writes the final DEF again from the final
+# database, because the stock final stage leaves the routing blockages out
+# of its own, and it clears the stream writer's dates from every GDS.
 # Each stage starts from the database that the stage before it saved, so
 # a stage can be run again alone, and a new placement redoes all of them.
 PORT_LOGS = $(call layout_logs,gbx_port)
@@ -130,12 +130,10 @@ $(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb flow/gds_dates.py
 	rm -f $(PORT_RESULTS)/6_*
 	$(call layout_make,gbx_port) do-finish do-gds
 	python3 flow/gds_dates.py $(PORT_RESULTS)/6_1_merged.gds $@
-
-$(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.gds
-
-$(PORT_RESULTS)/6_final.def: $(PORT_RESULTS)/6_final.gds
 	$(call layout_make,gbx_port) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
-		ODB_FILE=$(PORT_RESULTS)/6_final.odb DEF_FILE=$@
+		ODB_FILE=$(PORT_RESULTS)/6_final.odb DEF_FILE=$(PORT_RESULTS)/6_final.def
+
+$(PORT_RESULTS)/6_final.def $(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.gds
 
 $(PORT_LOGS)/%_timing.log: $(PORT_RESULTS)/%.odb flow/report_stage.tcl
 	$(call layout_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$*_timing \
@@ -239,12 +237,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/gds_dates.py
 	rm -f $(TOP_RESULTS)/6_*
 	$(call layout_make,klaipeda_gbx) do-finish do-gds
 	python3 flow/gds_dates.py $(TOP_RESULTS)/6_1_merged.gds $@
-
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
-
-$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.gds
 	$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
-		ODB_FILE=$(TOP_RESULTS)/6_final.odb DEF_FILE=$@
+		ODB_FILE=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(TOP_RESULTS)/6_final.def
+
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_LOGS)/%_timing.log: $(TOP_RESULTS)/%.odb flow/report_stage.tcl
 	$(call layout_make,klaipeda_gbx) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$*_timing \

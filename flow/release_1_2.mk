@@ -32,10 +32,11 @@ r12_scripts = $(filter-out flow/scan_stitch.tcl,$(call layout_scripts,$(1))) \
 	$(addprefix flow/release_1_2/,$(r12_hooks_$(1))) flow/release_1_2/$(1).mk
 
 # $(call r12_level,LEVEL,EXTRA_PREREQUISITES)
-# One rule makes each file. The final DEF is written from the final
-# database by its own step, because the stock final stage leaves the
-# routing blockages out of the DEF that it writes, and the stream writer's
-# dates are cleared from the GDS.
+# One rule makes each file. The final stage's rule writes the final DEF
+# again from the final database, because the stock final stage leaves the
+# routing blockages out of the DEF that it writes, and it clears the stream
+# writer's dates from the GDS. A separate rule for the DEF ran only where a
+# target asked for the DEF, which make signoff did not.
 define r12_level
 $(call r12_results,$(1))/1_2_yosys.v: build/$(1)_1_2/synth.v
 	mkdir -p $$(dir $$@)
@@ -80,12 +81,11 @@ $(call r12_results,$(1))/6_final.gds: $(call r12_results,$(1))/5_route.odb flow/
 	rm -f $(call r12_results,$(1))/6_*
 	$$(call r12_make,$(1)) do-finish do-gds
 	python3 flow/gds_dates.py $(call r12_results,$(1))/6_1_merged.gds $$@
-
-$(call r12_results,$(1))/6_final.odb $(call r12_results,$(1))/6_final.v: $(call r12_results,$(1))/6_final.gds
-
-$(call r12_results,$(1))/6_final.def: $(call r12_results,$(1))/6_final.gds
 	$$(call r12_make,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
-		ODB_FILE=$(call r12_results,$(1))/6_final.odb DEF_FILE=$$@
+		ODB_FILE=$(call r12_results,$(1))/6_final.odb DEF_FILE=$(call r12_results,$(1))/6_final.def
+
+$(call r12_results,$(1))/6_final.odb $(call r12_results,$(1))/6_final.v $(call r12_results,$(1))/6_final.def: \
+	$(call r12_results,$(1))/6_final.gds
 
 $(call r12_logs,$(1))/%_timing.log: $(call r12_results,$(1))/%.odb flow/report_stage.tcl
 	$$(call r12_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$$*_timing \

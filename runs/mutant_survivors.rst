@@ -61,6 +61,33 @@ and from that mutant's run of ``marker_errors``::
 
 Port mutants 17 and 27 were caught in both draws, by ``host_order``, and are counted as hung in m1.
 
+Release 1.2's test patch
+------------------------
+
+The interface specification now states the first word after a reset of each domain alone (section Clocks and
+resets, First word after a reset), and release 1.2's bench patch (``release_1_2/50_tests.patch``) checks those rules
+in the traffic of ``reset_serdes`` and ``reset_core``. ``make mutants-1.0-tests`` applies it after the test patch of
+release 1.1, on release 1.0's RTL and draw. In that run (``build/h_bench/mutants_1_0``, commit a8df51e) the port
+catches 28 of 30 and 18 of 20 in control, and the top 27 of 30 and 18 of 20. The four survivors that lacked a
+sentence are caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - port 102
+     - ``reset_serdes``: with htx_clk stopped across the htx release, the first word came on htx edge 6, expected 7
+   * - port 109
+     - ``reset_core``: the bench's line marker in lrx word 6 after a core release, a dropped word, was sighted
+   * - top 15
+     - ``reset_serdes``: htx 3 with its clock stopped started on edge 6
+   * - top 106
+     - ``reset_serdes``: htx 1 with its clock running started on edge 10, against no earlier than 11
+
+The port's survivors are 8, 30, 92 and 99, and the top's 1, 12, 21, 97 and 103, each with the reason in the table
+below. Top 1 stays a listed miss (below the supported marker period).
+
 Relock after a stream jump
 --------------------------
 
@@ -79,6 +106,9 @@ that case and failed. The mutant acts only in the lower lane's lock, so the uppe
 
 First word after a reset
 ------------------------
+
+This section is release 1.1's analysis. The sentences that it asks for now stand in the interface specification,
+and release 1.2's bench checks them (see Release 1.2's test patch).
 
 Port mutant 109 and top mutant 106 change which word a FIFO takes first after a reset, and port mutant 102 and top
 mutant 15 change the edge at which the htx FIFO's read side starts. Two statements were read as a basis for a

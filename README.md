@@ -110,43 +110,49 @@ Known weaknesses:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`): the reference model's tests, the lock, design, bench, mutant and
-coverage checks of the sign-off command on both levels, the four-state check, the latency count in core cycles,
-synthesis, equivalence of the port's netlist with its RTL, the port's placement with its placement and floorplan
-checks, equivalence of the placed port with its RTL in function mode, the early sign-off of both levels, the
-rejection cases of the floorplan and keep-out checks, and for release 1.1 the patched sources, the patched model's
-tests, the lock and design checks of both levels and the patched bench on the patched RTL (once, under the top's
-configuration, because both levels run the same testbench on the whole top). The testbench checks of each level
-and the release 1.1 checks run beside the flow in lanes of their own, and `tests/ci.sh flow` runs the flow lane
-alone. It ends with a line `N passed, N failed`. On commit 21f8b29 (release 1.1's design and tests), in a fresh
-clone with an empty build folder and an empty HOME on an otherwise idle machine, it ended with 20 passed, 0 failed in
-985 s; the port's and the top's testbench lanes set the time.
+The test command is `make ci` (run by `.ci/run`). It is centred on release 1.2: the lock, design, bench, mutant and
+coverage checks of the sign-off command on both of release 1.2's levels, and a flow lane with release 1.2's model
+tests, lock, four-state check, latency count in core cycles, synthesis, equivalence of the port's netlist with its
+RTL, the port's placement with its placement and floorplan checks, equivalence of the placed port with its RTL in
+function mode, the early sign-off of both levels and the rejection cases of the floorplan and keep-out checks. The
+two testbench lanes run beside the flow lane, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line
+`N passed, N failed`. The checks of releases 1.0 and 1.1 that no longer fit in the time (their benches, mutants and
+coverage, release 1.0's flow through placement and release 1.1's patched sources, model and bench) run with
+`make ci-older`.
+
+The flow lane was run on commit 202ba4a in a fresh clone with an empty build folder and an empty HOME, while
+sign-off runs shared the machine: 15 passed, 0 failed in 737 s. The whole `make ci` was not run in one piece on
+that commit; its two testbench lanes are the lock, design, bench, mutant and coverage checks that the release run's
+sign-off of each level contains (`runs/release_1_2.rst`).
 
 | Command | What it does |
 |---|---|
-| `make synth` | synthesizes both levels into `build/<level>/synth.v` |
-| `make equiv` | proves the port's netlist equal to its RTL |
-| `make equiv-place` | proves the placed port's netlist equal to its RTL, with the test inputs held low |
-| `make place` | floorplan, scan swap and stitching, placement of both levels |
-| `make route` | both levels of release 1.0 to GDS, then the ECO of release 1.1 on the port and the top's final stage with it |
-| `make views` | the hand-off views of release 1.1 (see `doc/integration.rst`); `make views-1.0` those of release 1.0 |
-| `make signoff` | release 1.1: both levels rebuilt from release 1.0, the ECO, the views, the whole sign-off run of each changed level, and the own checks on the changed databases |
-| `make signoff-1.0` | release 1.0's own sign-off of both levels and its own checks |
-| `make eco-sources` | the released sources with the patches of `eco/` applied, in `build/eco/src` |
-| `make model-1.1` | the patched reference model's tests |
-| `make equiv-1.1` | proves the ECO's final port netlist equal to the patched RTL in function mode |
-| `make mutants-1.0-tests` | release 1.0's mutant draw on the released RTL with the test patch of `eco/` (`runs/mutant_survivors.rst`) |
+| `make synth-1.2`, `make equiv-1.2` | synthesizes release 1.2's levels into `build/<level>_1_2/synth.v`, and proves the port's netlist equal to its RTL |
+| `make sources-1.2` | release 1.1's sources with the patches of `release_1_2/` applied, in `build/release_1_2/src` |
+| `make place-1.2`, `cts-1.2`, `groute-1.2`, `route-1.2`, `final-1.2` | release 1.2's layout stages of both levels, each with its timing report; `-gbx_port-1.2` or `-klaipeda_gbx-1.2` for one level |
+| `make route` | release 1.2's layout of both levels to GDS |
+| `make views` | the hand-off views of release 1.2 (see `doc/integration.rst`) |
+| `make signoff` | release 1.2: both levels built from a clean checkout, the views, the whole sign-off run of each level, and the own checks, the latency count, the four-state check, the views check and the checks' rejection cases beside them |
+| `make signoff-1.1`, `make views-1.1`, `make route-1.1` | release 1.1's sign-off, views and layout (release 1.0 rebuilt, then the ECO) |
+| `make signoff-1.0`, `make views-1.0` | release 1.0's own sign-off of both levels and its own checks, and its views |
+| `make model-1.2`, `make xcheck-1.2`, `make latency-1.2` | release 1.2's model tests, four-state check and latency count |
+| `make check-place-1.2`, `make check-floorplan-1.2`, `make equiv-place-1.2` | the checks of release 1.2's placed port |
+| `make check-views-1.2` | release 1.2's top timing views against flat timing at SS and FF |
+| `make pictures-1.2` | the routed pictures of release 1.2 in `runs/`, scaled down |
+| `make mutants-1.0-tests` | release 1.0's mutant draw on the released RTL with release 1.1's and 1.2's test patches (`runs/mutant_survivors.rst`) |
+| `make ci-older` | the landing checks of releases 1.0 and 1.1 |
+| `make eco-sources`, `make model-1.1`, `make equiv-1.1` | release 1.1's patched sources, model tests and ECO equivalence |
+| `make synth`, `make equiv`, `make equiv-place`, `make place` | release 1.0's synthesis, equivalence and placement |
 | `make check-names A=... B=...` | compares two layouts' instance names, masters and placements (`runs/repeatable_names.rst`) |
-| `make check-views` | the top's timing views against flat timing at SS and FF |
-| `make latency` | the latency count in core cycles on every test, and its check failing on a patched copy |
-| `make model` | the reference model's tests |
-| `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make check-views` | release 1.0's top timing views against flat timing at SS and FF |
+| `make latency`, `make xcheck`, `make model` | release 1.0's latency count, four-state check and model tests |
 | `make -f flow/floorplan_attempts/attempts.mk floorplan-attempts` | the three floorplan attempts for the top, to placement |
 
 `build/` holds every generated file and may be a link to a cache folder. A stage is redone when the content of
-its inputs changes. The installed tools are named in `tools/`, whose README gives their versions and the step that
-each runs. The project also needs the sign-off command `signoff`, whose verdict alone signs a level off, and the
-OpenROAD flow scripts with the ASAP7 platform (`FLOW_HOME`).
+its inputs changes, and every built layout file depends on its inputs' content alone (the stream writer's dates are
+cleared from each GDS). The installed tools are named in `tools/`, whose README gives their versions and the step
+that each runs. The project also needs the sign-off command `signoff`, whose verdict alone signs a level off, the
+OpenROAD flow scripts with the ASAP7 platform (`FLOW_HOME`), and ImageMagick's `convert` for `make pictures-1.2`.
 
 ## Documents
 
