@@ -317,9 +317,11 @@ them if it uses them.
 Figures
 -------
 
-The figures come from the release 1.1 run (``runs/release_1_1.rst``): the sign-off runs of both levels and the
-project's own scripts on the databases that its ``make signoff`` built. Release 1.0's are in ``runs/release_1_0.rst``. Setup is at SS and hold at FF.
-Figures that rest on the macros' Liberty are estimates, because that view is typical only.
+The figures come from release 1.2's runs on the main build (``runs/release_1_2.rst``): the sign-off runs of both
+levels and the project's own scripts on the databases that they read. Release 1.2 is not signed off: both levels
+miss their workload power goals, and flat timing misses the idle scan inputs' bound (see the record). Release 1.1's
+figures are in ``runs/release_1_1.rst`` and release 1.0's in ``runs/release_1_0.rst``. Setup is at SS and hold at
+FF. Figures that rest on the macros' Liberty are estimates, because that view is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -329,44 +331,44 @@ Figures that rest on the macros' Liberty are estimates, because that view is typ
      - ``klaipeda_gbx``
      - Run
    * - setup slack, worst of func and shift
-     - +90.7 ps
-     - +83.9 ps
+     - +96.8 ps
+     - +31.0 ps
      - sign-off slack
    * - hold slack at FF, worst of func and shift
-     - +6.9 ps
-     - +7.1 ps
+     - +8.8 ps
+     - +10.6 ps
      - sign-off slack
    * - core_clk insertion from the pin, block-wide
      -
-     - 452.1 ps
+     - 446.2 ps
      - own clock script
    * - core_clk skew
-     - 20.0 ps
-     - 59.2 ps (77.9 ps block-wide)
+     - 25.1 ps
+     - 57.7 ps (82.0 ps block-wide)
      - own clock script
    * - trunk arrivals at the four partition clock pins
      -
-     - 4.1 ps apart at SS, 3.2 ps at FF
-     - own trunk script, ``runs/trunk_report.rst``
+     - 5.5 ps apart at SS
+     - own trunk script
    * - SerDes clock insertion and skew, worst
      -
-     - 249.5 ps and 8.6 ps
+     - 290.0 ps and 14.3 ps
      - own clock script
    * - static IR drop, worst rail
-     - 0.24% (1.70 mV)
-     - 0.94% (6.56 mV)
+     - 0.34% (2.41 mV)
+     - 1.04% (7.28 mV)
      - sign-off ir
    * - power in the workload
-     - 19.3 mW
-     - 226.3 mW, of which 213.8 mW in the macros and the four ports
+     - 20.08 mW
+     - 228.58 mW
      - sign-off power
    * - standby over workload, standard cells at TT
      -
-     - 2.1% (2.364 of 110.185 mW)
+     - 2.1% (2.365 of 111.969 mW)
      - own standby script
    * - scan shift
-     - 16 chains, 14,052 flip-flops
-     - 72 chains, 58,834 flip-flops
+     - 16 chains, 14,292 flip-flops
+     - 72 chains, 59,794 flip-flops
      - own scan script
    * - line-side throughput, 4 ports
      -
@@ -381,7 +383,8 @@ Hand-off views
 Every view is written from the routed database of its level (``6_final``) by ``make views-gbx_port`` and
 ``make views-klaipeda_gbx``, which run ``flow/views.tcl`` in sessions of their own. Each corner has one session for
 its timing model and parasitics, and each mode one session for its constraints, because a timing model written with
-several corners loaded takes the slow corner's clock-to-output. The views land in ``build/<level>/views/``.
+several corners loaded takes the slow corner's clock-to-output. The views land in ``build/<level>/views/``. Release 1.2's views are written
+the same way by ``make views`` into ``build/<level>_1_2/views/``, and release 1.1's by ``make views-1.1``.
 
 .. list-table::
    :header-rows: 1

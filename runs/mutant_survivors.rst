@@ -88,6 +88,28 @@ sentence are caught:
 The port's survivors are 8, 30, 92 and 99, and the top's 1, 12, 21, 97 and 103, each with the reason in the table
 below. Top 1 stays a listed miss (below the supported marker period).
 
+Release 1.2's draws
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's RTL gives draws of its own, run in the release's sign-off runs of the main build
+(``build/signoff/gbx_port_1_2`` and ``build/signoff/klaipeda_gbx_1_2``). The port catches 29 of 30 and 18 of 20 in
+control, and the top 26 of 30 and 18 of 20. The survivors are the same changes as those of release 1.0's draw with
+their reasons below (port 8, 92 and 99; top 1, 13 as release 1.0's 12, 22 as its 21, 97 and 103), and one new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Change
+     - Reason
+   * - top
+     - 9
+     - port 3's hrx 1 entry clock inverter takes the inverted clock, so the entries are written on the rising edge
+     - No output. The rising edge takes the word that the falling edge before it took, with the same enable, so the
+       FIFO writes the same words as release 1.1 did on the same pointer edges. The two differ only in the hold of the
+       receive words at the pins, which the sign-off's timing sees and a simulation without delays can't.
+
 Relock after a stream jump
 --------------------------
 

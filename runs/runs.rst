@@ -290,3 +290,54 @@ runs that decided something are beside this table.
      - 0 (router and deck)
      - 7,924.2 port, 2,287.1 top
      - release_1_1.rst
+   * - r12-1 port
+     - gbx_port
+     - release 1.2's first layout, sign-off up to timing; stopped at ``port_buffers`` (``scan_in[12]`` met its register)
+     - +111.2 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     -
+     - release_1_2.rst
+   * - r12-2 port
+     - gbx_port
+     - scan input buffers added; lrx write side started on its reset release; whole sign-off stopped after
+       ``bench`` failed the line clears of the sticky test
+     - +71.8 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     -
+     - release_1_2.rst
+   * - r12-3 port
+     - gbx_port
+     - lrx word register added, scan input buffers kept; stopped at ``port_buffers`` (four inputs)
+     - +77.4 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 (router)
+     -
+     - release_1_2.rst
+   * - r12-3 top
+     - klaipeda_gbx
+     - port buffers kept along whole port nets; the flow's final timing missed the idle scan outputs' bound
+     - -136.4 (flow)
+     - -740
+     - +10.3 (flow)
+     - 0
+     - 0 (router)
+     -
+     - release_1_2.rst
+   * - release-1.2 main
+     - both
+     - main build, whole sign-off of both levels, own checks; SIGNOFF FAIL on the power goals, flat setup missed
+     - +96.8 port, +31.0 top
+     - 0
+     - +8.8 port, +10.6 top
+     - 0
+     - 0 (router and deck)
+     - 7,856.5 port, 2,238.4 top
+     - release_1_2.rst

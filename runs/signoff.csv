@@ -27,6 +27,20 @@ gbx_port_1_1,setup_slack_ns,0.090655
 gbx_port_1_1,synth_cells,33503
 gbx_port_1_1,timed_endpoints,58236
 gbx_port_1_1,wire_length_um,272690
+gbx_port_1_2,bench_line_gbps,850.19
+gbx_port_1_2,cell_area_um2,7856.49
+gbx_port_1_2,core_area_um2,12504.4
+gbx_port_1_2,die_area_um2,12992.2
+gbx_port_1_2,excepted_endpoints,19728
+gbx_port_1_2,exceptions,17
+gbx_port_1_2,hold_slack_ns,0.008805
+gbx_port_1_2,max_delays_ns,1.75
+gbx_port_1_2,period_ns,1
+gbx_port_1_2,power_mw,20.0764
+gbx_port_1_2,setup_slack_ns,0.096816
+gbx_port_1_2,synth_cells,33954
+gbx_port_1_2,timed_endpoints,44904
+gbx_port_1_2,wire_length_um,279718
 klaipeda_gbx,bench_line_gbps,850.19
 klaipeda_gbx,cell_area_um2,2287.14
 klaipeda_gbx,core_area_um2,68761.7
@@ -55,3 +69,17 @@ klaipeda_gbx_1_1,setup_slack_ns,0.083915
 klaipeda_gbx_1_1,synth_cells,7339
 klaipeda_gbx_1_1,timed_endpoints,19376
 klaipeda_gbx_1_1,wire_length_um,293177
+klaipeda_gbx_1_2,bench_line_gbps,850.19
+klaipeda_gbx_1_2,cell_area_um2,2238.39
+klaipeda_gbx_1_2,core_area_um2,68761.7
+klaipeda_gbx_1_2,die_area_um2,70096.9
+klaipeda_gbx_1_2,excepted_endpoints,2978
+klaipeda_gbx_1_2,exceptions,13
+klaipeda_gbx_1_2,hold_slack_ns,0.010581
+klaipeda_gbx_1_2,max_delays_ns,1
+klaipeda_gbx_1_2,period_ns,1
+klaipeda_gbx_1_2,power_mw,228.581
+klaipeda_gbx_1_2,setup_slack_ns,0.030995
+klaipeda_gbx_1_2,synth_cells,7339
+klaipeda_gbx_1_2,timed_endpoints,16754
+klaipeda_gbx_1_2,wire_length_um,290797

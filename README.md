@@ -12,101 +12,104 @@ The picture is the top's floorplan from the routed DEF of the release run, drawn
 the west, the macro column on the east with the PLL keep-out at mid-height, and the six clock gates at the
 root (`doc/layout_root.png` is a close view). The routed pictures of both levels are in `runs/`.
 
+**Release 1.2 is not signed off.** It keeps release 1.1's function and captures the receive words on the falling
+edge of their SerDes clock (specification, Receive capture), which takes the hold buffers off the port's receive
+inputs, and both levels are laid out anew on release 1.0's floorplan. Its sign-off runs pass every check except the
+power goals that it sets itself: the port draws 20.08 mW in the workload against release 1.1's 19.34 mW, and the
+top 228.58 mW against 226.3 mW. The project's flat timing also misses the 1 ns bound of an idle scan input by
+64.8 ps. These three misses stand in `signoff/pending`. The figures below come from the sign-off runs of the main
+build of commit 202ba4a (`runs/release_1_2.rst`). A clean clone of commit 202ba4a, whose design and layout
+scripts equal those runs' but for the final DEF rule, rebuilt every layout and view of release 1.2 byte for byte
+the same as the main build, except the top's final DEF, which lacked the keep-out's routing blockages; the rule was
+fixed after it. Its sign-off had not ended when this was written. The integration notes say what changes for chip
+integration (Changes in release 1.2).
+
 **Release 1.1 is commit ee11356.** It adds three sticky bits for bad markers while locked (bits 10 to 12 of
-`STICKY`, interface specification, Registers) by an engineering change on release 1.0's routed port, with no
-released cell moved, removed or resized, and leaves the top's own layout as released. From a fresh clone of that
-commit, with an empty build folder and an empty HOME, `make signoff` rebuilt release 1.0's databases, applied the
-ECO and ended in SIGNOFF PASS on the changed port (`gbx_port_1_1`: 28 passed) and the changed top
-(`klaipeda_gbx_1_1`: 30 passed), and every own check passed on the changed databases except the top's starting
-utilization, which stays open. That open script means that the design is not signed off in full, as the
-specification defines it: the sign-off command passes at both levels, and the top's starting utilization stays in
-`signoff/pending`. Later commits change records, documents, a picture and CI, not the design, its tests or its
-layout. The run is recorded in `runs/release_1_1.rst`, and the integration notes say what changed for chip
-integration (Changes in release 1.1).
+`STICKY`, interface specification, Registers) by an engineering change on release 1.0's routed port. From a fresh
+clone of that commit, `make signoff` (now `make signoff-1.1`) rebuilt release 1.0's databases, applied the ECO and
+ended in SIGNOFF PASS on the changed port (`gbx_port_1_1`: 28 passed) and top (`klaipeda_gbx_1_1`: 30 passed), with
+every own check passing except the top's starting utilization (`runs/release_1_1.rst`).
 
 **Release 1.0 is commit 911bfa4.** From a fresh clone of that commit, `make signoff` ended in SIGNOFF PASS on both
 levels (`gbx_port`: 28 passed, `klaipeda_gbx`: 30 passed) with every own check passing (`runs/release_1_0.rst`),
 although its utilization script then judged the placed figure, which release 1.1 corrects; judged by the corrected
 script, release 1.0's top misses its starting utilization too. `make signoff-1.0` and `make views-1.0` still build
-that release and run its sign-off, whose sources, scripts and databases release 1.1 starts from.
+that release and run its sign-off.
 
 Items that the specification asks for and that are not met stay in `signoff/pending` and are listed below.
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run of commit ee11356 (`runs/release_1_1.rst`), on the databases that its
-`make signoff` built, unless the Run column names another. Release 1.0's figures are in `runs/release_1_0.rst`.
+Every figure comes from the release 1.2 runs on the main build of commit 202ba4a (`runs/release_1_2.rst`):
+the whole sign-off run of each level and the project's own scripts on the same databases, unless the Run column
+names another. Release 1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | sign-off bench, workload test |
-| Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 core cycles, worst of every test | `make latency` in CI on commit 2172422 (release 1.0's RTL; the ECO adds no stage, and the count was not run on the patched RTL) |
-| Setup, every mode and corner | slack not negative | port +90.7 ps, top +83.9 ps | sign-off slack |
-| Hold, every mode and corner | slack not negative | port +6.9 ps, top +7.1 ps at FF; flat across both levels +8.9 ps | sign-off slack, own flat timing |
-| Clock uncertainty and derates | 30 ps setup (300 scan), 10 ps hold, 5% OCV | in the SDC | sign-off sdc |
-| core_clk insertion | at most 595 ps | 452.1 ps | own clock script |
-| core_clk skew | 100 ps block-wide, 80 ps per level | 77.9 ps block-wide; 20.0 ps in each port, 59.2 ps in the top | own clock script |
-| Trunk arrivals at the port clock pins | within 25 ps | 4.1 ps at SS, 3.2 ps at FF | own trunk script |
-| SerDes clock insertion and skew | at most 350 ps and 80 ps | 249.5 ps and 8.6 ps worst | own clock script |
-| Regional gate enables, setup and hold at SS and FF | not negative | worst setup 437.3 ps at SS, worst hold 192.8 ps at FF | own gate script |
-| Standby power | at most 15% of sustained | 2.1% (2.364 of 110.185 mW of standard cells, TT) | own standby script |
-| SLVT share | at most 32% | 0% at both levels | own script |
-| Starting utilization | 58% port, 52% top | 58.1% port; **16.4% top** (not met, open) | own utilization script on the floorplan DEFs; `runs/floorplan_attempts.rst` |
-| Channels between ports | at most 10 um | 2.16 um | floorplan check (release 1.0's floorplan, unchanged) |
-| Routing layers | M1-M6 port, M1-M7 top | as set | floorplan check |
-| Static IR drop | 1.5% per level | port 0.24%, top 0.94% | sign-off ir |
-| Port buffers | a buffer at every switching port | every port buffered | sign-off electrical |
-| Marker lock at 5 candidates | at most 3 periods (plan), 6 (requirement) | within 3 periods in every run | sign-off bench |
-| Port cells (planned) | 27,000 estimated, 33,700 planned | 33,685 in release 1.0's synthesis, 40,607 placed with the ECO's 267 | synthesis, sign-off size |
-| Top cells of its own (planned) | 15,000 estimated, 7,300 planned | 7,339 | synthesis |
-| Outlines, frozen | port 12,992.2 um2, die 70,097.0 um2 | 112.428 x 115.560 um (12,992.2 um2), 148.608 x 471.690 um (70,096.9 um2) | sign-off goals |
-| ECO: released cells moved, removed, resized | 0 | port 0, 0, 0 (267 added, 547 nets routed again); top 0 added, 0, 0, 0 | sign-off frozen and goals |
-| Equivalence of the ECO's netlist with the patched RTL | proved | equivalent in function mode | sign-off equiv; `make equiv-1.1` |
-| Hold buffers | under 2,500 port, under 1,000 top | 2,231 port (2,227 of release 1.0 and 4 of the ECO), 660 top | `runs/hold_padding.rst`, ECO log |
-| Coverage, lines and branches | at least 90% | port 98.9% and 97.2%, top 98.4% and 96.3% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | port 28 of 30 and 16 of 20, top 26 of 30 and 17 of 20 | sign-off mutants |
-| Workload power | (reported) | port 19.34 mW, top 226.3 mW with the port copies and macros | sign-off power |
+| Target | Limit | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|
+| Port hold buffers on receive inputs | at most 100 | 1,760 | 0 | `flow/hold_classes.tcl` on the final database |
+| Port hold buffers in all | at most 600 | 2,231 | 428 | `flow/hold_classes.tcl` |
+| Hold buffers for capture mode | 0 | about 50 | 0 (left out of repair) | layout constraints |
+| Port cell area | below 7,924.2 um2 | 7,924.2 um2 | 7,856.5 um2 | sign-off goals |
+| Port workload power, TT | below 19.34 mW | 19.34 mW | **20.08 mW (not met)** | sign-off goals |
+| Top workload power, four ports and macros | below 226.3 mW | 226.3 mW | **228.58 mW (not met)** | sign-off goals |
+| Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 850.19 Gb/s | sign-off bench, workload test |
+| Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 | 11 core cycles | `make latency-1.2` |
+| Setup, every mode and corner | not negative | port +90.7 ps, top +83.9 ps | port +96.8 ps, top +31.0 ps | sign-off slack |
+| Hold, every mode and corner | not negative | port +6.9 ps, top +7.1 ps | port +8.8 ps, top +10.6 ps | sign-off slack |
+| Flat timing across both levels | not negative | setup +84.7 ps, hold +8.9 ps | **setup -64.8 ps at SS (not met)**, hold +10.3 ps at FF | own flat timing |
+| core_clk insertion | at most 595 ps | 452.1 ps | 446.2 ps | own clock script |
+| core_clk skew | 100 ps block-wide, 80 ps per level | 77.9 ps block-wide | 82.0 ps block-wide; 25.1 ps in each port, 57.7 ps in the top | own clock script |
+| Trunk arrivals at the port clock pins | within 25 ps | 4.1 ps | 5.5 ps at SS | own trunk script |
+| SerDes clock insertion and skew | at most 350 ps and 80 ps | 249.5 ps and 8.6 ps | 290.0 ps and 14.3 ps worst | own clock script |
+| Regional gate enables, setup and hold at SS and FF | not negative | hold 192.8 ps | hold 185.4 ps at FF | own gate script |
+| Standby power | at most 15% of sustained | 2.1% | 2.1% (2.365 of 111.969 mW) | own standby script |
+| SLVT share | at most 32% | 0% | 0% at both levels | own script |
+| Starting utilization | 58% port, 52% top | 58.1% port; **16.4% top** | 58.1% port; **16.4% top (not met, open)** | own utilization script |
+| Static IR drop | 1.5% per level | port 0.24%, top 0.94% | port 0.34%, top 1.04% (7.28 mV) | sign-off ir |
+| Outlines, frozen | port 12,992.2 um2, die 70,097.0 um2 | as frozen | release 1.0's outlines | sign-off goals |
+| Coverage, lines and branches | at least 90% | port 98.9% and 97.2% | port 98.9% and 97.2%, top 98.4% and 96.3% | sign-off coverage |
+| Mutants of the level's own draw | 85% of 30, 70% of 20 in control | port 28/30 and 16/20 | port 29/30 and 18/20, top 26/30 and 18/20 | sign-off mutants |
+| Bench, twelve runs | at most 40 s | 37 to 39 s | **46 s port, 53 s top (over, while the machine was loaded)** | sign-off bench note |
+| Scan shift | every chain | 72 chains, 58,834 flip-flops | 72 chains, 59,794 flip-flops, 0 mismatches | own scan script |
 
 ## Closed and open
 
-Closed in release 1.1, with SIGNOFF PASS at both levels: every sign-off check of both levels in func and shift at
-SS, TT and FF, with the `[frozen]` tables of the ECO; the own scripts for clock insertion and skew, trunk arrivals,
-SerDes clocks, gate enables, flat timing at SS, TT and FF, SLVT share, standby power, the port's starting
-utilization and the scan shift through all 72 chains, on the changed databases; equivalence of the ECO's netlist
-with the patched RTL; the patched model's tests and the patched bench at RTL; the hand-off views of release 1.1 and
-the check of the top's LEF and DEF against the PLL keep-out (`tests/check_keepout.py`); equal instance names in two
-builds of one commit (`runs/repeatable_names.rst`).
+Closed in release 1.2's runs: every sign-off check of both levels but the power goals, in func and shift at SS, TT
+and FF; equivalence of both netlists with release 1.2's RTL; the bench with the new first-word checks on both
+levels; the own scripts for clock insertion and skew, trunk arrivals, gate enables, SLVT share, the port's starting
+utilization and the scan shift through all 72 chains; the latency count and the four-state check on release 1.2's
+RTL; the views check against flat timing and its rejection case; the own checks' rejection cases; the hand-off views
+and the keep-out check of the top's LEF and DEF; two builds of every release 1.2 layout file equal but the top's
+final DEF (see above).
 
 Open, in `signoff/pending`:
 
-- **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%. The own
-  utilization script prints it as OPEN under `top_start_utilization`. Three floorplans were taken to placement
-  (`runs/floorplan_attempts.rst`): two stacks of two macros a band (16.4%), one stack of four a band with tall ports
-  (20.5%, and -406 ps at placement), and two groups of eight against the keep-out (21.1%, -378 ps). At 52% the top
-  could have at most 2,492 um2 of rows for its 1,296 um2 of cells, while the two port buffer strips alone take 1,757
-  to 3,174 um2 of rows and the sixteen macros with halos stack to 572 um against 469.5 um of core height.
+- **Port workload power: 20.08 mW against below 19.34 mW.** The hold buffers saved 0.40 mW, while the 240 added
+  pin registers of the lrx FIFO and the inverted clock branches, whose inverters the flow cloned for each register,
+  added 0.92 mW in registers and clock (`runs/release_1_2.rst`, Power).
+- **Top workload power: 228.58 mW against below 226.3 mW**, mostly the four ports' increase.
+- **Flat timing: -64.8 ps at SS** from `scan_in[62]` into port 3's lrx chain, against the 1 ns bound of an idle scan
+  input in function mode. The port's new scan input buffer stands beside the chain's first register, so the wire
+  from the port pin to it and the shift hold buffers behind it add to the top's long route.
+- **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in releases 1.0 and
+  1.1 (`runs/floorplan_attempts.rst`).
 
 Known weaknesses:
 
-- Five mutants of release 1.0's draw survive as listed misses: port 102 and 109, and top 1, 15 and 106. Each
-  changes an output only where the interface specification leaves the result open (the words dropped or taken
-  first around a reset of one SerDes domain) or below the supported marker period (`runs/mutant_survivors.rst`).
-  Release 1.1's own draw on the patched RTL leaves the same survivors, less the port's 20, which a new test catches.
-- The top's final DEF of release 1.0 (not its hand-off DEF) carries the keep-out's routing blockages in one build
-  and not in another, depending on whether make writes it again from the database (`runs/release_1_1.rst`). Names,
-  placements and the DEFs of release 1.1 are repeatable.
+- The bench's twelve runs took 46 s (port run) and 53 s (top run) together, over the 40 s that the sign-off command
+  asks for, while the sign-off runs, a clean build and helper runs shared the machine; release 1.1's bench had taken
+  37 to 39 s. The new first-word checks add about 3 us of simulated time to `reset_serdes` and `reset_core`.
+- The specification leaves open how many words a full htx FIFO drops in words (only the edge rule in core_clk edges
+  is given), which candidate set a search starts on after a reset, and the delay from a sighting to the
+  `LOCK_STATUS` fields; the bench checks the rules that it can turn into words (`runs/mutant_survivors.rst`).
+- Survivors of the mutant draws stay as listed: port 8, 30, 92 and 99 on release 1.0's draw (8, 92 and 99 on
+  release 1.2's), and top 1, 12, 21, 97 and 103, each with its reason (`runs/mutant_survivors.rst`).
 - The port's RTL comparison passes with the two aligners and the line lock listed under `[[retimed]]`, because
   synthesis uses the values that those registers reach from reset; equivalence from reset proves them.
-- The receive inputs carry about 1,800 of the port's hold buffers, set by the SerDes trees' insertion and the input
-  budget (`runs/hold_padding.rst`). Capture-mode paths, which no mode of the specification times, still get hold
-  repair in the layout.
-- The port's timing view times the scan and reset bounds, which ignore clock latency, with the port's clock
-  insertion built into its arcs (`runs/views_check.rst`); flat timing judges them in full.
 - The latency count runs outside the sign-off bench, in the project's own script, because the bench may not reach
-  into the design. Words are matched by content, and a word whose span crosses a gated clock is not counted.
-- The bench's twelve runs take 37 to 39 s together, near the 40 s that the sign-off command asks for, and the
-  sticky tests run chained after `marker_errors` because twelve runs is its limit. They cover the host-lane bits on
-  ports 2 and 3 and the line bit on ports 0 and 1.
+  into the design.
+- The clean clone's sign-off of release 1.2 did not end within this session, so release 1.2's figures rest on the
+  main build, whose layout files the clone reproduced.
 
 ## Building and testing
 
