@@ -375,7 +375,7 @@ FF. Figures that rest on the macros' Liberty are estimates, because that view is
      - 850.19 Gb/s
      - sign-off bench
 
-The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same drops are 0.27% and 1.04%.
+The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same drops are 0.38% and 1.16%.
 
 Hand-off views
 --------------

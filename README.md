@@ -15,14 +15,16 @@ root (`doc/layout_root.png` is a close view). The routed pictures of both levels
 **Release 1.2 is not signed off.** It keeps release 1.1's function and captures the receive words on the falling
 edge of their SerDes clock (specification, Receive capture), which takes the hold buffers off the port's receive
 inputs, and both levels are laid out anew on release 1.0's floorplan. Its sign-off runs pass every check except the
-power goals that it sets itself: the port draws 20.08 mW in the workload against release 1.1's 19.34 mW, and the
-top 228.58 mW against 226.3 mW. The project's flat timing also misses the 1 ns bound of an idle scan input by
-64.8 ps. These three misses stand in `signoff/pending`. The figures below come from the sign-off runs of the main
-build of commit 202ba4a (`runs/release_1_2.rst`). A clean clone of commit 202ba4a, whose design and layout
-scripts equal those runs' but for the final DEF rule, rebuilt every layout and view of release 1.2 byte for byte
-the same as the main build, except the top's final DEF, which lacked the keep-out's routing blockages; the rule was
-fixed after it. Its sign-off had not ended when this was written. The integration notes say what changes for chip
-integration (Changes in release 1.2).
+power goals that it sets itself, and at the top the check of levels, which reads the port's failing report: the port
+draws 20.08 mW in the workload against release 1.1's 19.34 mW, and the top 228.58 mW against 226.3 mW. The project's
+flat timing also misses the 1 ns bound of an idle scan input by 64.8 ps. These misses stand in `signoff/pending`.
+Release 1.2's design, tests and layout scripts are those of commit 202ba4a, and the figures below come from the
+sign-off runs of the main build of that commit (`runs/release_1_2.rst`). Later commits make the final stage's own
+rule write each final DEF, add a cell model to the standby script, and change records and documents. A clean clone
+of commit 202ba4a rebuilt every layout file and view of release 1.2 byte for byte the same as the main build, except
+the top's final DEF, which lacked the keep-out's routing blockages because `make signoff` did not ask for the rule
+that writes it; that is the rule fixed since. The clone's own sign-off had not ended when this was written. The
+integration notes say what changes for chip integration (Changes in release 1.2).
 
 **Release 1.1 is commit ee11356.** It adds three sticky bits for bad markers while locked (bits 10 to 12 of
 `STICKY`, interface specification, Registers) by an engineering change on release 1.0's routed port. From a fresh
@@ -102,8 +104,9 @@ Known weaknesses:
 - The specification leaves open how many words a full htx FIFO drops in words (only the edge rule in core_clk edges
   is given), which candidate set a search starts on after a reset, and the delay from a sighting to the
   `LOCK_STATUS` fields; the bench checks the rules that it can turn into words (`runs/mutant_survivors.rst`).
-- Survivors of the mutant draws stay as listed: port 8, 30, 92 and 99 on release 1.0's draw (8, 92 and 99 on
-  release 1.2's), and top 1, 12, 21, 97 and 103, each with its reason (`runs/mutant_survivors.rst`).
+- Survivors of the mutant draws stay as listed, each with its reason (`runs/mutant_survivors.rst`): on release
+  1.0's draw port 8, 30, 92 and 99 and top 1, 12, 21, 97 and 103; on release 1.2's draw the same changes and top 9,
+  which writes one hrx FIFO's entries on the rising edge as release 1.1 did, a difference that only timing shows.
 - The port's RTL comparison passes with the two aligners and the line lock listed under `[[retimed]]`, because
   synthesis uses the values that those registers reach from reset; equivalence from reset proves them.
 - The latency count runs outside the sign-off bench, in the project's own script, because the bench may not reach
