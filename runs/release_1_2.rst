@@ -444,6 +444,11 @@ Failed or not checked
   time. Against release 1.1's clean clone (built with the old rules), 97 of their 98 final and view files are equal,
   each GDS once its dates are cleared; the one that differs is release 1.0's top final DEF, whose routing blockages
   the old rules left out. No second build with the final rules was made.
+- ``make signoff-1.0`` and ``make signoff-1.1`` were not run in this session. Their layouts and views were rebuilt
+  (``make route-1.1 views-1.0 views-1.1``) with the new final-stage rules of the time, and their configurations are
+  unchanged.
+- The whole ``make ci`` was not run in one piece; its flow lane passed in a fresh clone of commit 202ba4a (15 passed
+  in 737 s on a loaded machine), and its bench lanes' checks ran inside the whole sign-off runs above.
 - The shallow-branch remedy was not laid out.
 - Release 1.2's own mutant draw on the top was run in the top's sign-off run; the survivors of both draws are
   listed in ``mutant_survivors.rst``.
