@@ -447,8 +447,9 @@ Failed or not checked
 - ``make signoff-1.0`` and ``make signoff-1.1`` were not run in this session. Their layouts and views were rebuilt
   (``make route-1.1 views-1.0 views-1.1``) with the new final-stage rules of the time, and their configurations are
   unchanged.
-- The whole ``make ci`` was not run in one piece; its flow lane passed in a fresh clone of commit 202ba4a (15 passed
-  in 737 s on a loaded machine), and its bench lanes' checks ran inside the whole sign-off runs above.
+- ``.ci/run`` on commit 9f474a6 in a fresh clone with an empty HOME passed (17 passed, 0 failed) but took 1,959 s,
+  over the 20 minutes aimed at, while the clean clone's sign-off shared the machine. No run on an idle machine was
+  made.
 - The shallow-branch remedy was not laid out.
 - Release 1.2's own mutant draw on the top was run in the top's sign-off run; the survivors of both draws are
   listed in ``mutant_survivors.rst``.

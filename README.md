@@ -126,10 +126,10 @@ two testbench lanes run beside the flow lane, and `tests/ci.sh flow` runs the fl
 coverage, release 1.0's flow through placement and release 1.1's patched sources, model and bench) run with
 `make ci-older`.
 
-The flow lane was run on commit 202ba4a in a fresh clone with an empty build folder and an empty HOME, while
-sign-off runs shared the machine: 15 passed, 0 failed in 737 s. The whole `make ci` was not run in one piece on
-that commit; its two testbench lanes are the lock, design, bench, mutant and coverage checks that the release run's
-sign-off of each level contains (`runs/release_1_2.rst`).
+On commit 9f474a6, in a fresh clone with an empty build folder and an empty HOME, `.ci/run` ended with 17 passed, 0
+failed in 1,959 s, while the clean clone's sign-off run shared the machine; the top's testbench lane set the time
+(1,958 s) and the port's took 1,758 s. Release 1.1's CI had taken 985 s on an idle machine, and this run was not
+repeated on one. An earlier run of the flow lane alone, on commit 202ba4a, passed 15 steps in 737 s.
 
 | Command | What it does |
 |---|---|
