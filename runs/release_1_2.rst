@@ -13,8 +13,10 @@ those of the release: the whole sign-off run of each level (``signoff run ... --
 checks with release 1.2's further checks (``make own-checks-1.2``) on the same databases. The top's run reached
 power and IR drop before the port's run had written its report, which they read, so those two checks and the goals
 were run again once it had (``--only power,ir,goals,record --record``). A clean clone of commit 202ba4a, with an empty
-build folder and an empty HOME, ran ``make signoff``: its layouts and views are compared below, and its sign-off had
-not ended when this record was written.
+build folder and an empty HOME, ran ``make signoff``: its layouts and views are compared below. Its port run ended
+in ``SIGNOFF FAIL gbx_port_1_2 (not signed off): 25 passed; failed: goals, record``, with the same ``power_mw:
+20.076 (at most 19.34)`` and ``runs/signoff.csv has no row for gbx_port_1_2``, because the rows were committed
+after that commit. Its top run was stopped unfinished when the session ended.
 
 Release 1.2 is not signed off. Both levels pass every sign-off check except their power goals, and the own checks
 pass except flat timing and the top's starting utilization:
@@ -437,8 +439,9 @@ Failed or not checked
   the scan input buffer beside its pin was not tried.
 - The bench's twelve runs took 46 s and 53 s together, over 40 s, while the machine was shared (about 15 busy cores).
   No unloaded timing of the twelve runs was taken.
-- The clean clone's sign-off of release 1.2 did not end within the session; its layouts and views were compared with
-  the main build's and are equal but for the top's final DEF, which lacked the keep-out's routing blockages because
+- The clean clone's sign-off of the top did not end within the session, and its port run failed the record check
+  for want of rows at its commit. Its layouts and views were compared with the main build's and are equal but for
+  the top's final DEF, which lacked the keep-out's routing blockages because
   ``make signoff`` never asked for the DEF's own rule. The rule is now part of the final stage.
 - Releases 1.0 and 1.1 were rebuilt once, in the main build, with the GDS dates cleared and the DEF rule of the
   time. Against release 1.1's clean clone (built with the old rules), 97 of their 98 final and view files are equal,

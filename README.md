@@ -23,8 +23,10 @@ sign-off runs of the main build of that commit (`runs/release_1_2.rst`). Later c
 rule write each final DEF, add a cell model to the standby script, and change records and documents. A clean clone
 of commit 202ba4a rebuilt every layout file and view of release 1.2 byte for byte the same as the main build, except
 the top's final DEF, which lacked the keep-out's routing blockages because `make signoff` did not ask for the rule
-that writes it; that is the rule fixed since. The clone's own sign-off had not ended when this was written. The
-integration notes say what changes for chip integration (Changes in release 1.2).
+that writes it; that is the rule fixed since. The clone's sign-off of the port ended in SIGNOFF FAIL with 25 passed,
+failing the power goal with the same 20.076 mW and the record check, because the rows of runs/signoff.csv were
+committed after that commit; its sign-off of the top was stopped unfinished when the session ended. The integration
+notes say what changes for chip integration (Changes in release 1.2).
 
 **Release 1.1 is commit ee11356.** It adds three sticky bits for bad markers while locked (bits 10 to 12 of
 `STICKY`, interface specification, Registers) by an engineering change on release 1.0's routed port. From a fresh
@@ -111,8 +113,8 @@ Known weaknesses:
   synthesis uses the values that those registers reach from reset; equivalence from reset proves them.
 - The latency count runs outside the sign-off bench, in the project's own script, because the bench may not reach
   into the design.
-- The clean clone's sign-off of release 1.2 did not end within this session, so release 1.2's figures rest on the
-  main build, whose layout files the clone reproduced.
+- The clean clone's sign-off of the top did not end within this session, so the top's figures rest on the main
+  build, whose layout files the clone reproduced.
 
 ## Building and testing
 
