@@ -26,7 +26,7 @@ R12_TOP_VIEWS = $(CURDIR)/build/klaipeda_gbx_1_2/views
 
 # the scripts that the floorplan and placement read: release 1.0's, the
 # level's own of the release and the tool settings
-r12_hooks_gbx_port = port_floorplan.tcl scan_stitch.tcl port_buffers.tcl
+r12_hooks_gbx_port = port_floorplan.tcl scan_stitch.tcl port_buffers.tcl clock_inverters.tcl
 r12_hooks_klaipeda_gbx = top_buffers.tcl
 r12_scripts = $(filter-out flow/scan_stitch.tcl,$(call layout_scripts,$(1))) \
 	$(addprefix flow/release_1_2/,$(r12_hooks_$(1))) flow/release_1_2/$(1).mk
@@ -179,7 +179,7 @@ $(foreach stage,$(R12_STAGES),$(eval $(stage)-1.2: $(stage)-gbx_port-1.2 $(stage
 # hand-off views
 R12_PORT_VIEW_FILES = $(call view_files,gbx_port,$(R12_PORT_VIEWS),$(PORT_CORNERS),$(PORT_MODES))
 R12_TOP_VIEW_FILES = $(call view_files,klaipeda_gbx,$(R12_TOP_VIEWS),$(TOP_CORNERS),$(TOP_MODES))
-r12_view_sdc = constraints/$(1)/$(if $(filter shift,$(2)),shift_1_2,$(2)).sdc
+r12_view_sdc = constraints/$(1)/$(if $(wildcard constraints/$(1)/$(2)_1_2.sdc),$(2)_1_2,$(2)).sdc
 $(eval $(call views_level,gbx_port,$(R12_PORT_RESULTS),$(R12_PORT_VIEWS),$(PORT_CORNERS),$(PORT_MODES), \
 	flow/release_1_2/gbx_port.mk,r12_make,r12_view_sdc))
 $(eval $(call views_level,klaipeda_gbx,$(R12_TOP_RESULTS),$(R12_TOP_VIEWS),$(TOP_CORNERS),$(TOP_MODES), \

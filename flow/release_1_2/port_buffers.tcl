@@ -6,10 +6,15 @@
 # beside its register without one, so that a port met logic directly. An
 # input without a buffer gets one beside its loads, and the buffer beside
 # each port is kept from every later repair.
+#
+# The receive data buffers switch at the word rate and are kept at the
+# regular threshold, because the falling-edge capture gives their paths
+# setup slack to spare.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set added 0
 set kept 0
+set swapped 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -46,10 +51,41 @@ foreach bterm [$block getBTerms] {
     set inst [$term getInst]
     set cell [[$inst getMaster] getName]
     if { [string match BUF* $cell] || [string match HB* $cell] } {
+      if { [string match *rx_data* $name] && [regsub {_L$} $cell {_R} regular] } {
+        $inst swapMaster [[ord::get_db] findMaster $regular]
+        incr swapped
+      }
       $inst setDoNotTouch 1
       incr kept
     }
   }
 }
+
+# scan input buffers beside their pins
+#
+# Beside the chain's first register, a scan input buffer left the port's
+# wire to the chain as load on the top's scan route, which flat timing
+# adds up against the bound of an idle scan input. Detailed placement
+# puts each buffer on the nearest free site.
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match scan_in_buffer_* [$inst getName]] } {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if { ![$term isInputSignal] } {
+      continue
+    }
+    foreach bterm [[$term getNet] getBTerms] {
+      set pin [$bterm getBBox]
+      set x [expr { min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]) }]
+      set y [expr { min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+
 global_connect
-puts "port buffers: $added added, $kept kept from repair"
+puts "port buffers: $added added, $kept kept from repair, $swapped receive buffers to regular threshold, $moved scan input buffers beside their pins"

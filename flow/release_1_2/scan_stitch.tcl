@@ -52,7 +52,8 @@ proc scan_falling { net } {
 # The falling-edge branches come first, so that a chain has at most one
 # hop from a falling to a rising register and none the other way. On a
 # hop from rising to falling, the falling register would take the new bit
-# in the same cycle, and the chain would shift one bit short.
+# in the same cycle, and the chain would shift one bit short. The two
+# lists come back apart, so that each chain can take its share of both.
 proc scan_order { registers band } {
   set branches {}
   foreach inst $registers {
@@ -79,16 +80,20 @@ proc scan_order { registers band } {
       lappend rising $centre
     }
   }
-  set ordered {}
-  foreach key [concat [scan_snake $falling [expr { 2 * $band }]] [scan_snake $rising [expr { 2 * $band }]]] {
-    set keyed {}
-    foreach inst [dict get $branches $key] {
-      lassign [$inst getLocation] x y
-      lappend keyed [list $x $y $inst]
+  set lists {}
+  foreach centres [list $falling $rising] {
+    set ordered {}
+    foreach key [scan_snake $centres [expr { 2 * $band }]] {
+      set keyed {}
+      foreach inst [dict get $branches $key] {
+        lassign [$inst getLocation] x y
+        lappend keyed [list $x $y $inst]
+      }
+      lappend ordered {*}[scan_snake $keyed $band]
     }
-    lappend ordered {*}[scan_snake $keyed $band]
+    lappend lists $ordered
   }
-  return $ordered
+  return $lists
 }
 
 proc scan_net { bterm } {
@@ -237,18 +242,27 @@ dict for {domain registers} $domains {
 }
 
 # stitch
+#
+# Each chain of a domain takes an equal share of its falling-edge registers
+# and then of its rising-edge ones, so that it ends on a rising-edge
+# register wherever the domain has one for each chain, and scan_out is
+# launched on the rising edge.
 set enable [scan_net [$block findBTerm scan_en]]
 set index 0
 foreach domain [lsort [dict keys $domains]] {
-  set registers [scan_order [dict get $domains $domain] [dbu 10.0]]
+  lassign [scan_order [dict get $domains $domain] [dbu 10.0]] falling_order rising_order
   set count [dict get $chains $domain]
-  set size [llength $registers]
   for { set chain 0 } { $chain < $count } { incr chain } {
     set bit [expr { $first_bit + $index }]
-    set start [expr { $chain * $size / $count }]
-    set end [expr { ($chain + 1) * $size / $count - 1 }]
-    set previous [scan_input [$block findBTerm "scan_in\[$bit\]"] $bit [lindex $registers $start]]
-    foreach inst [lrange $registers $start $end] {
+    set registers {}
+    foreach part [list $falling_order $rising_order] {
+      set size [llength $part]
+      set start [expr { $chain * $size / $count }]
+      set end [expr { ($chain + 1) * $size / $count - 1 }]
+      lappend registers {*}[lrange $part $start $end]
+    }
+    set previous [scan_input [$block findBTerm "scan_in\[$bit\]"] $bit [lindex $registers 0]]
+    foreach inst $registers {
       [$inst findITerm SI] connect $previous
       [$inst findITerm SE] connect $enable
       set previous [[$inst findITerm QN] getNet]
@@ -257,13 +271,15 @@ foreach domain [lsort [dict keys $domains]] {
         [$inst findITerm QN] connect $previous
       }
     }
-    scan_output [$block findBTerm "scan_out\[$bit\]"] [lindex $registers $end] $bit
+    set last [lindex $registers end]
+    scan_output [$block findBTerm "scan_out\[$bit\]"] $last $bit
     set falling 0
-    foreach inst [lrange $registers $start $end] {
+    foreach inst $registers {
       incr falling [scan_falling [[$inst findITerm CLK] getNet]]
     }
-    puts [format "scan chain %d: %s, %d registers, %d on the falling edge" $bit \
-      [expr { $domain == "" ? "unclocked" : $domain }] [expr { $end - $start + 1 }] $falling]
+    puts [format "scan chain %d: %s, %d registers, %d on the falling edge, ends on the %s edge" $bit \
+      [expr { $domain == "" ? "unclocked" : $domain }] [llength $registers] $falling \
+      [expr { [scan_falling [[$last findITerm CLK] getNet]] ? "falling" : "rising" }]]
     incr index
   }
 }
