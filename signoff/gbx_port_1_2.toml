@@ -8,7 +8,7 @@ gds = "build/gbx_port/results/asap7/gbx_port/release_1_2/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gbx_port/func.sdc"]
+sdc = ["constraints/gbx_port/func_1_2.sdc"]
 
 [[mode]]
 name = "shift"

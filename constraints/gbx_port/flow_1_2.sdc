@@ -17,6 +17,15 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The receive clocks may keep a duty cycle of 45% to 55%, so a half-cycle path of one loses up to 56.5 ps
+# of setup or of hold besides the usual uncertainty, as in release 1.2's sign-off constraints.
+foreach clock {hrx_clk_0 hrx_clk_1 lrx_clk} {
+    set_clock_uncertainty -setup 86.5 -rise_from [get_clocks $clock] -fall_to [get_clocks $clock]
+    set_clock_uncertainty -setup 86.5 -fall_from [get_clocks $clock] -rise_to [get_clocks $clock]
+    set_clock_uncertainty -hold 66.5 -rise_from [get_clocks $clock] -fall_to [get_clocks $clock]
+    set_clock_uncertainty -hold 66.5 -fall_from [get_clocks $clock] -rise_to [get_clocks $clock]
+}
+
 # The layout times function and shift together, with test_mode and scan_en free, so that shift
 # paths get hold repair. A clock mux passes scan_clk or a functional clock, never both.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
