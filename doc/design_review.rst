@@ -230,3 +230,58 @@ the RTL changed. Rows C1 to C8 are its findings.
      - The integration notes bound the receive clocks' duty cycle at 45 to 55%, which the half-cycle paths must
        hold with 56.5 ps of setup slack at SS.
      - the half-cycle slacks in the release 1.2 record
+
+Release 1.2 lrx capture, second form
+------------------------------------
+
+The first layout of release 1.2 missed the port's power goal, and most of the excess came from the fix of row C2:
+240 rising-edge word registers, and 240 copies of the lrx clock inverter that the stock clock tree step cloned
+beside them. In the second form the lrx pin register and the lrx entry gates both take the inverted lrx clock, so
+each entry takes the word at the falling edge before the rising edge of release 1.1, on release 1.1's enable, and
+the clock inverters are kept whole. The plan of that form was reviewed against the requirements before its layout
+was judged, with a simulation that ran it beside release 1.1's FIFO. Rows D1 to D4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The lrx entry enable becomes a half-cycle path from rising-edge registers to the falling-edge gates. The
+       plan's figure of +51.2 ps at SS leaves -5.3 ps once the 56.5 ps of row C8 are taken. At a 45% high phase
+       gate e would then miss word n, entry e would keep word n-8, and the core would read the stale word with
+       rd_valid high and no overflow.
+     - high
+     - Release 1.2's layout and sign-off constraints of the port add 56.5 ps to the setup uncertainty of every
+       path between the two edges of a receive clock, so the layout's repair meets the bound and sign-off checks
+       it.
+     - sign-off setup in function mode at SS, the half-cycle slacks in the release 1.2 record
+   * - D2
+     - The plan gave no power estimate, although the change is made for the power goal. At best it saves the
+       0.92 mW of the first form's word registers and cloned inverters, and the tree below each whole inverter
+       takes part of that back.
+     - medium
+     - The change is accepted on the sign-off power run of the workload alone, with the power of each kind of cell
+       in the release 1.2 record. The receive port buffers are also kept at the regular threshold.
+     - the port's power goal in sign-off, the power table of the release 1.2 record
+   * - D3
+     - The duty-cycle term of row C8 was applied to setup only. A 55% high phase takes the same 56.5 ps from the
+       hold of a path from the rising to the falling edge. No path fails, because the receive word keeps more
+       than 350 ps of hold at FF.
+     - low
+     - The same constraints add 56.5 ps to the hold uncertainty of those paths.
+     - sign-off hold in function mode at FF
+   * - D4
+     - The specification still described the word register and its budget row, row C2 named it as the fix, and
+       the plan named no test of its claim that every word keeps its edges.
+     - low
+     - The specification, section Receive capture, and the integration notes describe the second form. The
+       review's own simulation compared the revised FIFO with release 1.1's over 40 random runs of each reset
+       alone, overflow and stopped clocks (454,874 words and 23,348 overflow pulses, no difference on the read
+       side). That simulation is not kept in the repository. It noted that capture-mode patterns from release 1.1 do not hold for release 1.2, because the
+       entries load half a period sooner.
+     - test=reset_serdes, test=reset_core, the first-word checks of release 1.2's bench

@@ -521,15 +521,15 @@ For chip integration:
      - new arcs, the same pins
      - new arcs, the same pins
    * - SDC
-     - function unchanged; shift leaves the scan flip-flops' data inputs out, since scan_en holds them on their scan
-       inputs
-     - as for the port
+     - function adds 56.5 ps of setup uncertainty to the half-cycle paths of the receive clocks, for their duty
+       cycle; shift leaves the scan flip-flops' data inputs out, since scan_en holds them on their scan inputs
+     - function unchanged; shift as for the port
 
 Two rules are new. The receive clocks (``hrx_clk_<l>`` and ``lrx_clk_<p>``) must keep a duty cycle of 45% to 55%,
 because the receive words and the FIFOs' entry enables are now half-cycle paths. In shift, ``scan_en`` must change
-no later than 4 ns after a rising edge of ``scan_clk``, as the scan inputs do, because the hrx entries and the lrx
-pin register shift on the falling edge. Each port chain that holds such registers shifts them first, so the chain
-lengths change:
+no later than 4 ns after a rising edge of ``scan_clk``, as the scan inputs do, because the hrx and lrx entries and
+the lrx pin register shift on the falling edge. Each port chain that holds such registers shifts them first and ends
+on a rising-edge register:
 
 .. list-table::
    :header-rows: 1
@@ -552,8 +552,8 @@ lengths change:
      - 0
    * - ``16p+12`` to ``16p+14``
      - ``lrx_clk``
-     - 805
-     - 240 in ``16p+12``
+     - 725
+     - 720
    * - ``16p+15``
      - ``ltx_clk``
      - 253

@@ -502,15 +502,24 @@ write pointer and its Gray code move past it, which is the word that a rising-ed
 word is therefore written half a cycle before the pointer that covers it, and the core side reads it only after that
 pointer is synchronized, as before.
 
-In ``gbx_lrx_fifo`` the pin register takes ``lrx_data`` on the inverted lrx clock, and a word register behind it
-takes the word on the next rising edge, a half-cycle path inside the FIFO. That is the edge on which the rising pin
-register of release 1.1 took it, so the FIFO writes the same words on the same edges as before. The register adds
-240 flip-flops to the port. Starting the write side a stage sooner instead would have saved them, but every line
-word would then reach the core one ``lrx_clk`` period sooner, which moves the core edge of the line's marker events.
+In ``gbx_lrx_fifo`` the pin register and the entry clock gates take the inverted lrx clock. The pin register takes
+``lrx_data`` at the falling edge, and an entry takes the pin register's word at the next falling edge, on the enable
+of release 1.1, which rising-edge registers launch. That falling edge comes half a cycle before the rising edge on
+which release 1.1 wrote the entry and on which the write pointer moves past it, so the FIFO takes and drops the same
+words on the same rising edges as before, and the core side reads a word only after the pointer that covers it is
+synchronized. Both FIFOs keep their flip-flop counts of release 1.1. Starting the write side a stage sooner would
+have moved every line word one ``lrx_clk`` period, and with it the core edge of the line's marker events. A
+rising-edge word register behind a falling-edge pin register, the first form of this change, kept the edges but
+added 240 flip-flops and about 0.5 mW to each port.
+
+Each FIFO's inverter drives a clock tree of its own. The stock clock tree step would clone an inverter beside every
+register and gate that it drives, which put 240 inverters into the lrx branch and cost about 0.4 mW a port, so the
+layout keeps the three inverters of a port whole.
 
 The half-cycle paths have the budgets below at SS. Each point of duty-cycle distortion of a SerDes clock takes
 11.3 ps from them, so the receive clocks must keep a duty cycle of 45% to 55%, and each path must hold at least
-56.5 ps of setup slack at SS for it.
+56.5 ps of setup slack at SS for it. Release 1.2's layout and sign-off constraints add that 56.5 ps to the setup
+uncertainty of every path from one edge of a receive clock to the other.
 
 .. list-table::
    :header-rows: 1
@@ -523,13 +532,9 @@ The half-cycle paths have the budgets below at SS. Each point of duty-cycle dist
      - pin, 450 ps after the rising edge
      - falling edge
      - 114.7 ps plus the capture insertion
-   * - entry enable to the hrx entry gate
+   * - entry enable to an hrx or lrx entry gate
      - rising edge
      - falling edge
-     - 564.7 ps
-   * - lrx pin register to the word register
-     - falling edge
-     - rising edge
      - 564.7 ps
 
 Resets and modes
@@ -576,11 +581,12 @@ global placement. A chain stays inside one clock domain. Within a domain the reg
 branch and then by location, because a hop between two branches sees their skew in shift and needs hold delay.
 Each port has 16 chains and the top 8. Synchronizer stages are not scanned, and no chain ends on one.
 
-From release 1.2 the hrx entries and the lrx pin register shift on the falling edge of scan_clk. In each domain that
+From release 1.2 the hrx and lrx entries and the lrx pin register shift on the falling edge of scan_clk. In each domain that
 holds them, the falling-edge registers come first in the chain order and the rising-edge registers follow. A chain
 then has at most one hop from a falling to a rising register, which is a half-cycle path, and none the other way,
 where the falling register would take its neighbour's new bit in the same cycle and the chain would shift one bit
-short. Each such chain also ends on a rising-edge register, so its scan output leaves on the rising edge. In shift
+short. Each chain of a domain takes an equal share of its falling-edge registers and then of its rising-edge ones,
+so each chain ends on a rising-edge register and its scan output leaves on the rising edge. In shift
 the scan enable reaches the falling-edge registers half a cycle after the rising edge, so the tester must change
 ``scan_en`` no later than 4 ns after a rising edge of scan_clk, the same time as the scan inputs.
 
