@@ -26,7 +26,7 @@ R12_TOP_VIEWS = $(CURDIR)/build/klaipeda_gbx_1_2/views
 
 # the scripts that the floorplan and placement read: release 1.0's, the
 # level's own of the release and the tool settings
-r12_hooks_gbx_port = port_floorplan.tcl scan_stitch.tcl port_buffers.tcl clock_inverters.tcl
+r12_hooks_gbx_port = port_floorplan.tcl scan_stitch.tcl port_buffers.tcl clock_inverters.tcl cts_timing.tcl
 r12_hooks_klaipeda_gbx = top_buffers.tcl
 r12_scripts = $(filter-out flow/scan_stitch.tcl,$(call layout_scripts,$(1))) \
 	$(addprefix flow/release_1_2/,$(r12_hooks_$(1))) flow/release_1_2/$(1).mk

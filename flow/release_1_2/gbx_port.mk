@@ -12,5 +12,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RELEASE_DIR)/scan_stitch.tcl
 # the port buffers stay through the repairs after placement
 export POST_RESIZE_TCL = $(RELEASE_DIR)/port_buffers.tcl
 
-# each clock inverter drives a tree of its own
+# each clock inverter drives a tree of its own, and spare slack goes to power
 export PRE_CTS_TCL = $(RELEASE_DIR)/clock_inverters.tcl
+export POST_CTS_TCL = $(RELEASE_DIR)/cts_timing.tcl

@@ -7,9 +7,10 @@
 # input without a buffer gets one beside its loads, and the buffer beside
 # each port is kept from every later repair.
 #
-# The receive data buffers switch at the word rate and are kept at the
-# regular threshold, because the falling-edge capture gives their paths
-# setup slack to spare.
+# The receive data buffers switch at the word rate. They become BUFx3 at
+# the regular threshold, because the falling-edge capture gives their paths
+# setup slack to spare, and a BUFx6f at the low threshold drew twice the
+# power on an hrx bit.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set added 0
@@ -51,8 +52,8 @@ foreach bterm [$block getBTerms] {
     set inst [$term getInst]
     set cell [[$inst getMaster] getName]
     if { [string match BUF* $cell] || [string match HB* $cell] } {
-      if { [string match *rx_data* $name] && [regsub {_L$} $cell {_R} regular] } {
-        $inst swapMaster [[ord::get_db] findMaster $regular]
+      if { [string match *rx_data* $name] && $cell != "BUFx3_ASAP7_75t_R" } {
+        $inst swapMaster [[ord::get_db] findMaster BUFx3_ASAP7_75t_R]
         incr swapped
       }
       $inst setDoNotTouch 1
@@ -88,4 +89,4 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-puts "port buffers: $added added, $kept kept from repair, $swapped receive buffers to regular threshold, $moved scan input buffers beside their pins"
+puts "port buffers: $added added, $kept kept from repair, $swapped receive buffers to BUFx3 at the regular threshold, $moved scan input buffers beside their pins"
