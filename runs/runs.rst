@@ -341,3 +341,73 @@ runs that decided something are beside this table.
      - 0 (router and deck)
      - 7,856.5 port, 2,238.4 top
      - release_1_2.rst
+   * - r12-4 port
+     - gbx_port
+     - lrx entries on the falling edge, clock inverters kept whole, RVT receive buffers; sign-off power alone 19.481 mW
+     - +51.2 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - 
+     - release_1_2.rst
+   * - r12-5 port
+     - gbx_port
+     - chains end on a rising edge, duty-cycle term in the layout and sign-off constraints; sign-off up to power, 19.710 mW
+     - +17.0 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - 7,858.7
+     - release_1_2.rst
+   * - r12-6 port
+     - gbx_port
+     - power recovery after the tree's repair, BUFx3 receive buffers, 10 threads; estimated 19.404 mW
+     - +20.5 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - 7,812.1
+     - release_1_2.rst
+   * - r12-7 port
+     - gbx_port
+     - duty-cycle term only once the tree stands, 10 threads; another tree, estimated 20.386 mW
+     - +9.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 (router)
+     - 7,792.1
+     - release_1_2.rst
+   * - r12-8 port
+     - gbx_port
+     - r12-6 with RVT clock leaves and every x2 and x3 register set back to x1, 12 threads; estimated 19.487 mW
+     - +14.8 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - 7,767.4
+     - release_1_2.rst
+   * - r12-9 port
+     - gbx_port
+     - r12-6 with RVT clock leaves, 8 threads; estimated 19.343 mW
+     - +12.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 (router)
+     - 7,814.6
+     - release_1_2.rst
+   * - r12-10 port
+     - gbx_port
+     - r12-9 with the receive capture registers set back to x1; estimated 19.332 mW
+     - +12.9 (flow)
+     - 0
+     - +10.4 (flow)
+     - 0
+     - 0 (router)
+     - 7,760.3
+     - release_1_2.rst
