@@ -411,3 +411,13 @@ runs that decided something are beside this table.
      - 0 (router)
      - 7,760.3
      - release_1_2.rst
+   * - r12-11 port
+     - gbx_port
+     - r12-10 with the receive port buffers at BUFx2, the release's layout; estimated 19.248 mW
+     - +14.5 (flow)
+     - 0
+     - +10.3 (flow)
+     - 0
+     - 0 (router)
+     - 7,748.8
+     - release_1_2.rst
