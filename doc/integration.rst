@@ -404,7 +404,8 @@ the same way by ``make views`` into ``build/<level>_1_2/views/``, and release 1.
      - ``write_def`` in the SS session, because the DEF of the final stage lacks the routing blockages
    * - Liberty
      - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``write_timing_model`` in the session of the corner, from ``func.sdc`` without its ``set_driving_cell`` lines
+     - ``write_timing_model`` in the session of the corner, from ``func.sdc`` (release 1.2's port:
+       ``func_1_2.sdc``) without its ``set_driving_cell`` lines
    * - netlist
      - ``<level>.v``
      - copy of the routed netlist
