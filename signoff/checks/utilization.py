@@ -22,12 +22,19 @@ def level_lefs(level, variant):
     return lefs
 
 
-def floorplan_def(name, level):
+def start_variant(level, variant):
+    # A variant laid out anew has a floorplan of its own. An ECO keeps the
+    # floorplan, so its variant starts from base.
+    if os.path.isfile(os.path.join(results(level, variant), "2_floorplan.odb")):
+        return variant
+    return "base"
+
+
+def floorplan_def(name, level, variant):
     # The flow writes 2_floorplan.def only for its floorplan and placement
     # targets, so a missing or older one is written from the floorplan
-    # database into the check's own folder. An ECO keeps the floorplan, so
-    # every variant starts from base.
-    folder = results(level, "base")
+    # database into the check's own folder.
+    folder = results(level, variant)
     layout = os.path.join(folder, "2_floorplan.def")
     database = os.path.join(folder, "2_floorplan.odb")
     if os.path.isfile(layout) and not (os.path.isfile(database) and
@@ -76,13 +83,14 @@ def main():
     placed = args.placed
     if not args.floorplan and not placed:
         placed = os.path.join(results(args.level, args.variant), "6_final.def")
-    lefs = level_lefs(args.level, "base")
+    start_from = start_variant(args.level, args.variant)
+    lefs = level_lefs(args.level, start_from)
     if placed:
         lefs += [lef for lef in level_lefs(args.level, args.variant) if lef not in lefs]
     need(name, args.pending, *lefs, *([placed] if placed else []))
     masters = read_lefs(lefs)
 
-    start = args.floorplan or floorplan_def(name, args.level)
+    start = args.floorplan or floorplan_def(name, args.level, start_from)
     need(name, start)
     share, figure = utilization(name, start, masters)
     figure = "starting %.1f%% (%s) in %s, target %g%% +/- %g" % (
