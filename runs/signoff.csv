@@ -28,19 +28,19 @@ gbx_port_1_1,synth_cells,33503
 gbx_port_1_1,timed_endpoints,58236
 gbx_port_1_1,wire_length_um,272690
 gbx_port_1_2,bench_line_gbps,850.19
-gbx_port_1_2,cell_area_um2,7856.49
+gbx_port_1_2,cell_area_um2,7748.8
 gbx_port_1_2,core_area_um2,12504.4
 gbx_port_1_2,die_area_um2,12992.2
-gbx_port_1_2,excepted_endpoints,19728
+gbx_port_1_2,excepted_endpoints,19484
 gbx_port_1_2,exceptions,17
-gbx_port_1_2,hold_slack_ns,0.008805
+gbx_port_1_2,hold_slack_ns,0.008745
 gbx_port_1_2,max_delays_ns,1.75
 gbx_port_1_2,period_ns,1
-gbx_port_1_2,power_mw,20.0764
-gbx_port_1_2,setup_slack_ns,0.096816
-gbx_port_1_2,synth_cells,33954
-gbx_port_1_2,timed_endpoints,44904
-gbx_port_1_2,wire_length_um,279718
+gbx_port_1_2,power_mw,19.1721
+gbx_port_1_2,setup_slack_ns,0.018251
+gbx_port_1_2,synth_cells,33401
+gbx_port_1_2,timed_endpoints,44182
+gbx_port_1_2,wire_length_um,274234
 klaipeda_gbx,bench_line_gbps,850.19
 klaipeda_gbx,cell_area_um2,2287.14
 klaipeda_gbx,core_area_um2,68761.7
