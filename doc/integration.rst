@@ -317,11 +317,10 @@ them if it uses them.
 Figures
 -------
 
-The figures come from release 1.2's runs on the main build (``runs/release_1_2.rst``): the sign-off runs of both
-levels and the project's own scripts on the databases that they read. Release 1.2 is not signed off: both levels
-miss their workload power goals, and flat timing misses the idle scan inputs' bound (see the record). Release 1.1's
-figures are in ``runs/release_1_1.rst`` and release 1.0's in ``runs/release_1_0.rst``. Setup is at SS and hold at
-FF. Figures that rest on the macros' Liberty are estimates, because that view is typical only.
+The figures come from release 1.2's runs in a clean clone of commit d95a948 (``runs/release_1_2.rst``): the sign-off
+runs of both levels and the project's own scripts on the databases that they read. Release 1.1's figures are in
+``runs/release_1_1.rst`` and release 1.0's in ``runs/release_1_0.rst``. Setup is at SS and hold at FF. Figures that
+rest on the macros' Liberty are estimates, because that view is typical only. The top's sign-off run had not ended when these figures were written, so its IR drop and power stand open.
 
 .. list-table::
    :header-rows: 1
@@ -331,51 +330,51 @@ FF. Figures that rest on the macros' Liberty are estimates, because that view is
      - ``klaipeda_gbx``
      - Run
    * - setup slack, worst of func and shift
-     - +96.8 ps
-     - +31.0 ps
+     - +18.3 ps
+     - +46.3 ps
      - sign-off slack
    * - hold slack at FF, worst of func and shift
-     - +8.8 ps
-     - +10.6 ps
+     - +8.7 ps
+     - +8.0 ps
      - sign-off slack
    * - core_clk insertion from the pin, block-wide
      -
-     - 446.2 ps
+     - 465.6 ps
      - own clock script
    * - core_clk skew
-     - 25.1 ps
-     - 57.7 ps (82.0 ps block-wide)
+     - 39.0 ps
+     - 56.1 ps (97.3 ps block-wide)
      - own clock script
    * - trunk arrivals at the four partition clock pins
      -
-     - 5.5 ps apart at SS
+     - 4.2 ps apart at SS
      - own trunk script
    * - SerDes clock insertion and skew, worst
      -
-     - 290.0 ps and 14.3 ps
+     - 319.9 ps and 8.5 ps
      - own clock script
    * - static IR drop, worst rail
-     - 0.34% (2.41 mV)
-     - 1.04% (7.28 mV)
+     - 0.34% (2.38 mV)
+     - open
      - sign-off ir
    * - power in the workload
-     - 20.08 mW
-     - 228.58 mW
+     - 19.17 mW
+     - open
      - sign-off power
    * - standby over workload, standard cells at TT
      -
-     - 2.1% (2.365 of 111.969 mW)
+     - 2.2% (2.376 of 108.322 mW)
      - own standby script
    * - scan shift
-     - 16 chains, 14,292 flip-flops
-     - 72 chains, 59,794 flip-flops
+     - 16 chains, 14,052 flip-flops
+     - 72 chains, 58,834 flip-flops
      - own scan script
    * - line-side throughput, 4 ports
      -
      - 850.19 Gb/s
      - sign-off bench
 
-The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same drops are 0.38% and 1.16%.
+The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the port's drop is 0.38%.
 
 Hand-off views
 --------------

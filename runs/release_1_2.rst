@@ -8,18 +8,19 @@ delay: 1,760 of the port's 2,231 hold buffers. Release 1.2 captures the words on
 (specification, Receive capture), half a period after the word has settled. Both levels are laid out anew from the
 RTL on release 1.0's floorplan, with hold repair that times only the signed-off modes.
 
-The runs below were made on the main build of commit 202ba4a, whose design, tests and layout scripts are
-those of the release: the whole sign-off run of each level (``signoff run ... --record -j 6``) and the project's own
-checks with release 1.2's further checks (``make own-checks-1.2``) on the same databases. The top's run reached
-power and IR drop before the port's run had written its report, which they read, so those two checks and the goals
-were run again once it had (``--only power,ir,goals,record --record``). A clean clone of commit 202ba4a, with an empty
-build folder and an empty HOME, ran ``make signoff``: its layouts and views are compared below. Its port run ended
-in ``SIGNOFF FAIL gbx_port_1_2 (not signed off): 25 passed; failed: goals, record``, with the same ``power_mw:
-20.076 (at most 19.34)`` and ``runs/signoff.csv has no row for gbx_port_1_2``, because the rows were committed
-after that commit. Its top run was stopped unfinished when the session ended.
+The change was built twice. Its first form kept release 1.1's rising-edge lrx entries behind a falling-edge pin
+register and a rising-edge word register, and missed both power goals (port 20.08 mW, top 228.58 mW). Its second
+form, the release, writes the lrx entries on the falling edge as the hrx entries are written, keeps the clock
+inverters whole and spends the layout's spare slack on power. The first form's figures stand at the end of this
+record (First form).
 
-Release 1.2 is not signed off. Both levels pass every sign-off check except their power goals, and the own checks
-pass except flat timing and the top's starting utilization:
+The release's runs were made in a fresh clone of commit d95a948, whose design, tests and layout scripts are those
+of the release, with an empty build folder and an empty HOME: ``make views-1.2`` built both levels and their views
+(11 minutes), and the steps of ``make signoff`` followed with each level's sign-off run given ``--record``, which
+wrote the figures of ``runs/signoff.csv`` (``signoff run ... -j 6 --record``, the port's run, then the top's), and
+the own checks beside them. The own checks failed the starting utilization for want of release 1.0's floorplan; the
+check was mended in commit e0a2e17 and the own checks were run again in the same clone at that commit, which changes
+no design, test or layout file.
 
 .. list-table::
    :header-rows: 1
@@ -27,34 +28,48 @@ pass except flat timing and the top's starting utilization:
    * - Run
      - Verdict
    * - sign-off ``gbx_port_1_2``
-     - SIGNOFF FAIL, 26 passed; failed: goals (``power_mw: 20.076 (at most 19.34)``)
+     - SIGNOFF PASS, 26 passed (5,906 s)
    * - sign-off ``klaipeda_gbx_1_2``
-     - SIGNOFF FAIL, 25 passed; power, IR drop and levels could not read the port's report. Run again once the port's run had written it: power and IR drop PASS, goals FAIL (``power_mw: 228.58 (at most 226.3)``), levels FAIL (the port's report says FAIL)
-   * - own checks on release 1.2's databases
-     - flat timing FAIL (``worst setup slack -64.8 ps at SS in func``), top utilization OPEN, the rest PASS
+     - still running in the clone when this record was written; its slack, electrical, corners, RTL, routing and LVS checks had passed
+   * - own checks at commit d95a948
+     - OWN CHECKS FAIL: the utilization of both levels (``missing build/gbx_port/results/asap7/gbx_port/base/2_floorplan.odb``); the rest PASS
+   * - own checks at commit e0a2e17, same databases
+     - clock tree, trunk, gate timing, flat timing, the port's utilization and SLVT share PASS, the top's utilization OPEN (listed); standby power, scan shift and the further checks were still running when this record was written
    * - ``make latency-1.2``, ``xcheck-1.2``, ``check-views-1.2``, ``check-views-reject-1.2``,
        ``check-own-checks-reject``
-     - PASS each
+     - PASS each at commit d95a948
 
 Review
 ------
 
 The plan of the change was reviewed against the requirements before the RTL changed (design review, Release 1.2
-receive clocking, rows C1 to C8). Four findings changed the work:
+receive clocking, rows C1 to C8), and the second form's plan again before its layout was judged (Release 1.2 lrx
+capture, second form, rows D1 to D4). These findings changed the work:
 
 - C2: the plan started the lrx write side on its reset release, which moved every line word one ``lrx_clk`` edge
   sooner. Release 1.1's bench caught it: its line clears around a bad marker found no bit kept
   (``BENCH FAIL at 7746.626 ns: line markers: clears around a bad marker kept its bit up to -1000 edges after the
-  capture and cleared it from 3``). A rising-edge word register behind the falling-edge pin register now keeps every
-  edge of release 1.1.
+  capture and cleared it from 3``). The first form kept every edge with a rising-edge word register behind the
+  falling-edge pin register; the second form keeps them by writing the entries on the falling edge before the
+  rising edge of release 1.1.
 - C3: the kit's scan flip-flop checks hold at its data input whatever scan_en holds, so sign-off's shift mode times
   the capture-mode paths. Release 1.2's shift constraints leave the scan flip-flops' data inputs out, with the cell's
   function as the reason (its next state is SI whenever SE is 1), and the layout's constraints leave the same paths
   out of hold repair.
 - C4 and C6: scan_en and the scan outputs of chains that start on falling-edge registers. The layout times scan_en
-  at 4 ns against every scan-enable pin (+203 ps at SS at the clock tree stage), and every chain ends on a rising-edge
-  register.
-- C8: the half-cycle paths need the receive clocks' duty cycle, now bounded at 45% to 55% in the integration notes.
+  at 4 ns against every scan-enable pin, and every chain ends on a rising-edge register. In the second form the lrx
+  domain holds 2,160 falling-edge registers and 15 rising ones, so each of its three chains now takes a share of
+  both.
+- C8, D1 and D3: the half-cycle paths need the receive clocks' duty cycle, bounded at 45% to 55% in the integration
+  notes. The second form's lrx entry enable had +51.2 ps at SS, short of the 56.5 ps that the bound takes, so the
+  port's layout and sign-off constraints of release 1.2 now add that term to the setup and hold uncertainty of every
+  path between the two edges of a receive clock.
+- D2: the second form was accepted on the power of the workload, estimated for each layout and measured by the
+  sign-off run.
+
+The review of the second form ran the revised lrx FIFO beside release 1.1's in a simulation of its own: 40 random
+runs of each reset alone, overflow and stopped clocks delivered 454,874 words and 23,348 overflow pulses with no
+difference on the read side. That simulation is not kept in the repository.
 
 The remedy not taken, a shallow clock branch of its own for the capture registers, was not laid out. The SerDes
 skew limit of 80 ps bounds how far such a branch can lead its domain, so each bit would keep at least the branch's
@@ -64,21 +79,76 @@ builder delay the rest of the domain instead (``hold_padding.rst``).
 Layout
 ------
 
-Three layout faults were found by sign-off runs of the working build and fixed before the release run:
+The second form was laid out eight times on the port (runs r12-4 to r12-11 in ``runs.rst``), each judged by its
+final timing, its cell area and its workload power. Power was measured by the sign-off run for r12-4 and r12-5 and
+estimated for the others by ``flow/power_estimate.tcl``, which extracts a final DEF as sign-off does and prices it
+with r12-5's sign-off activity. On r12-5's own DEF it gave sign-off's 19.710 mW exactly; on later layouts it reads
+the cells that r12-5 lacked at a default activity.
 
-- A chain that starts on a falling-edge register gets no hold buffer at its scan input, and repair then took the
-  flow's port buffer out of that path (``fail port_buffers: 1 ports meet logic with no buffer or pad between:
-  scan_in[12]``). Each scan input now has a buffer of its own, kept from repair.
-- At the falling-edge capture the receive words are setup paths, and repair took out the port buffers of some
-  inputs, while the flow's port buffering skipped three lrx pins (``hrx_rst_n_0, lrx_data[37], lrx_data[66],
-  lrx_data[67]``, and at the top ``cfg_in_valid``). A placement hook now buffers every input and keeps the port
-  buffers from repair.
-- Kept along whole port nets at the top, the repair could not fix the rebuffered scan outputs, which missed their
-  1 ns bound by 136 ps at the flow's timing. The top keeps only the first buffer of each input.
+.. list-table::
+   :header-rows: 1
 
-The ports, macros, clock gates and core clock trunk buffers of the top stand where release 1.0 placed them (36
-instances compared in the final DEFs; only the clock mux's select inverter moved), both outlines are release 1.0's,
-and the LEF pins of both levels are unchanged.
+   * - Run
+     - Change
+     - Setup at SS (flow)
+     - Cell area (um2)
+     - Power (mW)
+   * - r12-4
+     - lrx entries on the falling edge, three clock inverters kept whole, regular-threshold receive buffers, scan
+       input buffers beside their pins
+     - +51.2 ps
+     -
+     - 19.481 (sign-off power run)
+   * - r12-5
+     - chains end on a rising edge, duty-cycle term in the constraints
+     - +17.0 ps
+     - 7,858.7
+     - 19.710 (sign-off power run)
+   * - r12-6
+     - power recovery after the tree's repair, BUFx3 receive buffers
+     - +20.5 ps
+     - 7,812.1
+     - 19.404
+   * - r12-7
+     - duty-cycle term only once the tree stands
+     - +9.3 ps
+     - 7,792.1
+     - 20.386
+   * - r12-8
+     - r12-6 with regular-threshold clock leaves and every x2 and x3 register back at x1
+     - +14.8 ps
+     - 7,767.4
+     - 19.487
+   * - r12-9
+     - r12-6 with regular-threshold clock leaves
+     - +12.7 ps
+     - 7,814.6
+     - 19.343
+   * - r12-10
+     - receive capture registers back at x1
+     - +12.9 ps
+     - 7,760.3
+     - 19.332
+   * - r12-11
+     - receive port buffers at BUFx2 (the release)
+     - +14.5 ps
+     - 7,748.8
+     - 19.248
+
+Three causes were read off these runs. The duty-cycle term made every receive word miss its pin budget before the
+tree, under ideal clocks, so placement upsized the 2,160 capture registers (SDFHx3 in the hrx entries, SDFHx2 in
+the lrx pin register), and the tight lrx entry enable held back the repair's own recovery of area and threshold
+across the port (r12-5 against r12-4: 0.23 mW). Leaving the term out until the tree stood (r12-7) gave a different
+tree with 0.75 mW more clock power, so the release keeps r12-6's constraints and placement steps and mends after
+the tree: the
+capture registers and their port buffers go back to their smallest sizes, the leaf clock buffers take the regular
+threshold, and a power recovery after the repair gives the spare slack of every other path to power
+(``flow/release_1_2/cts_timing.tcl``). Setting every register back to x1 (r12-8) cost about 300 repair buffers that
+drew more than the registers saved. r12-6 to r12-8 ran at 10 or 12 threads and the others at the flow's 8, which
+the clean build uses, so their trees differ from the release's for that reason too.
+
+The ports, macros, clock gates and core clock trunk buffers of the top stand where release 1.0 placed them, both
+outlines are release 1.0's, and the LEF pins of both levels are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -86,26 +156,18 @@ and the LEF pins of both levels are unchanged.
    * - Figure (flow's own timing on the final database)
      - Port
      - Top
-   * - setup slack at SS, function
-     - +89.7 ps
-     - +34.8 ps
+   * - setup slack at SS, function, with the duty-cycle term
+     - +14.5 ps
+     - +44.7 ps
    * - hold slack at FF, function
+     - +10.3 ps
      - +10.2 ps
-     - +11.5 ps
    * - routing markers after detailed routing
      - 0
      - 0
    * - starting utilization, outline
-     - 57.9%, release 1.0's 112.428 x 115.560 um
+     - 58.5%, release 1.0's 112.428 x 115.560 um
      - 16.4%, release 1.0's 148.608 x 471.690 um
-   * - core_clk block skew at SS (trunk report)
-     -
-     - 78.0 ps over the registers, 79.5 ps with the macros
-
-The half-cycle paths, read on the port's final database at SS with the flow's constraints: the worst receive word
-into an hrx entry has +179.6 ps of setup and into the lrx pin register +234.2 ps, the worst hrx entry enable +89.7
-ps, and the lrx pin register into the word register +207.9 ps. All hold the 56.5 ps that a duty cycle of 45% takes.
-The receive words' hold slack at FF is at least +415.8 ps.
 
 .. image:: gbx_port_route_1_2.png
    :alt: release 1.2's routed port
@@ -115,38 +177,40 @@ The receive words' hold slack at FF is at least +415.8 ps.
 
 Both pictures are drawn from the final DEFs by ``flow/picture.tcl`` and scaled down by ``make pictures-1.2``.
 
+The half-cycle paths, read on the port's final database at SS with the flow's constraints, which hold the
+duty-cycle term: the worst receive word into an hrx entry keeps +73.4 ps of setup and into the lrx pin register
++131.5 ps, the worst hrx entry enable +29.9 ps and the worst lrx entry enable +14.5 ps (+18.3 ps in sign-off).
+
 Two builds
 ----------
 
-The clean clone rebuilt every layout of release 1.2 from an empty build folder. Its synthesized netlists, final
-databases, DEFs, netlists, GDS files, abstracts and all 24 hand-off views of both levels are byte for byte those of
-the main build, but one: the top's final DEF in the clone lacks the keep-out's five routing blockages. The flow's
-final stage writes that DEF without them, and the rule that writes it again from the database ran in the main build
-only, because ``make final-klaipeda_gbx-1.2`` asks for the DEF and ``make signoff`` does not. The final stage's own
-rule now writes the DEF, so every target gets the same one. The hand-off DEF, written from the database, was equal in
-both builds. Before the GDS dates were cleared, two builds of the same layout differed in those bytes alone.
+The main build laid out both levels of the release and wrote their views apart from the clone, from the same
+commit's files at the flow's 8 threads. Its final DEFs, GDS files and netlists of both levels and all 24 hand-off
+views are byte for byte the clone's. Runs of the same layout at another thread count give another clock tree, which
+is why the layout rows r12-6 to r12-8 do not repeat at the flow's setting.
 
 Reset behaviour and tests
 -------------------------
 
-The interface specification now states the first word taken after a reset of each domain alone, the edges at which
+The interface specification states the first word taken after a reset of each domain alone, the edges at which
 the host and line transmit FIFOs start, and the words that a full htx FIFO takes and drops with its clock stopped
 across an htx release (Clocks and resets, First word after a reset). The figures hold for releases 1.1 and 1.2,
 because release 1.2 keeps every edge of 1.1. Release 1.2's bench patch (``release_1_2/50_tests.patch``) checks them
 in the traffic of ``reset_serdes`` and ``reset_core``, an access in the first cycle after each reset included. A
 copy of the RTL whose FIFO sides leave reset one edge early failed each new check with its own message. On release
 1.0's draw the checks catch the four survivors that lacked a sentence (port 102 and 109, top 15 and 106), and the
-port catches 28 of 30 and 18 of 20 in control, the top 27 of 30 and 18 of 20 (``mutant_survivors.rst``).
+port catches 28 of 30 and 18 of 20 in control, the top 27 of 30 and 18 of 20 (``mutant_survivors.rst``). The bench
+passes on the second form's RTL on both levels' configurations.
 
 Bench time
 ----------
 
-The sign-off command gave the twelve runs' total as 46 s in the port's run and 53 s in the top's, against its 40 s
-(``note: the runs took 53 s in all; over 40 s makes gatesim and mutants slow``). Both runs shared the machine with
-the other level's run, a clean build and helper runs, about 15 busy cores; the same bench without the new checks had
-taken 37.0 s in a helper run on a loaded machine, and the new checks add about 3 us of simulated time. The
-positions run alone took between 12.7 and 19.1 s across runs. No unloaded timing was taken, so the total stays
-listed over 40 s.
+The sign-off command gave the twelve runs' total as 45 s in the port's run (``note: the runs took 45 s in all; over
+40 s makes gatesim and mutants slow``) and the top's run had not reached its bench. The release's twelve runs simulate the same traffic as
+the first form's, whose runs took 46 s and 53 s; release 1.1's bench took 37 to 39 s, and the first-word checks add
+about 3 us of simulated time to ``reset_serdes`` and ``reset_core``. Every run shared the machine with other work
+(the clone's own checks and a CI lane beside the port's run). No unloaded timing of the twelve runs was taken, so the
+total stays listed over 40 s.
 
 Hold buffers by class
 ---------------------
@@ -171,46 +235,47 @@ which release 1.2 leaves out.
      -
    * - deskew read inputs into the symbol mux
      - 253
-     - 265
+     - 243
      -
      -
    * - scan hops and scan inputs
      - 109
-     - 112
+     - 118
      - 65
-     - 84
+     - 87
    * - register bus and configuration inputs
      - 32
-     - 31
+     - 29
      - 45
-     - 30
+     - 10
    * - data inputs of other registers (function mode; in release 1.1 also capture mode)
      - 71
-     - 19
+     - 52
      - 1
      - 0
    * - deskew macro write inputs and other
      - 6
-     - 1
+     - 11
      - 549
-     - 705
+     - 721
    * - total
      - 2,231
-     - 428
+     - 453
      - 660
-     - 819
+     - 818
 
-The port's receive inputs take no hold buffer and its total falls to 428, within the aims of at most 100 and at most
-600. No buffer is added for capture mode, because the layout's constraints leave those paths out of repair; the 19
-left on data inputs sit on function-mode paths. The top takes 159 more than release 1.1's top, nearly all on the
-deskew macros' write inputs. Its clock tree was built anew against the new port views; the paths behind the added
-buffers were not traced. The top has no hold-buffer target.
+The port's receive inputs take no hold buffer and its total falls to 453, within the aims of at most 100 and at most
+600. No buffer is added for capture mode, because the layout's constraints leave those paths out of repair; the 52
+left on data inputs sit on function-mode paths, about 30 more than in the first form, where the lrx entries took
+their word from a rising-edge register. The top takes 158 more than release 1.1's top, nearly all on the deskew
+macros' write inputs; the paths behind them were not traced. The top has no hold-buffer target.
 
 Before and after
 ----------------
 
 Release 1.1's figures are those of its release run (``release_1_1.rst``). Setup is at SS and hold at FF, the worst
-of func and shift.
+of func and shift. The top's cells and cell area of release 1.2 are counted on the final DEF as sign-off counts
+them (no fill, decap, tap or macro).
 
 .. list-table::
    :header-rows: 1
@@ -222,82 +287,221 @@ of func and shift.
      - Top 1.2
    * - placed cells
      - 40,607
-     - 39,024
+     - 38,584
      - 18,384
-     - 18,070
+     - 18,115
    * - cell area (um2)
      - 7,924.2
-     - 7,856.5
+     - 7,748.8
      - 2,287.1
-     - 2,238.4
+     - 2,245.0
    * - workload power (mW, TT)
      - 19.34
-     - 20.08
+     - 19.172
      - 226.3
-     - 228.58
+     - open
    * - setup slack
      - +90.7 ps
-     - +96.8 ps
+     - +18.3 ps
      - +83.9 ps
-     - +31.0 ps
+     - +46.3 ps
    * - hold slack
      - +6.9 ps
-     - +8.8 ps
+     - +8.7 ps
      - +7.1 ps
-     - +10.6 ps
+     - +8.0 ps
    * - static IR drop
      - 0.24%
-     - 0.34%
+     - 0.34% (2.38 mV)
      - 0.94%
-     - 1.04% (7.28 mV)
+     - open
    * - flat hold across both levels at FF
      - 
      - 
      - +8.9 ps
-     - +10.3 ps
+     - +10.2 ps
    * - flat setup across both levels at SS
      - 
      - 
      - +84.7 ps
-     - -64.8 ps
+     - +48.9 ps
    * - core_clk insertion, block-wide
      - 
      - 
      - 452.1 ps
-     - 446.2 ps
+     - 465.6 ps
    * - core_clk skew, block-wide and in a port
      - 20.0 ps
-     - 25.1 ps
+     - 39.0 ps
      - 77.9 ps
-     - 82.0 ps
+     - 97.3 ps
    * - trunk arrivals at the port clock pins
      - 
      - 
      - 4.1 ps
-     - 5.5 ps
+     - 4.2 ps
    * - SerDes insertion and skew, worst
      - 
      - 
      - 249.5 ps, 8.6 ps
-     - 290.0 ps, 14.3 ps
+     - 319.9 ps, 8.5 ps
    * - standby over workload, standard cells at TT
      - 
      - 
      - 2.1%
-     - 2.1% (2.365 of 111.969 mW)
+     - 2.2% (2.376 of 108.322 mW)
+
+The port's setup slack fell from +90.7 ps to +18.3 ps because its worst path is now a half-cycle path that also
+carries the duty-cycle term; its hold, flat timing and every clock figure stay within their limits.
 
 Power
 -----
 
-The port's workload power rose by 0.73 mW. Summed from the sign-off power run's table of instances
-(``build/signoff/<config>/power/instances.tsv``) by kind of cell:
+The port draws 19.172 mW in the workload, 0.17 mW below release 1.1's 19.34 mW and 0.90 mW below the first form.
+Summed by ``flow/power_by_kind.py`` from the sign-off run's table of instances
+(``build/signoff/gbx_port_1_2/power/instances.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Release 1.2 (mW)
+     - Instances
+   * - registers
+     - 10.282
+     - 14,194
+   * - clock buffers and inverters
+     - 2.996
+     - 674
+   * - clock gates
+     - 0.030
+     - 48
+   * - hold buffers
+     - 0.047
+     - 453
+   * - input port buffers
+     - 0.292
+     - 760
+   * - output port buffers
+     - 0.982
+     - 790
+   * - other buffers
+     - 0.627
+     - 1,616
+   * - logic
+     - 3.917
+     - 20,049
+   * - total
+     - 19.172
+     -
+
+Against release 1.1's sums in its record (see First form), the hold buffers save 0.39 mW, while the input port
+buffers, which now drive the capture registers themselves, take 0.09 mW more, the registers 0.04 mW more, and
+output port buffers, other buffers, logic and clock gates together 0.08 mW more; the clock tree is level with
+release 1.1's. The release's tree has 674 buffers and inverters against the first form's 861, with the three
+inverters of the receive branches kept whole.
+
+The top's power run had not ended when this record was written.
+
+Worst paths
+-----------
+
+Read in the sign-off runs' timing reports of the clone (``build/signoff/<config>/timing/<mode>/<corner>``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and check
+     - Slack
+     - Path
+   * - port, setup, func at SS
+     - +18.3 ps
+     - ``u_lrx_fifo.write_gray[1]`` to the enable of ``u_lrx_fifo.g_entry[6].u_entry_gate``: the half-cycle path from
+       the rising-edge pointer to the entry gate on the inverted clock, after the 56.5 ps of the duty-cycle term
+   * - port, hold, func at FF
+     - +8.7 ps
+     - ``u_am_lock_1.lock_data[102]`` to ``u_am_lock_1.out_data[102]``
+   * - port, hold, shift at FF
+     - +9.4 ps
+     - the scan hop ``u_ltx_fifo.ltx_data[147]`` to ``u_ltx_fifo.ltx_data[134]``
+   * - top, setup, func at SS
+     - +46.3 ps
+     - ``u_port_2``'s ``scan_out`` through the column to ``scan_out[32]``, the 1 ns bound of an idle scan output
+   * - top, hold, func at FF
+     - +8.0 ps
+     - ``cfg_in_data[20]`` to ``u_cfg_decoder.in_data[20]``
+
+The port's worst setup is the lrx entry enable, the path that the second form made a half-cycle path; with a 50%
+duty cycle it keeps 74.8 ps.
+
+Report lines
+------------
+
+From the port's sign-off run in the clone::
+
+   PASS  slack        42 of 42 items passed, 428 s
+   PASS  electrical   13 of 13 items passed, 427 s
+   PASS  clocks       25 of 25 items passed, 2433 s
+   PASS  bench        21 of 21 items passed, 2990 s
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   PASS  power        8 of 8 items passed, 3136 s
+   PASS  ir           2 of 2 items passed, 3766 s
+   PASS  gatesim      24 of 24 items passed, 5056 s
+   PASS  mutants      2 of 2 items passed, 5232 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=7748.8 ... power_mw=19.172 ... setup_slack_ns=0.018251 hold_slack_ns=0.008745 ...
+   SIGNOFF PASS gbx_port_1_2: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its goals: ``cell_area_um2: 7748.8 (at most 7924.2)``, ``power_mw: 19.172 (at most 19.34)``, ``die_area_um2: 12992
+(at most 12992)``. The lock reads ``N/A`` in the clone, which has no locked folder beside it; the main build's
+``signoff lock`` compares the locked files.
+
+The top's run had passed these checks when this record was written, among others: ``PASS  slack  39 of 39``,
+``PASS  power  23 of 23``, ``PASS  bench  36 of 36`` (``note: the runs took 52 s in all``) and ``PASS  gatesim  24 of
+24``.
+
+From the own checks in the clone at commit e0a2e17::
+
+   PASS clock_tree_gbx_port 12 figures within limits at SS, closest lrx_clk insertion 291.3 ps of 350
+   PASS clock_tree_flat 47 figures within limits at SS, closest core_clk skew block-wide 97.3 ps of 100
+   PASS trunk 4.2 ps between partition clock pins at SS
+   PASS gate_timing worst hold slack 186.0 ps at FF (u_gate_group_1.u_icg/ENA)
+   PASS flat_timing worst hold slack 10.2 ps at FF in func
+   PASS utilization_gbx_port starting 58.5% (7312.7 of 12504.4 um2 placeable)
+   OPEN utilization_klaipeda_gbx starting 16.4% (1294.7 of 7912.6 um2 placeable), listed as top_start_utilization
+   PASS slvt_share_gbx_port 0.0% (0 of 38584 cells)
+   PASS slvt_share_klaipeda_gbx 0.0% (0 of 18115 cells)
+
+and from the run at commit d95a948, whose standby, scan and further checks ended::
+
+   PASS standby_power 2.2% (2.376 of 108.322 mW, standard cells at TT)
+   PASS scan_shift_gbx_port 16 chains 14052 flops 0 mismatches
+   PASS scan_shift_klaipeda_gbx 72 chains 58834 flops 0 mismatches
+   PASS latency-1.2
+   PASS xcheck-1.2
+   PASS check-views-1.2
+   PASS check-views-reject-1.2
+   PASS check-own-checks-reject
+
+Flat timing at SS keeps +48.9 ps of setup (``SS setup 48.9 ps, hold 35.7 ps``), so the idle scan input's bound
+that the first form missed is met.
+
+First form
+----------
+
+The first form's layout (commit 202ba4a, main build) passed every sign-off check but the power goals: the port drew
+20.076 mW and the top 228.58 mW. Its port held 39,024 placed cells and 7,856.5 um2 of cells, 428 hold buffers, and
++96.8 ps of setup and +8.8 ps of hold in sign-off; its top +31.0 ps and +10.6 ps. Flat timing missed the 1 ns bound
+of an idle scan input by 64.8 ps (``scan_in[62]`` into port 3, through 17 buffers of the top and the port's scan
+input buffer beside the chain's first register). By kind of cell its port drew, against release 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Release 1.1 (mW)
-     - Release 1.2 (mW)
+     - First form (mW)
      - Change
    * - registers
      - 10.24 (14,194)
@@ -324,135 +528,36 @@ The port's workload power rose by 0.73 mW. Summed from the sign-off power run's 
      - 20.08
      - +0.73
 
-The hold buffers drew less than the change costs. The registers' rise comes with the lrx FIFO's 240 added pin
-registers. The flow cloned the lrx inverter once
-for each of the 240 pin registers and each hrx inverter once for each entry gate, so the inverted branches are built
-of 256 inverters beside their loads. The placement hook keeps the port buffers at the sizes that placement gave them,
-and the hrx input buffers, which each drive the eight entries of their bit, stand at BUFx6f in the low threshold.
-
-Three changes are open for a next layout, none of them made here: write the lrx entries on the falling edge as the
-hrx entries are, which needs no added register, keep each clock inverter whole so that the tree builder buffers
-below it, and give the port buffers regular-threshold cells before they are kept from repair.
-
-Worst paths
------------
-
-Read in the sign-off runs' timing reports of the main build (``build/signoff/<config>/timing/<mode>/<corner>``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level and check
-     - Slack
-     - Path
-   * - port, setup, func at SS
-     - +96.8 ps
-     - ``u_hrx_fifo_1.write_gray[0]`` to the enable of ``u_hrx_fifo_1.g_entry[5].u_entry_gate``: the new half-cycle
-       path from the rising-edge pointer to the entry gate on the inverted clock
-   * - port, hold, func at FF
-     - +8.8 ps
-     - ``dsk_rd_flush`` (input, 0 ps after the edge) to ``u_ltx_fifo.flush_stretch[0]``
-   * - port, hold, shift at FF
-     - +9.3 ps
-     - the scan hop ``u_am_lock_0.lock_flag`` to ``u_am_lock_0.next_index[2]``
-   * - top, setup, func at SS
-     - +31.0 ps
-     - ``u_port_3``'s ``scan_out`` through the column to ``scan_out[48]``, the 1 ns bound of an idle scan output
-   * - top, hold, func and shift at FF
-     - +10.6 ps
-     - ``u_deskew_3.in_data[237]`` to the write data of macro ``u_ram_7_1``
-
-The port's worst setup is now the entry enable of an hrx FIFO, which has half a period.
-
-Report lines
-------------
-
-From the port's sign-off run::
-
-   PASS  slack        42 of 42 items passed, 960 s
-   PASS  electrical   13 of 13 items passed, 957 s
-   PASS  clocks       25 of 25 items passed, 2835 s
-   PASS  bench        21 of 21 items passed, 4420 s
-           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
-   PASS  mutants      2 of 2 items passed, 6169 s
-   FAIL  goals        2 of 3 items passed, 0 s
-           fail power_mw: 20.076 (at most 19.34)
-   SIGNOFF FAIL gbx_port_1_2 (not signed off): 26 passed; failed: goals; not applicable: frozen, macros, antenna,
-   rebuilt, levels, faults, record
-
-From the top's sign-off run and its second run of power, IR drop, levels and goals::
-
-   PASS  slack        39 of 39 items passed, 179 s
-   PASS  electrical   13 of 13 items passed, 179 s
-   PASS  bench        36 of 36 items passed, 2739 s
-           note: the runs took 53 s in all; over 40 s makes gatesim and mutants slow
-   PASS  mutants      2 of 2 items passed, 4635 s
-   SIGNOFF FAIL klaipeda_gbx_1_2 (not signed off): 25 passed; failed: power, ir, levels, goals
-   PASS  power        23 of 23 items passed, 537 s
-   PASS  ir           2 of 2 items passed, 606 s
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail gbx_port: build/signoff/gbx_port_1_2/report.json says FAIL
-   FAIL  goals        0 of 3 items passed, 0 s
-           fail power_mw: 228.58 (at most 226.3)
-
-The other two goals of the second run (throughput and die area) are figures that a run of power alone does not
-measure; the whole run measured and passed them.
-
-From the own checks on release 1.2's databases::
-
-   PASS clock_tree_gbx_port 12 figures within limits at SS, closest lrx_clk insertion 261.0 ps of 350
-   PASS clock_tree_flat 47 figures within limits at SS, closest lrx_clk_1 insertion 290.0 ps of 350
-   PASS trunk 5.5 ps between partition clock pins at SS
-   PASS gate_timing worst hold slack 185.4 ps at FF (u_gate_group_0.u_icg/ENA)
-   FAIL flat_timing worst setup slack -64.8 ps at SS in func 0 ps
-   PASS utilization_gbx_port starting 58.1% (7260.9 of 12504.4 um2 placeable)
-   OPEN utilization_klaipeda_gbx starting 16.4% (1294.7 of 7912.6 um2 placeable), listed as top_start_utilization
-   PASS slvt_share_gbx_port 0.0% (0 of 39024 cells)
-   PASS slvt_share_klaipeda_gbx 0.0% (0 of 18070 cells)
-   PASS standby_power 2.1% (2.365 of 111.969 mW, standard cells at TT)
-   PASS scan_shift_gbx_port 16 chains 14292 flops 0 mismatches
-   PASS scan_shift_klaipeda_gbx 72 chains 59794 flops 0 mismatches
-   PASS latency-1.2
-   PASS xcheck-1.2
-   PASS check-views-1.2
-   PASS check-views-reject-1.2
-   PASS check-own-checks-reject
-
-The standby script failed first in that run (``no activity the bench did not build``), because its own cell models
-lacked the inverter that the receive clocks now pass. The line above is from ``make check-standby-power`` run again
-on the same databases once the model was added.
-
-The flat miss, from ``build/checks_release_1_2/flat_timing/SS.log``::
-
-   u_port_3/u_lrx_fifo.g_entry[3].word[109]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  987.91 1052.71  -64.80 (VIOLATED)
-
-It runs from ``scan_in[62]`` through 17 buffers of the top (866.6 ps) to port 3's pin, then through the port's new
-scan input buffer beside the chain's first register (74.5 ps) and two shift hold buffers (111.5 ps). Each level's
-own run passes its share of the bound.
+The registers' rise came with the 240 added word registers, the clock's with the 256 inverters that the flow cloned
+beside the registers and gates of the inverted branches, and the input port buffers' with LVT BUFx6f cells kept at
+the sizes that placement gave them. A clean clone of commit 202ba4a reproduced every layout file and view of the
+first form but the top's final DEF, whose own rule ``make signoff`` did not ask for; the final stage's rule now
+writes it.
 
 Failed or not checked
 ---------------------
 
-- The power goals of both levels are missed (see Power), so release 1.2 is not signed off. Both stand in
-  ``signoff/pending``.
-- Flat timing misses the 1 ns bound of an idle scan input by 64.8 ps at SS; listed in ``signoff/pending``. Placing
-  the scan input buffer beside its pin was not tried.
-- The bench's twelve runs took 46 s and 53 s together, over 40 s, while the machine was shared (about 15 busy cores).
-  No unloaded timing of the twelve runs was taken.
-- The clean clone's sign-off of the top did not end within the session, and its port run failed the record check
-  for want of rows at its commit. Its layouts and views were compared with the main build's and are equal but for
-  the top's final DEF, which lacked the keep-out's routing blockages because
-  ``make signoff`` never asked for the DEF's own rule. The rule is now part of the final stage.
-- Releases 1.0 and 1.1 were rebuilt once, in the main build, with the GDS dates cleared and the DEF rule of the
-  time. Against release 1.1's clean clone (built with the old rules), 97 of their 98 final and view files are equal,
-  each GDS once its dates are cleared; the one that differs is release 1.0's top final DEF, whose routing blockages
-  the old rules left out. No second build with the final rules was made.
-- ``make signoff-1.0`` and ``make signoff-1.1`` were not run in this session. Their layouts and views were rebuilt
-  (``make route-1.1 views-1.0 views-1.1``) with the new final-stage rules of the time, and their configurations are
-  unchanged.
-- ``.ci/run`` on commit 9f474a6 in a fresh clone with an empty HOME passed (17 passed, 0 failed) but took 1,959 s,
-  over the 20 minutes aimed at, while the clean clone's sign-off shared the machine. No run on an idle machine was
-  made.
+- No ``make signoff`` was run in a fresh clone of one commit from start to end. The clone of commit d95a948 ran its
+  steps with ``--record`` added, so its record check read ``N/A`` (``14 figures were written to runs/signoff.csv,
+  not compared``), and those figures were committed after (commit 96214ba for the port; the top's run had not ended). Its own checks
+  failed the starting utilization at that commit; they passed at commit e0a2e17 on the same databases.
+- The top's sign-off run of the release had not ended when this record was written, so the top's power, IR drop,
+  levels, goals, bench, coverage and mutants stand open here.
+- A first run of the own checks at commit e0a2e17 overlapped a leftover run of the same checks in the same folder,
+  and its standby check failed on the activity file that both wrote (``standby.saif ends early or has no DURATION or
+  TIMESCALE``). Both were stopped and the checks run again alone; that run is the one given.
+- The bench's twelve runs took 45 s in the port's run, over 40 s, on a shared machine (see Bench
+  time). No unloaded timing was taken.
+- The block-wide core_clk skew is 97.3 ps against the 100 ps limit. The ports' leaves at the regular threshold took
+  each port's own skew from 25.1 ps (first form) to 39.0 ps.
+- The lrx entry enable keeps 18.3 ps of setup at SS after the 56.5 ps of the duty-cycle term.
+- The power of layouts r12-6 to r12-11 was estimated, not measured, by ``flow/power_estimate.tcl`` with r12-5's
+  activity; only r12-4, r12-5 and the release were measured by the sign-off command.
+- The review's side-by-side simulation of the revised lrx FIFO against release 1.1's is not kept in the repository.
+- ``make signoff-1.0`` and ``make signoff-1.1`` were not run in this session, and their layouts were not rebuilt.
+  Commit e0a2e17 changed the utilization script that both use; for their variants it still reads release 1.0's
+  floorplan, and in the main build it gave their figures as before (58.1% and 16.4%).
+- ``.ci/run`` was not run in full on the release's commits. The flow lane alone (``tests/ci.sh flow``), in a fresh
+  clone of commit d95a948 with an empty HOME, passed 15 steps, 0 failed, in 533 s.
 - The shallow-branch remedy was not laid out.
-- Release 1.2's own mutant draw on the top was run in the top's sign-off run; the survivors of both draws are
-  listed in ``mutant_survivors.rst``.
+

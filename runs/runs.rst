@@ -421,3 +421,14 @@ runs that decided something are beside this table.
      - 0 (router)
      - 7,748.8
      - release_1_2.rst
+   * - release-1.2
+     - both
+     - fresh clone of commit d95a948: views, whole sign-off runs with ``--record``, own checks; port SIGNOFF PASS
+       (19.172 mW), top run not ended when this was written
+     - +18.3 port, +46.3 top
+     - 0
+     - +8.7 port, +8.0 top
+     - 0
+     - 0 (router and deck)
+     - 7,748.8 port, 2,245.0 top
+     - release_1_2.rst

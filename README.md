@@ -12,20 +12,17 @@ The picture is the top's floorplan from the routed DEF of the release run, drawn
 the west, the macro column on the east with the PLL keep-out at mid-height, and the six clock gates at the
 root (`doc/layout_root.png` is a close view). The routed pictures of both levels are in `runs/`.
 
-**Release 1.2 is not signed off.** It keeps release 1.1's function and captures the receive words on the falling
-edge of their SerDes clock (specification, Receive capture), which takes the hold buffers off the port's receive
-inputs, and both levels are laid out anew on release 1.0's floorplan. Its sign-off runs pass every check except the
-power goals that it sets itself, and at the top the check of levels, which reads the port's failing report: the port
-draws 20.08 mW in the workload against release 1.1's 19.34 mW, and the top 228.58 mW against 226.3 mW. The project's
-flat timing also misses the 1 ns bound of an idle scan input by 64.8 ps. These misses stand in `signoff/pending`.
-Release 1.2's design, tests and layout scripts are those of commit 202ba4a, and the figures below come from the
-sign-off runs of the main build of that commit (`runs/release_1_2.rst`). Later commits make the final stage's own
-rule write each final DEF, add a cell model to the standby script, and change records and documents. A clean clone
-of commit 202ba4a rebuilt every layout file and view of release 1.2 byte for byte the same as the main build, except
-the top's final DEF, which lacked the keep-out's routing blockages because `make signoff` did not ask for the rule
-that writes it; that is the rule fixed since. The clone's sign-off of the port ended in SIGNOFF FAIL with 25 passed,
-failing the power goal with the same 20.076 mW and the record check, because the rows of runs/signoff.csv were
-committed after that commit; its sign-off of the top was stopped unfinished when the session ended. The integration
+**Release 1.2** keeps release 1.1's function and captures the receive words on the falling edge of their SerDes
+clock (specification, Receive capture), which takes the hold buffers off the port's receive inputs, and both levels
+are laid out anew on release 1.0's floorplan. Its first form missed both power goals; the second form, the release,
+writes the lrx entries on the falling edge too, keeps the clock inverters whole and spends the layout's spare slack
+on power (`runs/release_1_2.rst`). Its design, tests and layout scripts are those of commit d95a948. In a fresh clone
+of that commit, with an empty build folder and an empty HOME, the steps of `make signoff` were run with the
+sign-off runs' `--record` option: the port ended in **SIGNOFF PASS** (`gbx_port_1_2`: 26 passed), with 19.172 mW in
+the workload against at most 19.34 mW. The top's sign-off run (`klaipeda_gbx_1_2`) was still running in that clone when this was written; its slack, electrical, corners, RTL, routing and LVS checks had passed, and its figures below stand open. The own checks of that clone failed the starting
+utilization of both levels for want of release 1.0's floorplan, which a clean build of release 1.2 does not make;
+the check now reads release 1.2's own floorplan (commit e0a2e17), and run again in the clone at that commit
+passed every check but the top's utilization, which stays listed, as far as they had run when this was written (standby power and the scan shift had passed at the first commit). The layouts, views and pictures of the main build are byte for byte those of the clone. The integration
 notes say what changes for chip integration (Changes in release 1.2).
 
 **Release 1.1 is commit ee11356.** It adds three sticky bits for bad markers while locked (bits 10 to 12 of
@@ -44,77 +41,75 @@ Items that the specification asks for and that are not met stay in `signoff/pend
 
 ## Targets and results
 
-Every figure comes from the release 1.2 runs on the main build of commit 202ba4a (`runs/release_1_2.rst`):
-the whole sign-off run of each level and the project's own scripts on the same databases, unless the Run column
-names another. Release 1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
+Release 1.2's figures come from the clean clone of commit d95a948 (`runs/release_1_2.rst`): the whole sign-off run
+of each level and the project's own scripts on the same databases, unless the Run column names another. Release
+1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | Target | Limit | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
 | Port hold buffers on receive inputs | at most 100 | 1,760 | 0 | `flow/hold_classes.tcl` on the final database |
-| Port hold buffers in all | at most 600 | 2,231 | 428 | `flow/hold_classes.tcl` |
+| Port hold buffers in all | at most 600 | 2,231 | 453 | `flow/hold_classes.tcl` |
 | Hold buffers for capture mode | 0 | about 50 | 0 (left out of repair) | layout constraints |
-| Port cell area | below 7,924.2 um2 | 7,924.2 um2 | 7,856.5 um2 | sign-off goals |
-| Port workload power, TT | below 19.34 mW | 19.34 mW | **20.08 mW (not met)** | sign-off goals |
-| Top workload power, four ports and macros | below 226.3 mW | 226.3 mW | **228.58 mW (not met)** | sign-off goals |
+| Port cell area | below 7,924.2 um2 | 7,924.2 um2 | 7,748.8 um2 | sign-off goals |
+| Port workload power, TT | below 19.34 mW | 19.34 mW | 19.172 mW | sign-off goals |
+| Top workload power, four ports and macros | below 226.3 mW | 226.3 mW | open (run not ended) | sign-off goals |
 | Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 850.19 Gb/s | sign-off bench, workload test |
 | Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 | 11 core cycles | `make latency-1.2` |
-| Setup, every mode and corner | not negative | port +90.7 ps, top +83.9 ps | port +96.8 ps, top +31.0 ps | sign-off slack |
-| Hold, every mode and corner | not negative | port +6.9 ps, top +7.1 ps | port +8.8 ps, top +10.6 ps | sign-off slack |
-| Flat timing across both levels | not negative | setup +84.7 ps, hold +8.9 ps | **setup -64.8 ps at SS (not met)**, hold +10.3 ps at FF | own flat timing |
-| core_clk insertion | at most 595 ps | 452.1 ps | 446.2 ps | own clock script |
-| core_clk skew | 100 ps block-wide, 80 ps per level | 77.9 ps block-wide | 82.0 ps block-wide; 25.1 ps in each port, 57.7 ps in the top | own clock script |
-| Trunk arrivals at the port clock pins | within 25 ps | 4.1 ps | 5.5 ps at SS | own trunk script |
-| SerDes clock insertion and skew | at most 350 ps and 80 ps | 249.5 ps and 8.6 ps | 290.0 ps and 14.3 ps worst | own clock script |
-| Regional gate enables, setup and hold at SS and FF | not negative | hold 192.8 ps | hold 185.4 ps at FF | own gate script |
-| Standby power | at most 15% of sustained | 2.1% | 2.1% (2.365 of 111.969 mW) | own standby script |
+| Setup, every mode and corner | not negative | port +90.7 ps, top +83.9 ps | port +18.3 ps (with the duty-cycle term), top +46.3 ps | sign-off slack |
+| Hold, every mode and corner | not negative | port +6.9 ps, top +7.1 ps | port +8.7 ps, top +8.0 ps | sign-off slack |
+| Flat timing across both levels | not negative | setup +84.7 ps, hold +8.9 ps | setup +48.9 ps at SS, hold +10.2 ps at FF | own flat timing |
+| core_clk insertion | at most 595 ps | 452.1 ps | 465.6 ps | own clock script |
+| core_clk skew | 100 ps block-wide, 80 ps per level | 77.9 ps block-wide | 97.3 ps block-wide; 39.0 ps in each port, 56.1 ps in the top | own clock script |
+| Trunk arrivals at the port clock pins | within 25 ps | 4.1 ps | 4.2 ps at SS | own trunk script |
+| SerDes clock insertion and skew | at most 350 ps and 80 ps | 249.5 ps and 8.6 ps | 319.9 ps and 8.5 ps worst | own clock script |
+| Regional gate enables, setup and hold at SS and FF | not negative | hold 192.8 ps | hold 186.0 ps at FF | own gate script |
+| Standby power | at most 15% of sustained | 2.1% | 2.2% (2.376 of 108.322 mW) | own standby script |
 | SLVT share | at most 32% | 0% | 0% at both levels | own script |
-| Starting utilization | 58% port, 52% top | 58.1% port; **16.4% top** | 58.1% port; **16.4% top (not met, open)** | own utilization script |
-| Static IR drop | 1.5% per level | port 0.24%, top 0.94% | port 0.34%, top 1.04% (7.28 mV) | sign-off ir |
+| Starting utilization | 58% port, 52% top | 58.1% port; **16.4% top** | 58.5% port; **16.4% top (not met, open)** | own utilization script, commit e0a2e17 |
+| Static IR drop | 1.5% per level | port 0.24%, top 0.94% | port 0.34% (2.38 mV), top open (run not ended) | sign-off ir |
 | Outlines, frozen | port 12,992.2 um2, die 70,097.0 um2 | as frozen | release 1.0's outlines | sign-off goals |
-| Coverage, lines and branches | at least 90% | port 98.9% and 97.2% | port 98.9% and 97.2%, top 98.4% and 96.3% | sign-off coverage |
-| Mutants of the level's own draw | 85% of 30, 70% of 20 in control | port 28/30 and 16/20 | port 29/30 and 18/20, top 26/30 and 18/20 | sign-off mutants |
-| Bench, twelve runs | at most 40 s | 37 to 39 s | **46 s port, 53 s top (over, while the machine was loaded)** | sign-off bench note |
-| Scan shift | every chain | 72 chains, 58,834 flip-flops | 72 chains, 59,794 flip-flops, 0 mismatches | own scan script |
+| Coverage, lines and branches | at least 90% | port 98.9% and 97.2% | port 98.9% and 97.2%, top open (run not ended) | sign-off coverage |
+| Mutants of the level's own draw | 85% of 30, 70% of 20 in control | port 28/30 and 16/20 | port 29/30 and 18/20, top open (run not ended) | sign-off mutants |
+| Bench, twelve runs | at most 40 s | 37 to 39 s | **45 s port, top open (over)** | sign-off bench note |
+| Scan shift | every chain | 72 chains, 58,834 flip-flops | 72 chains, 58,834 flip-flops, 0 mismatches | own scan script |
 
 ## Closed and open
 
-Closed in release 1.2's runs: every sign-off check of both levels but the power goals, in func and shift at SS, TT
-and FF; equivalence of both netlists with release 1.2's RTL; the bench with the new first-word checks on both
-levels; the own scripts for clock insertion and skew, trunk arrivals, gate enables, SLVT share, the port's starting
-utilization and the scan shift through all 72 chains; the latency count and the four-state check on release 1.2's
-RTL; the views check against flat timing and its rejection case; the own checks' rejection cases; the hand-off views
-and the keep-out check of the top's LEF and DEF; two builds of every release 1.2 layout file equal but the top's
-final DEF (see above).
+Closed in release 1.2's runs: the port's whole sign-off run in a clean clone (SIGNOFF PASS, every goal met, in func
+and shift at SS, TT and FF); equivalence of both netlists with release 1.2's RTL; the bench with the first-word
+checks on both levels; the own scripts for clock insertion and skew, trunk arrivals, gate enables, flat timing,
+SLVT share, standby power, the port's starting utilization and the scan shift through all 72 chains; the latency
+count and the four-state check on release 1.2's RTL; the views check against flat timing and its rejection case;
+the own checks' rejection cases; the hand-off views and the keep-out check of the top's LEF and DEF; two builds of
+every release 1.2 layout file and view equal.
 
-Open, in `signoff/pending`:
+Open:
 
-- **Port workload power: 20.08 mW against below 19.34 mW.** The hold buffers saved 0.40 mW, while the 240 added
-  pin registers of the lrx FIFO and the inverted clock branches, whose inverters the flow cloned for each register,
-  added 0.92 mW in registers and clock (`runs/release_1_2.rst`, Power).
-- **Top workload power: 228.58 mW against below 226.3 mW**, mostly the four ports' increase.
-- **Flat timing: -64.8 ps at SS** from `scan_in[62]` into port 3's lrx chain, against the 1 ns bound of an idle scan
-  input in function mode. The port's new scan input buffer stands beside the chain's first register, so the wire
-  from the port pin to it and the shift hold buffers behind it add to the top's long route.
+- **The top's sign-off run of the release was still running** in the clean clone when this was written; its
+  figures above are marked as open. Its timing, electrical, corners, RTL and routing checks had passed.
 - **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in releases 1.0 and
-  1.1 (`runs/floorplan_attempts.rst`).
+  1.1 (`runs/floorplan_attempts.rst`), listed in `signoff/pending`.
+- A `make signoff` from start to end in a fresh clone of one commit was not run: the clone ran its steps with
+  `--record`, and the own checks passed only after the utilization script was mended (see above).
 
 Known weaknesses:
 
-- The bench's twelve runs took 46 s (port run) and 53 s (top run) together, over the 40 s that the sign-off command
-  asks for, while the sign-off runs, a clean build and helper runs shared the machine; release 1.1's bench had taken
-  37 to 39 s. The new first-word checks add about 3 us of simulated time to `reset_serdes` and `reset_core`.
+- The bench's twelve runs took 45 s in the port's run, over the 40 s that the sign-off command asks for, on a shared
+  machine; release 1.1's bench had taken 37 to 39 s. The first-word checks add about 3 us of simulated time to
+  `reset_serdes` and `reset_core`.
+- The block-wide core_clk skew is 97.3 ps against its 100 ps limit, and the port's lrx entry enable keeps 18.3 ps
+  of setup at SS once the receive clocks' duty-cycle term is taken.
 - The specification leaves open how many words a full htx FIFO drops in words (only the edge rule in core_clk edges
   is given), which candidate set a search starts on after a reset, and the delay from a sighting to the
   `LOCK_STATUS` fields; the bench checks the rules that it can turn into words (`runs/mutant_survivors.rst`).
 - Survivors of the mutant draws stay as listed, each with its reason (`runs/mutant_survivors.rst`): on release
-  1.0's draw port 8, 30, 92 and 99 and top 1, 12, 21, 97 and 103; on release 1.2's draw the same changes and top 9,
-  which writes one hrx FIFO's entries on the rising edge as release 1.1 did, a difference that only timing shows.
+  1.0's draw port 8, 30, 92 and 99 and top 1, 12, 21, 97 and 103; on release 1.2's port draw 8, 92 and 99.
 - The port's RTL comparison passes with the two aligners and the line lock listed under `[[retimed]]`, because
   synthesis uses the values that those registers reach from reset; equivalence from reset proves them.
 - The latency count runs outside the sign-off bench, in the project's own script, because the bench may not reach
   into the design.
-- The clean clone's sign-off of the top did not end within this session, so the top's figures rest on the main
-  build, whose layout files the clone reproduced.
+- Capture-mode patterns made for release 1.1 do not hold for release 1.2, whose receive entries load half a period
+  sooner.
 
 ## Building and testing
 
@@ -128,10 +123,10 @@ two testbench lanes run beside the flow lane, and `tests/ci.sh flow` runs the fl
 coverage, release 1.0's flow through placement and release 1.1's patched sources, model and bench) run with
 `make ci-older`.
 
-On commit 9f474a6, in a fresh clone with an empty build folder and an empty HOME, `.ci/run` ended with 17 passed, 0
-failed in 1,959 s, while the clean clone's sign-off run shared the machine; the top's testbench lane set the time
-(1,958 s) and the port's took 1,758 s. Release 1.1's CI had taken 985 s on an idle machine, and this run was not
-repeated on one. An earlier run of the flow lane alone, on commit 202ba4a, passed 15 steps in 737 s.
+On commit 9f474a6 (release 1.2's first form), in a fresh clone with an empty build folder and an empty HOME,
+`.ci/run` ended with 17 passed, 0 failed in 1,959 s, while a clean clone's sign-off run shared the machine; release
+1.1's CI had taken 985 s on an idle machine. On the release's commit d95a948 only the flow lane was run
+(`tests/ci.sh flow`, fresh clone, empty HOME): 15 passed, 0 failed in 533 s, beside a clean clone's sign-off run.
 
 | Command | What it does |
 |---|---|
