@@ -70,16 +70,16 @@ klaipeda_gbx_1_1,synth_cells,7339
 klaipeda_gbx_1_1,timed_endpoints,19376
 klaipeda_gbx_1_1,wire_length_um,293177
 klaipeda_gbx_1_2,bench_line_gbps,850.19
-klaipeda_gbx_1_2,cell_area_um2,2238.39
+klaipeda_gbx_1_2,cell_area_um2,2245.01
 klaipeda_gbx_1_2,core_area_um2,68761.7
 klaipeda_gbx_1_2,die_area_um2,70096.9
 klaipeda_gbx_1_2,excepted_endpoints,2978
 klaipeda_gbx_1_2,exceptions,13
-klaipeda_gbx_1_2,hold_slack_ns,0.010581
+klaipeda_gbx_1_2,hold_slack_ns,0.007989
 klaipeda_gbx_1_2,max_delays_ns,1
 klaipeda_gbx_1_2,period_ns,1
-klaipeda_gbx_1_2,power_mw,228.581
-klaipeda_gbx_1_2,setup_slack_ns,0.030995
+klaipeda_gbx_1_2,power_mw,225.331
+klaipeda_gbx_1_2,setup_slack_ns,0.046306
 klaipeda_gbx_1_2,synth_cells,7339
 klaipeda_gbx_1_2,timed_endpoints,16754
-klaipeda_gbx_1_2,wire_length_um,290797
+klaipeda_gbx_1_2,wire_length_um,291806
