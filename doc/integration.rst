@@ -320,7 +320,7 @@ Figures
 The figures come from release 1.2's runs in a clean clone of commit d95a948 (``runs/release_1_2.rst``): the sign-off
 runs of both levels and the project's own scripts on the databases that they read. Release 1.1's figures are in
 ``runs/release_1_1.rst`` and release 1.0's in ``runs/release_1_0.rst``. Setup is at SS and hold at FF. Figures that
-rest on the macros' Liberty are estimates, because that view is typical only. The top's sign-off run had not ended when these figures were written, so its IR drop and power stand open.
+rest on the macros' Liberty are estimates, because that view is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -355,11 +355,11 @@ rest on the macros' Liberty are estimates, because that view is typical only. Th
      - own clock script
    * - static IR drop, worst rail
      - 0.34% (2.38 mV)
-     - open
+     - 0.88% (6.13 mV)
      - sign-off ir
    * - power in the workload
      - 19.17 mW
-     - open
+     - 225.33 mW
      - sign-off power
    * - standby over workload, standard cells at TT
      -
@@ -374,7 +374,7 @@ rest on the macros' Liberty are estimates, because that view is typical only. Th
      - 850.19 Gb/s
      - sign-off bench
 
-The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the port's drop is 0.38%.
+The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same drops are 0.38% and 0.97%.
 
 Hand-off views
 --------------

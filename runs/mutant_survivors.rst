@@ -94,7 +94,7 @@ Release 1.2's draws
 Release 1.2's RTL gives draws of its own, run in the release's sign-off runs in a clean clone of commit d95a948
 (``build/signoff/gbx_port_1_2`` and ``build/signoff/klaipeda_gbx_1_2``). The port catches 29 of 30 and 18 of 20 in
 control; its survivors, 8, 92 and 99, are the changes of release 1.0's draw with the same numbers and their reasons
-below. The top's draw had not ended when this was written.
+below. The top catches 26 of 30 and 18 of 20 in control; its survivors, 1, 9, 13, 22, 97 and 103, are those of the first form below, with their reasons.
 
 The first form of release 1.2 (commit 202ba4a, main build) gave the port 29 of 30 and 18 of 20 with the same three
 survivors, and the top 26 of 30 and 18 of 20. The top's survivors were the changes of release 1.0's draw with their

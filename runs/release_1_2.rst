@@ -30,14 +30,14 @@ no design, test or layout file.
    * - sign-off ``gbx_port_1_2``
      - SIGNOFF PASS, 26 passed (5,906 s)
    * - sign-off ``klaipeda_gbx_1_2``
-     - still running in the clone when this record was written; its slack, electrical, corners, RTL, routing and LVS checks had passed
+     - SIGNOFF PASS, 28 passed (4,381 s, after the port's)
    * - own checks at commit d95a948
      - OWN CHECKS FAIL: the utilization of both levels (``missing build/gbx_port/results/asap7/gbx_port/base/2_floorplan.odb``); the rest PASS
    * - own checks at commit e0a2e17, same databases
-     - clock tree, trunk, gate timing, flat timing, the port's utilization and SLVT share PASS, the top's utilization OPEN (listed); standby power, scan shift and the further checks were still running when this record was written
+     - OWN CHECKS OPEN: only the top's starting utilization, which ``signoff/pending`` lists; the rest PASS
    * - ``make latency-1.2``, ``xcheck-1.2``, ``check-views-1.2``, ``check-views-reject-1.2``,
        ``check-own-checks-reject``
-     - PASS each at commit d95a948
+     - PASS each, at both commits
 
 Review
 ------
@@ -83,7 +83,7 @@ The second form was laid out eight times on the port (runs r12-4 to r12-11 in ``
 final timing, its cell area and its workload power. Power was measured by the sign-off run for r12-4 and r12-5 and
 estimated for the others by ``flow/power_estimate.tcl``, which extracts a final DEF as sign-off does and prices it
 with r12-5's sign-off activity. On r12-5's own DEF it gave sign-off's 19.710 mW exactly; on later layouts it reads
-the cells that r12-5 lacked at a default activity.
+the cells that r12-5 lacked at a default activity, and on the release it read 0.08 mW above the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ the cells that r12-5 lacked at a default activity.
      - receive port buffers at BUFx2 (the release)
      - +14.5 ps
      - 7,748.8
-     - 19.248
+     - 19.248; 19.172 in the release's sign-off run
 
 Three causes were read off these runs. The duty-cycle term made every receive word miss its pin budget before the
 tree, under ideal clocks, so placement upsized the 2,160 capture registers (SDFHx3 in the hrx entries, SDFHx2 in
@@ -206,7 +206,7 @@ Bench time
 ----------
 
 The sign-off command gave the twelve runs' total as 45 s in the port's run (``note: the runs took 45 s in all; over
-40 s makes gatesim and mutants slow``) and the top's run had not reached its bench. The release's twelve runs simulate the same traffic as
+40 s makes gatesim and mutants slow``) and 52 s in the top's run. The release's twelve runs simulate the same traffic as
 the first form's, whose runs took 46 s and 53 s; release 1.1's bench took 37 to 39 s, and the first-word checks add
 about 3 us of simulated time to ``reset_serdes`` and ``reset_core``. Every run shared the machine with other work
 (the clone's own checks and a CI lane beside the port's run). No unloaded timing of the twelve runs was taken, so the
@@ -299,7 +299,7 @@ them (no fill, decap, tap or macro).
      - 19.34
      - 19.172
      - 226.3
-     - open
+     - 225.33
    * - setup slack
      - +90.7 ps
      - +18.3 ps
@@ -314,7 +314,7 @@ them (no fill, decap, tap or macro).
      - 0.24%
      - 0.34% (2.38 mV)
      - 0.94%
-     - open
+     - 0.88% (6.13 mV)
    * - flat hold across both levels at FF
      - 
      - 
@@ -401,7 +401,9 @@ output port buffers, other buffers, logic and clock gates together 0.08 mW more;
 release 1.1's. The release's tree has 674 buffers and inverters against the first form's 861, with the three
 inverters of the receive branches kept whole.
 
-The top's power run had not ended when this record was written.
+The top draws 225.33 mW in the workload with its four ports and sixteen macros, 1.0 mW below release 1.1's 226.3 mW
+and 3.25 mW below the first form: the ports and macros take 213.19 mW and the top's own cells 12.14 mW, of which
+2.98 mW is clock.
 
 Worst paths
 -----------
@@ -457,9 +459,24 @@ Its goals: ``cell_area_um2: 7748.8 (at most 7924.2)``, ``power_mw: 19.172 (at mo
 (at most 12992)``. The lock reads ``N/A`` in the clone, which has no locked folder beside it; the main build's
 ``signoff lock`` compares the locked files.
 
-The top's run had passed these checks when this record was written, among others: ``PASS  slack  39 of 39``,
-``PASS  power  23 of 23``, ``PASS  bench  36 of 36`` (``note: the runs took 52 s in all``) and ``PASS  gatesim  24 of
-24``.
+From the top's sign-off run in the clone::
+
+   PASS  slack        39 of 39 items passed, 102 s
+   PASS  electrical   13 of 13 items passed, 102 s
+   PASS  power        23 of 23 items passed, 1432 s
+   PASS  ir           2 of 2 items passed, 1769 s
+   PASS  bench        36 of 36 items passed, 2614 s
+           note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+   PASS  drc          3 of 3 items passed, 4156 s
+   PASS  mutants      2 of 2 items passed, 4375 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... cell_area_um2=2245 ... power_mw=225.33 ... setup_slack_ns=0.046306 hold_slack_ns=0.007989 ...
+   SIGNOFF PASS klaipeda_gbx_1_2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its goals: ``850.19 (at least 849)``, ``70097 (at most 70097)``, ``225.33 (at most 226.3)``; its levels check
+``build/signoff/gbx_port_1_2/report.json says PASS``; IR drop ``0.87643 % (at most 1.5), 6.13 mV at
+u_ram_4_1.u_macro``.
 
 From the own checks in the clone at commit e0a2e17::
 
@@ -472,17 +489,18 @@ From the own checks in the clone at commit e0a2e17::
    OPEN utilization_klaipeda_gbx starting 16.4% (1294.7 of 7912.6 um2 placeable), listed as top_start_utilization
    PASS slvt_share_gbx_port 0.0% (0 of 38584 cells)
    PASS slvt_share_klaipeda_gbx 0.0% (0 of 18115 cells)
-
-and from the run at commit d95a948, whose standby, scan and further checks ended::
-
    PASS standby_power 2.2% (2.376 of 108.322 mW, standard cells at TT)
    PASS scan_shift_gbx_port 16 chains 14052 flops 0 mismatches
    PASS scan_shift_klaipeda_gbx 72 chains 58834 flops 0 mismatches
+   OWN CHECKS OPEN: utilization_klaipeda_gbx (signoff/pending)
    PASS latency-1.2
    PASS xcheck-1.2
    PASS check-views-1.2
    PASS check-views-reject-1.2
    PASS check-own-checks-reject
+
+The run at commit d95a948 gave the same lines, ``check-own-checks-reject`` among them, but for the utilization of
+both levels, which failed for want of release 1.0's floorplan.
 
 Flat timing at SS keeps +48.9 ps of setup (``SS setup 48.9 ps, hold 35.7 ps``), so the idle scan input's bound
 that the first form missed is met.
@@ -539,14 +557,12 @@ Failed or not checked
 
 - No ``make signoff`` was run in a fresh clone of one commit from start to end. The clone of commit d95a948 ran its
   steps with ``--record`` added, so its record check read ``N/A`` (``14 figures were written to runs/signoff.csv,
-  not compared``), and those figures were committed after (commit 96214ba for the port; the top's run had not ended). Its own checks
+  not compared``), and those figures were committed after (commit 96214ba for the port and commit 6a76bab for the top). Its own checks
   failed the starting utilization at that commit; they passed at commit e0a2e17 on the same databases.
-- The top's sign-off run of the release had not ended when this record was written, so the top's power, IR drop,
-  levels, goals, bench, coverage and mutants stand open here.
 - A first run of the own checks at commit e0a2e17 overlapped a leftover run of the same checks in the same folder,
   and its standby check failed on the activity file that both wrote (``standby.saif ends early or has no DURATION or
   TIMESCALE``). Both were stopped and the checks run again alone; that run is the one given.
-- The bench's twelve runs took 45 s in the port's run, over 40 s, on a shared machine (see Bench
+- The bench's twelve runs took 45 s in the port's run and 52 s in the top's, over 40 s, on a shared machine (see Bench
   time). No unloaded timing was taken.
 - The block-wide core_clk skew is 97.3 ps against the 100 ps limit. The ports' leaves at the regular threshold took
   each port's own skew from 25.1 ps (first form) to 39.0 ps.

@@ -424,7 +424,7 @@ runs that decided something are beside this table.
    * - release-1.2
      - both
      - fresh clone of commit d95a948: views, whole sign-off runs with ``--record``, own checks; port SIGNOFF PASS
-       (19.172 mW), top run not ended when this was written
+       (19.172 mW), top SIGNOFF PASS (225.33 mW)
      - +18.3 port, +46.3 top
      - 0
      - +8.7 port, +8.0 top

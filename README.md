@@ -16,14 +16,15 @@ root (`doc/layout_root.png` is a close view). The routed pictures of both levels
 clock (specification, Receive capture), which takes the hold buffers off the port's receive inputs, and both levels
 are laid out anew on release 1.0's floorplan. Its first form missed both power goals; the second form, the release,
 writes the lrx entries on the falling edge too, keeps the clock inverters whole and spends the layout's spare slack
-on power (`runs/release_1_2.rst`). Its design, tests and layout scripts are those of commit d95a948. In a fresh clone
-of that commit, with an empty build folder and an empty HOME, the steps of `make signoff` were run with the
+on power (`runs/release_1_2.rst`). Its design, tests and layout scripts are those of commit d95a948. In a fresh
+clone of that commit, with an empty build folder and an empty HOME, the steps of `make signoff` were run with the
 sign-off runs' `--record` option: the port ended in **SIGNOFF PASS** (`gbx_port_1_2`: 26 passed), with 19.172 mW in
-the workload against at most 19.34 mW. The top's sign-off run (`klaipeda_gbx_1_2`) was still running in that clone when this was written; its slack, electrical, corners, RTL, routing and LVS checks had passed, and its figures below stand open. The own checks of that clone failed the starting
-utilization of both levels for want of release 1.0's floorplan, which a clean build of release 1.2 does not make;
-the check now reads release 1.2's own floorplan (commit e0a2e17), and run again in the clone at that commit
-passed every check but the top's utilization, which stays listed, as far as they had run when this was written (standby power and the scan shift had passed at the first commit). The layouts, views and pictures of the main build are byte for byte those of the clone. The integration
-notes say what changes for chip integration (Changes in release 1.2).
+the workload against at most 19.34 mW. The top then ended in **SIGNOFF PASS** (`klaipeda_gbx_1_2`: 28 passed), with
+225.33 mW against at most 226.3 mW. The own checks of that clone failed the starting utilization of both levels for
+want of release 1.0's floorplan, which a clean build of release 1.2 does not make; the check now reads release 1.2's
+own floorplan (commit e0a2e17), and run again in the clone at that commit passed every check but the top's
+utilization, which stays listed (OWN CHECKS OPEN). The layouts, views and pictures of the main build are byte for
+byte those of the clone. The integration notes say what changes for chip integration (Changes in release 1.2).
 
 **Release 1.1 is commit ee11356.** It adds three sticky bits for bad markers while locked (bits 10 to 12 of
 `STICKY`, interface specification, Registers) by an engineering change on release 1.0's routed port. From a fresh
@@ -52,7 +53,7 @@ of each level and the project's own scripts on the same databases, unless the Ru
 | Hold buffers for capture mode | 0 | about 50 | 0 (left out of repair) | layout constraints |
 | Port cell area | below 7,924.2 um2 | 7,924.2 um2 | 7,748.8 um2 | sign-off goals |
 | Port workload power, TT | below 19.34 mW | 19.34 mW | 19.172 mW | sign-off goals |
-| Top workload power, four ports and macros | below 226.3 mW | 226.3 mW | open (run not ended) | sign-off goals |
+| Top workload power, four ports and macros | below 226.3 mW | 226.3 mW | 225.33 mW | sign-off goals |
 | Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 850.19 Gb/s | sign-off bench, workload test |
 | Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 | 11 core cycles | `make latency-1.2` |
 | Setup, every mode and corner | not negative | port +90.7 ps, top +83.9 ps | port +18.3 ps (with the duty-cycle term), top +46.3 ps | sign-off slack |
@@ -66,17 +67,17 @@ of each level and the project's own scripts on the same databases, unless the Ru
 | Standby power | at most 15% of sustained | 2.1% | 2.2% (2.376 of 108.322 mW) | own standby script |
 | SLVT share | at most 32% | 0% | 0% at both levels | own script |
 | Starting utilization | 58% port, 52% top | 58.1% port; **16.4% top** | 58.5% port; **16.4% top (not met, open)** | own utilization script, commit e0a2e17 |
-| Static IR drop | 1.5% per level | port 0.24%, top 0.94% | port 0.34% (2.38 mV), top open (run not ended) | sign-off ir |
+| Static IR drop | 1.5% per level | port 0.24%, top 0.94% | port 0.34% (2.38 mV), top 0.88% (6.13 mV) | sign-off ir |
 | Outlines, frozen | port 12,992.2 um2, die 70,097.0 um2 | as frozen | release 1.0's outlines | sign-off goals |
-| Coverage, lines and branches | at least 90% | port 98.9% and 97.2% | port 98.9% and 97.2%, top open (run not ended) | sign-off coverage |
-| Mutants of the level's own draw | 85% of 30, 70% of 20 in control | port 28/30 and 16/20 | port 29/30 and 18/20, top open (run not ended) | sign-off mutants |
-| Bench, twelve runs | at most 40 s | 37 to 39 s | **45 s port, top open (over)** | sign-off bench note |
+| Coverage, lines and branches | at least 90% | port 98.9% and 97.2% | port 98.9% and 97.2%, top 98.4% and 96.3% | sign-off coverage |
+| Mutants of the level's own draw | 85% of 30, 70% of 20 in control | port 28/30 and 16/20 | port 29/30 and 18/20, top 26/30 and 18/20 | sign-off mutants |
+| Bench, twelve runs | at most 40 s | 37 to 39 s | **45 s port, 52 s top (over, on a shared machine)** | sign-off bench note |
 | Scan shift | every chain | 72 chains, 58,834 flip-flops | 72 chains, 58,834 flip-flops, 0 mismatches | own scan script |
 
 ## Closed and open
 
-Closed in release 1.2's runs: the port's whole sign-off run in a clean clone (SIGNOFF PASS, every goal met, in func
-and shift at SS, TT and FF); equivalence of both netlists with release 1.2's RTL; the bench with the first-word
+Closed in release 1.2's runs: the whole sign-off run of both levels in a clean clone (SIGNOFF PASS, every goal met,
+in func and shift at SS, TT and FF); equivalence of both netlists with release 1.2's RTL; the bench with the first-word
 checks on both levels; the own scripts for clock insertion and skew, trunk arrivals, gate enables, flat timing,
 SLVT share, standby power, the port's starting utilization and the scan shift through all 72 chains; the latency
 count and the four-state check on release 1.2's RTL; the views check against flat timing and its rejection case;
@@ -85,16 +86,16 @@ every release 1.2 layout file and view equal.
 
 Open:
 
-- **The top's sign-off run of the release was still running** in the clean clone when this was written; its
-  figures above are marked as open. Its timing, electrical, corners, RTL and routing checks had passed.
 - **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in releases 1.0 and
   1.1 (`runs/floorplan_attempts.rst`), listed in `signoff/pending`.
 - A `make signoff` from start to end in a fresh clone of one commit was not run: the clone ran its steps with
-  `--record`, and the own checks passed only after the utilization script was mended (see above).
+  `--record`, whose figures were committed after it (commits 96214ba and 6a76bab), and the own checks passed only
+  after the utilization script was mended (commit e0a2e17). A whole `make signoff` takes about three hours here
+  and did not fit in what was left of the session.
 
 Known weaknesses:
 
-- The bench's twelve runs took 45 s in the port's run, over the 40 s that the sign-off command asks for, on a shared
+- The bench's twelve runs took 45 s in the port's run and 52 s in the top's, over the 40 s that the sign-off command asks for, on a shared
   machine; release 1.1's bench had taken 37 to 39 s. The first-word checks add about 3 us of simulated time to
   `reset_serdes` and `reset_core`.
 - The block-wide core_clk skew is 97.3 ps against its 100 ps limit, and the port's lrx entry enable keeps 18.3 ps
@@ -103,7 +104,7 @@ Known weaknesses:
   is given), which candidate set a search starts on after a reset, and the delay from a sighting to the
   `LOCK_STATUS` fields; the bench checks the rules that it can turn into words (`runs/mutant_survivors.rst`).
 - Survivors of the mutant draws stay as listed, each with its reason (`runs/mutant_survivors.rst`): on release
-  1.0's draw port 8, 30, 92 and 99 and top 1, 12, 21, 97 and 103; on release 1.2's port draw 8, 92 and 99.
+  1.0's draw port 8, 30, 92 and 99 and top 1, 12, 21, 97 and 103; on release 1.2's draw port 8, 92 and 99 and top 1, 9, 13, 22, 97 and 103.
 - The port's RTL comparison passes with the two aligners and the line lock listed under `[[retimed]]`, because
   synthesis uses the values that those registers reach from reset; equivalence from reset proves them.
 - The latency count runs outside the sign-off bench, in the project's own script, because the bench may not reach
