@@ -573,7 +573,8 @@ Failed or not checked
 - ``make signoff-1.0`` and ``make signoff-1.1`` were not run in this session, and their layouts were not rebuilt.
   Commit e0a2e17 changed the utilization script that both use; for their variants it still reads release 1.0's
   floorplan, and in the main build it gave their figures as before (58.1% and 16.4%).
-- ``.ci/run`` was not run in full on the release's commits. The flow lane alone (``tests/ci.sh flow``), in a fresh
-  clone of commit d95a948 with an empty HOME, passed 15 steps, 0 failed, in 533 s.
+- ``.ci/run`` in a fresh clone of commit 775029b with an empty HOME passed (17 passed, 0 failed) but took 1,801 s on
+  an otherwise idle machine, over the 20 minutes aimed at; the testbench lanes set the time (top 1,799 s, port
+  1,597 s). The flow lane alone, on commit d95a948, passed 15 steps in 533 s.
 - The shallow-branch remedy was not laid out.
 
