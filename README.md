@@ -128,9 +128,9 @@ coverage, release 1.0's flow through placement and release 1.1's patched sources
 On commit 9f474a6 (release 1.2's first form), in a fresh clone with an empty build folder and an empty HOME,
 `.ci/run` ended with 17 passed, 0 failed in 1,959 s, while a clean clone's sign-off run shared the machine; release
 1.1's CI had taken 985 s on an idle machine. On commit 775029b, in a fresh clone with an empty HOME on an otherwise
-idle machine, `.ci/run` ended with 17 passed, 0 failed in 1,801 s: the flow lane's steps took 680 s, and the top's and the
-port's testbench lanes 1,799 s and 1,597 s. That is over the 20 minutes aimed at; the benches of release 1.2 take
-longer than release 1.1's (see Known weaknesses), and the mutant and coverage runs repeat them.
+idle machine, `.ci/run` ended with 17 passed, 0 failed in 1,801 s: the flow lane's steps took 680 s, and the top's
+and the port's testbench lanes 1,799 s and 1,597 s. That is over the 20 minutes aimed at; the benches of release 1.2
+take longer than release 1.1's (see Known weaknesses), and the mutant and coverage runs repeat them.
 
 | Command | What it does |
 |---|---|
