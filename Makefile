@@ -202,6 +202,19 @@ latency:
 xcheck:
 	tests/xcheck/run.sh
 
+# release 1.2's hrx and lrx FIFOs beside release 1.1's on one random stimulus, every read-side output
+# compared each core cycle, and the comparison failing on a copy whose lrx entries take the rising edge
+.PHONY: fifo-compare-1.2 fifo-compare-reject-1.2
+FIFO_COMPARE_1_2_OUT ?= build/fifo_compare_1_2
+
+fifo-compare-1.2: build/eco/src/applied build/release_1_2/src/applied
+	FIFO_COMPARE_OUT=$(FIFO_COMPARE_1_2_OUT) tests/fifo_compare/run.sh
+
+fifo-compare-reject-1.2: build/eco/src/applied build/release_1_2/src/applied
+	out=$$(FIFO_COMPARE_BREAK=lrx_rising FIFO_COMPARE_OUT=$(FIFO_COMPARE_1_2_OUT)_reject tests/fifo_compare/run.sh); \
+		status=$$?; echo "$$out"; [ $$status -ne 0 ] && echo "$$out" | grep -q "^FIFO COMPARE FAIL" && \
+		echo "$$out" | grep -q "^fifo_compare: lrx rd_data differs "
+
 # the checks run on every landing, and those of the older releases
 .PHONY: ci ci-older
 ci:
