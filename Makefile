@@ -215,6 +215,25 @@ fifo-compare-reject-1.2: build/eco/src/applied build/release_1_2/src/applied
 		status=$$?; echo "$$out"; [ $$status -ne 0 ] && echo "$$out" | grep -q "^FIFO COMPARE FAIL" && \
 		echo "$$out" | grep -q "^fifo_compare: lrx rd_data differs "
 
+# release 1.2's whole gbx_port beside release 1.1's on one random stimulus with traffic that locks, every
+# output compared each core cycle and at each edge of its SerDes clock, and the comparison failing on copies
+# whose lrx entries take the rising edge, whose hrx entries hold a stuck bit or an unknown bit
+.PHONY: port-compare-1.2 port-compare-reject-1.2
+PORT_COMPARE_1_2_OUT ?= build/port_compare_1_2
+
+port-compare-1.2: build/eco/src/applied build/release_1_2/src/applied
+	PORT_COMPARE_OUT=$(PORT_COMPARE_1_2_OUT) tests/port_compare/run.sh
+
+# a broken copy must fail with a difference that only its break gives
+port_compare_reject = out=$$(PORT_COMPARE_BREAK=$(1) PORT_COMPARE_OUT=$(PORT_COMPARE_1_2_OUT)_reject_$(1) \
+	tests/port_compare/run.sh +episodes=60); status=$$?; echo "$$out"; [ $$status -ne 0 ] && \
+	echo "$$out" | grep -q "^PORT COMPARE FAIL" && echo "$$out" | grep -q "^port_compare: $(2)"
+
+port-compare-reject-1.2: build/eco/src/applied build/release_1_2/src/applied
+	$(call port_compare_reject,lrx_rising,differences [0-9]* x htx_data_)
+	$(call port_compare_reject,hrx_bit,differences [0-9]* x dsk_wr_data_[01] with dsk_wr_valid_[01] 1)
+	$(call port_compare_reject,hrx_unknown,unknowns [0-9]* x dsk_wr_data_)
+
 # the checks run on every landing, and those of the older releases
 .PHONY: ci ci-older
 ci:
