@@ -500,7 +500,10 @@ Release 1.2 has the function of release 1.1. The receive words are now captured 
 SerDes clock inside the port (specification, Receive capture), which takes the hold buffers off the receive inputs,
 and both levels are laid out anew from the RTL on release 1.0's floorplan: the same outlines, pins, partition and
 macro placement, PLL keep-out and core clock trunk. Every word at every pin keeps the edge that release 1.1 gives
-it, so no latency, budget or reset behaviour changes (interface specification, Clocks and resets).
+it, so no latency, budget or reset behaviour changes at the top's ports (interface specification, Clocks and
+resets). Inside the top, a port's ``dsk_wr_data_<l>`` can differ from release 1.1's while ``dsk_wr_valid_<l>`` is
+low, after an hrx reset alone (interface specification, First word after a reset), and the deskew takes no word from
+it.
 
 For chip integration:
 

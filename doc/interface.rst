@@ -277,9 +277,20 @@ its first word arrives, so the first word taken is the first word that reaches t
 later word follows in order. A word presented in the first cycle after the domain's reset ends (edge 3) is dropped
 like the words before it.
 
-The words taken, and the edges at which they are written, are the same in both releases. The line receive FIFO
-writes word n into its entry at ``lrx_clk`` edge n+1. The host receive FIFO writes word n at edge n in release 1.1
-and at the falling edge just before edge n in release 1.2, and its pointer moves at edge n in both.
+The words taken are the same in both releases, and so are the edges at which the pointers move. The line receive
+FIFO writes word n into its entry at ``lrx_clk`` edge n+1 in release 1.1 and at the falling edge just before edge
+n+1 in release 1.2, and its pointer moves at edge n+1 in both. The host receive FIFO writes word n at edge n in
+release 1.1 and at the falling edge just before edge n in release 1.2, and its pointer moves at edge n in both.
+
+Because of the earlier write, a receive FIFO's read data can differ between the releases while its read valid is
+low, in the first cycles after a reset. In the host receive FIFO, a reset asserted between that falling edge and the
+next rising edge leaves the entry written in release 1.2 and not in release 1.1, and the FIFO's read register shows
+that entry until the first word taken. In the line receive FIFO, the entry enable is cleared only at a rising edge,
+so both releases write the entry, and release 1.2's read register can show it one core cycle sooner. No word is
+taken from either, and the first word taken and every later word are the same in both releases. Where the lane's
+aligner holds a shift from an earlier lock, the host receive difference reaches ``dsk_wr_data_<l>`` of the port
+partition while ``dsk_wr_valid_<l>`` is low. The top writes the deskew buffer only on valid, so no top output
+differs.
 
 After ``htx_rst_n_<p>`` rises, the read side of the host transmit FIFO is out of reset from ``htx_clk`` edge 7. The
 write side is out of reset from the seventh ``core_clk`` edge after ``htx_clk`` edge 2, which is ``core_clk`` edge
@@ -424,7 +435,8 @@ Host and line ports keep the top's meaning, for lanes 0 and 1 of the port (``hrx
    * - ``dsk_wr_data_0``, ``dsk_wr_data_1``
      - out
      - 128
-     - data in bits 119 to 0, marker flag in bit 120, index in bits 127 to 121
+     - data in bits 119 to 0, marker flag in bit 120, index in bits 127 to 121; defined only with
+       ``dsk_wr_valid_<l>`` high
    * - ``dsk_wr_locked_0``, ``dsk_wr_locked_1``
      - out
      - 1

@@ -500,7 +500,9 @@ latch is then open while the clock is high and closes at the falling edge, so th
 rising edge, is a half-cycle path. The entry takes the word at the falling edge before the rising edge on which the
 write pointer and its Gray code move past it, which is the word that a rising-edge capture took at that edge. The
 word is therefore written half a cycle before the pointer that covers it, and the core side reads it only after that
-pointer is synchronized, as before.
+pointer is synchronized, as before. A reset asserted between the falling edge and the rising edge leaves that entry
+written, which shows only on the read data while read valid is low (interface specification, First word after a
+reset).
 
 In ``gbx_lrx_fifo`` the pin register and the entry clock gates take the inverted lrx clock. The pin register takes
 ``lrx_data`` at the falling edge, and an entry takes the pin register's word at the next falling edge, on the enable
