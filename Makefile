@@ -234,6 +234,25 @@ port-compare-reject-1.2: build/eco/src/applied build/release_1_2/src/applied
 	$(call port_compare_reject,hrx_bit,differences [0-9]* x dsk_wr_data_[01] with dsk_wr_valid_[01] 1)
 	$(call port_compare_reject,hrx_unknown,unknowns [0-9]* x dsk_wr_data_)
 
+# Release 1.2's shift constraints take every path to a scan flip-flop's data input out, because the cell's
+# next state is its scan input whenever scan_en holds it high. The proof reads that function from the kit's
+# Liberty and traces each scan flip-flop's enable back to scan_en, on release 1.2's final netlists.
+.PHONY: check-scan-exception-1.2 check-scan-exception-reject
+check-scan-exception-1.2:
+	CHECK_VARIANT=release_1_2 python3 signoff/checks/scan_exception.py --level gbx_port; first=$$?; \
+		CHECK_VARIANT=release_1_2 python3 signoff/checks/scan_exception.py --level klaipeda_gbx && exit $$first
+
+scan_exception_reject = out=$$(python3 signoff/checks/scan_exception.py $(1)); status=$$?; echo "$$out"; \
+	[ $$status -ne 0 ] && echo "$$out" | grep -q "^FAIL scan_exception" && echo "$$out" | grep -q "$(2)"
+
+check-scan-exception-reject:
+	$(call scan_exception_reject,--level scan_case --netlist tests/cases/scan_exception/netlist.v \
+		--constraints constraints/gbx_port/shift_1_2.sdc,reached from scan_en with 1 inversions)
+	$(call scan_exception_reject,--level scan_case --netlist tests/cases/scan_exception/netlist.v \
+		--constraints constraints/gbx_port/shift_1_2.sdc --liberty tests/cases/scan_exception/cells.lib,depends on D with SE high)
+	$(call scan_exception_reject,--level scan_case --netlist tests/cases/scan_exception/netlist.v \
+		--constraints constraints/gbx_port/func_1_2.sdc,holds no set_case_analysis 1 on scan_en)
+
 # the checks run on every landing, and those of the older releases
 .PHONY: ci ci-older
 ci:
