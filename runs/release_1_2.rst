@@ -202,6 +202,59 @@ copy of the RTL whose FIFO sides leave reset one edge early failed each new chec
 port catches 28 of 30 and 18 of 20 in control, the top 27 of 30 and 18 of 20 (``mutant_survivors.rst``). The bench
 passes on the second form's RTL on both levels' configurations.
 
+Comparison with release 1.1
+---------------------------
+
+Two kept simulations run release 1.2's RTL beside release 1.1's on one seeded stimulus, with receive words that
+change 1 to 450 ps after the rising edge, clocks of 45% to 55% duty, resets of each domain alone (some with the
+clock stopped inside the reset), stopped clocks and overflows. ``make fifo-compare-1.2`` compares the hrx and lrx
+FIFOs' read side every core cycle, and ``make port-compare-1.2`` compares every output of the whole port each core
+cycle and at each edge of its SerDes clocks, with traffic that locks both lanes and the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make fifo-compare-1.2`` (seed 1, 2,000 episodes, 13 s)
+     - ``FIFO COMPARE PASS: hrx 92918 words 8720 overflow pulses, lrx 89712 words 8723 overflow pulses, 116149 core
+       cycles, rd_data with rd_valid low excluded: hrx 124, lrx 0``
+   * - ``make port-compare-1.2`` (seed 1, 200 episodes, 73 s)
+     - ``PORT COMPARE FAIL: 176 differences, 0 unknowns, 0 coverage misses``
+   * - ``make fifo-compare-reject-1.2``, ``make port-compare-reject-1.2``
+     - pass: the copies with the lrx entries on the rising edge, a stuck hrx bit and an unknown hrx bit each fail
+       with differences of their own (``FIFO COMPARE FAIL: 113374 differences``, ``PORT COMPARE FAIL: 189882
+       differences``, ``98293``, ``203048``)
+
+Every one of the port's 176 differences is ``dsk_wr_data_0`` or ``dsk_wr_data_1`` while its ``dsk_wr_valid`` is
+low, in data bits 119 to 0 (``differences 153 x dsk_wr_data_0 with dsk_wr_valid_0 0, data bits only``). Each
+follows an hrx reset asserted alone while ``hrx_clk`` was low, just after the falling edge at which release 1.2
+wrote an entry that release 1.1 never writes. The FIFO's read register loads that entry while its read side is in
+reset, and where the lane's aligner holds the shift of an earlier lock, part of the word reaches the lane's output
+register until the next valid word. No valid word, lock, event, register value or transmit word differed, and no
+lrx difference reached an output, because the lrx entry enable is cleared only at a rising edge and both releases
+write the entry. The interface specification now states the difference (First word after a reset, and
+``dsk_wr_data_<l>`` is defined only with its valid). The top's deskew writes its rings only on valid, which was
+read in its RTL and not simulated beside release 1.1. ``make port-compare-1.2`` compares without exclusions and
+stays a listed miss. The FIFO comparison excludes only read data with read valid low that release 1.2 wrote at a
+falling edge on which a reset was asserted, and counts those cycles in its last line.
+
+Shift mode exception
+--------------------
+
+The shift constraints of release 1.2 take every path to a scan flip-flop's data input out
+(``set_false_path -to $scan_data_pins``), and sign-off lists that exception as one that needs the project's proof.
+``make check-scan-exception-1.2`` proves it on the final netlists of both levels. It reads each scan master's next
+state from the kit's Liberty files of every threshold and corner, and shows that with SE high the next state
+follows SI and not D. It traces every scan flip-flop's SE pin to the ``scan_en`` port through buffers with an even
+count of inversions, and finds the mode's ``set_case_analysis 1`` on ``scan_en``::
+
+   PASS scan_exception gbx_port 14052 scan flip-flops of 6 masters take SE from scan_en and ignore D with SE high, in 9 Liberty files
+   PASS scan_exception klaipeda_gbx 2626 scan flip-flops of 1 masters take SE from scan_en and ignore D with SE high, in 9 Liberty files
+
+``make check-scan-exception-reject`` sees it fail on an enable through one inverter, on a next state that reads D
+with SE high, and on a mode without the case analysis.
+
 Bench time
 ----------
 
@@ -569,7 +622,14 @@ Failed or not checked
 - The lrx entry enable keeps 18.3 ps of setup at SS after the 56.5 ps of the duty-cycle term.
 - The power of layouts r12-6 to r12-11 was estimated, not measured, by ``flow/power_estimate.tcl`` with r12-5's
   activity; only r12-4, r12-5 and the release were measured by the sign-off command.
-- The review's side-by-side simulation of the revised lrx FIFO against release 1.1's is not kept in the repository.
+- The review's own side-by-side simulation of the revised lrx FIFO is not kept. Its place is taken by
+  ``make fifo-compare-1.2`` and ``make port-compare-1.2`` (Comparison with release 1.1), which were written after the
+  release's layout and are not part of ``make signoff``.
+- ``make port-compare-1.2`` fails: the port's ``dsk_wr_data_<l>`` differs from release 1.1's while
+  ``dsk_wr_valid_<l>`` is low after an hrx reset alone (176 core cycles in seed 1). It stays in as a listed miss.
+  That no top output differs was read in the top's RTL, not simulated.
+- The shift exception's proof (``make check-scan-exception-1.2``) was written after the release's sign-off run and
+  is not part of ``make signoff``; it was run on the main build's final netlists.
 - ``make signoff-1.0`` and ``make signoff-1.1`` were not run in this session, and their layouts were not rebuilt.
   Commit e0a2e17 changed the utilization script that both use; for their variants it still reads release 1.0's
   floorplan, and in the main build it gave their figures as before (58.1% and 16.4%).

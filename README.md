@@ -145,6 +145,8 @@ take longer than release 1.1's (see Known weaknesses), and the mutant and covera
 | `make model-1.2`, `make xcheck-1.2`, `make latency-1.2` | release 1.2's model tests, four-state check and latency count |
 | `make check-place-1.2`, `make check-floorplan-1.2`, `make equiv-place-1.2` | the checks of release 1.2's placed port |
 | `make check-views-1.2` | release 1.2's top timing views against flat timing at SS and FF |
+| `make fifo-compare-1.2`, `make port-compare-1.2` | release 1.2's receive FIFOs and whole port beside release 1.1's on one seeded stimulus (`runs/release_1_2.rst`, Comparison with release 1.1); `-reject-1.2` shows each failing on broken copies |
+| `make check-scan-exception-1.2` | the proof of the shift mode's false path to the scan flip-flops' data inputs, on release 1.2's final netlists; `make check-scan-exception-reject` shows it failing |
 | `make pictures-1.2` | the routed pictures of release 1.2 in `runs/`, scaled down |
 | `make mutants-1.0-tests` | release 1.0's mutant draw on the released RTL with release 1.1's and 1.2's test patches (`runs/mutant_survivors.rst`) |
 | `make ci-older` | the landing checks of releases 1.0 and 1.1 |
