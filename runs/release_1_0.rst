@@ -164,3 +164,21 @@ listed misses. Release 1.1 answers each of them (``mutant_survivors.rst``).
    * - top
      - control
      - 106: the first stage of a carried reset in port 1's htx FIFO stuck at 1 (``gbx_reset_sync``)
+
+Rebuilt at commit 5971db9
+-------------------------
+
+In a fresh clone of commit 5971db9, with an empty build folder and an empty HOME, ``make signoff-1.0`` rebuilt
+release 1.0's layouts of both levels from its RTL and exited 0 after 8,749 s; a sign-off run of release 1.2 shared
+the machine. The sign-off command in use then reports one check fewer per level than at release time::
+
+   SIGNOFF PASS gbx_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS klaipeda_gbx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   OPEN utilization_klaipeda_gbx starting 16.4% (1294.7 of 7912.6 um2 placeable) ... listed as top_start_utilization
+   OWN CHECKS OPEN: utilization_klaipeda_gbx (signoff/pending)
+
+Its figures: port 19.299 mW, 7,900.7 um2, setup +89.4 ps, hold +6.7 ps, IR 0.26%; top 226.16 mW, setup +83.9 ps,
+hold +7.1 ps, IR 0.94%; both 850.19 Gb/s; the bench's twelve runs 31.6 s (port) and 33.2 s (top). Every other own
+check passed: flat hold +10.2 ps at FF, block-wide core_clk skew 77.9 ps, trunk 4.1 ps, gate hold 192.8 ps, standby
+2.1%, SLVT 0%, scan shift through 16 and 72 chains with 0 mismatches. The survivors of the mutant draws are the
+ones in the table above. The lock reads ``N/A`` in a clone, which has no locked folder beside it.

@@ -432,3 +432,14 @@ runs that decided something are beside this table.
      - 0 (router and deck)
      - 7,748.8 port, 2,245.0 top
      - release_1_2.rst
+   * - release-1.0-again
+     - both
+     - fresh clone of commit 5971db9, ``make signoff-1.0``: release 1.0 rebuilt from its RTL, views, whole sign-off
+       runs and own checks; port SIGNOFF PASS (19.299 mW), top SIGNOFF PASS (226.16 mW)
+     - +89.4 port, +83.9 top
+     - 0
+     - +6.7 port, +7.1 top
+     - 0
+     - 0 (router and deck)
+     - 7,900.7 port, 2,287.1 top
+     - release_1_0.rst

@@ -36,7 +36,9 @@ every own check passing except the top's starting utilization (`runs/release_1_1
 levels (`gbx_port`: 28 passed, `klaipeda_gbx`: 30 passed) with every own check passing (`runs/release_1_0.rst`),
 although its utilization script then judged the placed figure, which release 1.1 corrects; judged by the corrected
 script, release 1.0's top misses its starting utilization too. `make signoff-1.0` and `make views-1.0` still build
-that release and run its sign-off.
+that release and run its sign-off: in a fresh clone of commit 5971db9 with an empty build folder and an empty HOME,
+`make signoff-1.0` exited 0 after 8,749 s, with SIGNOFF PASS on both levels (`gbx_port`: 27 passed, 19.299 mW;
+`klaipeda_gbx`: 29 passed, 226.16 mW) and the own checks OPEN only on the top's starting utilization.
 
 Items that the specification asks for and that are not met stay in `signoff/pending` and are listed below.
 
