@@ -14,7 +14,17 @@ form, the release, writes the lrx entries on the falling edge as the hrx entries
 inverters whole and spends the layout's spare slack on power. The first form's figures stand at the end of this
 record (First form).
 
-The release's runs were made in a fresh clone of commit d95a948, whose design, tests and layout scripts are those
+The release is commit 5971db9. In a fresh clone of it, with an empty build folder and an empty HOME, ``make signoff``
+ran from start to end and exited 0 after 11,134 s: SIGNOFF PASS ``gbx_port_1_2`` (27 passed, record 16 of 16 against
+``runs/signoff.csv``) and SIGNOFF PASS ``klaipeda_gbx_1_2`` (29 passed, record 16 of 16), with the same figures as
+below, and the own checks OPEN only on the top's starting utilization, with ``latency-1.2``, ``xcheck-1.2``,
+``check-views-1.2``, ``check-views-reject-1.2`` and ``check-own-checks-reject`` passing. The bench's twelve runs took
+45 s in the port's run and 53 s in the top's (``note: the runs took 53 s in all``); a rebuild and sign-off of release
+1.0 shared the machine. In the same clone afterwards, ``make check-scan-exception-1.2``, ``fifo-compare-1.2`` and the
+three rejection targets passed, and ``make port-compare-1.2`` failed as listed below (``PORT COMPARE FAIL: 176
+differences, 0 unknowns, 0 coverage misses``).
+
+The figures below were first taken in a fresh clone of commit d95a948, whose design, tests and layout scripts are those
 of the release, with an empty build folder and an empty HOME: ``make views-1.2`` built both levels and their views
 (11 minutes), and the steps of ``make signoff`` followed with each level's sign-off run given ``--record``, which
 wrote the figures of ``runs/signoff.csv`` (``signoff run ... -j 6 --record``, the port's run, then the top's), and
@@ -608,10 +618,8 @@ writes it.
 Failed or not checked
 ---------------------
 
-- No ``make signoff`` was run in a fresh clone of one commit from start to end. The clone of commit d95a948 ran its
-  steps with ``--record`` added, so its record check read ``N/A`` (``14 figures were written to runs/signoff.csv,
-  not compared``), and those figures were committed after (commit 96214ba for the port and commit 6a76bab for the top). Its own checks
-  failed the starting utilization at that commit; they passed at commit e0a2e17 on the same databases.
+- The clone of commit d95a948 ran the steps of ``make signoff`` with ``--record`` added, so its record check read
+  ``N/A``; the whole ``make signoff`` at commit 5971db9 compared the 16 recorded figures of each level and passed.
 - A first run of the own checks at commit e0a2e17 overlapped a leftover run of the same checks in the same folder,
   and its standby check failed on the activity file that both wrote (``standby.saif ends early or has no DURATION or
   TIMESCALE``). Both were stopped and the checks run again alone; that run is the one given.
@@ -630,9 +638,9 @@ Failed or not checked
   That no top output differs was read in the top's RTL, not simulated.
 - The shift exception's proof (``make check-scan-exception-1.2``) was written after the release's sign-off run and
   is not part of ``make signoff``; it was run on the main build's final netlists.
-- ``make signoff-1.0`` and ``make signoff-1.1`` were not run in this session, and their layouts were not rebuilt.
-  Commit e0a2e17 changed the utilization script that both use; for their variants it still reads release 1.0's
-  floorplan, and in the main build it gave their figures as before (58.1% and 16.4%).
+- ``make signoff-1.0`` in a fresh clone of commit 5971db9 passed on both levels (release 1.0's record, Rebuilt at
+  commit 5971db9). ``make signoff-1.1`` was started in the same clone after it and stopped unfinished, during the
+  top's DRC, for want of session time; release 1.1 was not signed off again at this commit.
 - ``.ci/run`` in a fresh clone of commit 775029b with an empty HOME passed (17 passed, 0 failed) but took 1,801 s on
   an otherwise idle machine, over the 20 minutes aimed at; the testbench lanes set the time (top 1,799 s, port
   1,597 s). The flow lane alone, on commit d95a948, passed 15 steps in 533 s.

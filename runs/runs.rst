@@ -443,3 +443,14 @@ runs that decided something are beside this table.
      - 0 (router and deck)
      - 7,900.7 port, 2,287.1 top
      - release_1_0.rst
+   * - release-1.2-signoff
+     - both
+     - fresh clone of commit 5971db9, ``make signoff`` from start to end (11,134 s): port SIGNOFF PASS (19.172 mW, 27
+       passed), top SIGNOFF PASS (225.33 mW, 29 passed), own checks open only on the top utilization
+     - +18.3 port, +46.3 top
+     - 0
+     - +8.7 port, +8.0 top
+     - 0
+     - 0 (router and deck)
+     - 7,748.8 port, 2,245.0 top
+     - release_1_2.rst

@@ -16,15 +16,14 @@ root (`doc/layout_root.png` is a close view). The routed pictures of both levels
 clock (specification, Receive capture), which takes the hold buffers off the port's receive inputs, and both levels
 are laid out anew on release 1.0's floorplan. Its first form missed both power goals; the second form, the release,
 writes the lrx entries on the falling edge too, keeps the clock inverters whole and spends the layout's spare slack
-on power (`runs/release_1_2.rst`). Its design, tests and layout scripts are those of commit d95a948. In a fresh
-clone of that commit, with an empty build folder and an empty HOME, the steps of `make signoff` were run with the
-sign-off runs' `--record` option: the port ended in **SIGNOFF PASS** (`gbx_port_1_2`: 26 passed), with 19.172 mW in
-the workload against at most 19.34 mW. The top then ended in **SIGNOFF PASS** (`klaipeda_gbx_1_2`: 28 passed), with
-225.33 mW against at most 226.3 mW. The own checks of that clone failed the starting utilization of both levels for
-want of release 1.0's floorplan, which a clean build of release 1.2 does not make; the check now reads release 1.2's
-own floorplan (commit e0a2e17), and run again in the clone at that commit passed every check but the top's
-utilization, which stays listed (OWN CHECKS OPEN). The layouts, views and pictures of the main build are byte for
-byte those of the clone. The integration notes say what changes for chip integration (Changes in release 1.2).
+on power (`runs/release_1_2.rst`). **Release 1.2 is commit 5971db9.** In a fresh clone of that commit, with an
+empty build folder and an empty HOME, `make signoff` ran from start to end and exited 0 after 11,134 s: the port
+ended in **SIGNOFF PASS** (`gbx_port_1_2`: 27 passed, its record check 16 of 16), with 19.172 mW in the workload
+against at most 19.34 mW, and the top in **SIGNOFF PASS** (`klaipeda_gbx_1_2`: 29 passed, record 16 of 16), with
+225.33 mW against at most 226.3 mW. The own checks beside them passed every check but the top's starting
+utilization, which stays listed (OWN CHECKS OPEN), and the latency count, four-state check, views check and the
+checks' rejection cases passed. Its figures equal those of the earlier clean clone of commit d95a948, whose design,
+tests and layout scripts are the same. The integration notes say what changes for chip integration (Changes in release 1.2).
 
 **Release 1.1 is commit ee11356.** It adds three sticky bits for bad markers while locked (bits 10 to 12 of
 `STICKY`, interface specification, Registers) by an engineering change on release 1.0's routed port. From a fresh
@@ -44,7 +43,7 @@ Items that the specification asks for and that are not met stay in `signoff/pend
 
 ## Targets and results
 
-Release 1.2's figures come from the clean clone of commit d95a948 (`runs/release_1_2.rst`): the whole sign-off run
+Release 1.2's figures come from `make signoff` in a fresh clone of commit 5971db9 (`runs/release_1_2.rst`): the whole sign-off run
 of each level and the project's own scripts on the same databases, unless the Run column names another. Release
 1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
@@ -73,12 +72,12 @@ of each level and the project's own scripts on the same databases, unless the Ru
 | Outlines, frozen | port 12,992.2 um2, die 70,097.0 um2 | as frozen | release 1.0's outlines | sign-off goals |
 | Coverage, lines and branches | at least 90% | port 98.9% and 97.2% | port 98.9% and 97.2%, top 98.4% and 96.3% | sign-off coverage |
 | Mutants of the level's own draw | 85% of 30, 70% of 20 in control | port 28/30 and 16/20 | port 29/30 and 18/20, top 26/30 and 18/20 | sign-off mutants |
-| Bench, twelve runs | at most 40 s | 37 to 39 s | **45 s port, 52 s top (over, on a shared machine)** | sign-off bench note |
+| Bench, twelve runs | at most 40 s | 37 to 39 s | **45 s port, 53 s top (over, on a shared machine)** | sign-off bench note |
 | Scan shift | every chain | 72 chains, 58,834 flip-flops | 72 chains, 58,834 flip-flops, 0 mismatches | own scan script |
 
 ## Closed and open
 
-Closed in release 1.2's runs: the whole sign-off run of both levels in a clean clone (SIGNOFF PASS, every goal met,
+Closed in release 1.2's runs: `make signoff` from start to end in a fresh clone of commit 5971db9, with the whole sign-off run of both levels (SIGNOFF PASS, every goal met,
 in func and shift at SS, TT and FF); equivalence of both netlists with release 1.2's RTL; the bench with the first-word
 checks on both levels; the own scripts for clock insertion and skew, trunk arrivals, gate enables, flat timing,
 SLVT share, standby power, the port's starting utilization and the scan shift through all 72 chains; the latency
@@ -90,15 +89,16 @@ Open:
 
 - **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in releases 1.0 and
   1.1 (`runs/floorplan_attempts.rst`), listed in `signoff/pending`.
-- A `make signoff` from start to end in a fresh clone of one commit was not run: the clone ran its steps with
-  `--record`, whose figures were committed after it (commits 96214ba and 6a76bab), and the own checks passed only
-  after the utilization script was mended (commit e0a2e17). A whole `make signoff` takes about three hours here
-  and did not fit in what was left of the session.
 
 Known weaknesses:
 
 - CI takes 1,801 s on an idle machine, over the 20 minutes aimed at, set by the testbench lanes.
-- The bench's twelve runs took 45 s in the port's run and 52 s in the top's, over the 40 s that the sign-off command asks for, on a shared
+- `make port-compare-1.2` fails and stays a listed miss: the port's `dsk_wr_data_<l>` differs from release 1.1's
+  only while `dsk_wr_valid_<l>` is low after an hrx reset alone (176 core cycles of seed 1), which the interface
+  specification leaves undefined (First word after a reset); that no top output differs was read in the RTL, not
+  simulated. Release 1.1's `make signoff-1.1` was not run again at commit 5971db9: its run was stopped unfinished
+  for want of session time.
+- The bench's twelve runs took 45 s in the port's run and 53 s in the top's, over the 40 s that the sign-off command asks for, on a shared
   machine; release 1.1's bench had taken 37 to 39 s. The first-word checks add about 3 us of simulated time to
   `reset_serdes` and `reset_core`.
 - The block-wide core_clk skew is 97.3 ps against its 100 ps limit, and the port's lrx entry enable keeps 18.3 ps
