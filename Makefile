@@ -281,7 +281,11 @@ views: views-1.2
 
 SIGNOFF_JOBS ?= 6
 
-signoff: views-1.2
+.PHONY: signoff-1.2
+signoff: signoff-1.2
+
+# release 1.2, as it was signed off
+signoff-1.2: views-1.2
 	mkdir -p build/checks_release_1_2
 	status=0; \
 	CHECK_VARIANT=release_1_2 CHECK_DESIGN=designs/klaipeda_gbx_1_2.json $(MAKE) own-checks-1.2 \
