@@ -15,7 +15,5 @@ export ECO_REPAIR_ARGS := -hold_missed_only -skip_cell_moves
 # came out a little shallower and hold repair took 270 fewer buffers.
 export CTS_SLEW_ARGS := -max_slew 50
 
-# Release 1.3's port: a skew bound of 25 ps, which leaves the tree no room
-# for skew on purpose, so that the port's own core_clk skew stays within
-# the 30 ps that the release aims at
+# release 1.3's port: a skew bound of 25 ps
 export CTS_SKEW_ARGS_1_3 := -max_skew 25
