@@ -16,8 +16,10 @@ for { set round 1 } { $left > 0 && $round < 8 } { incr round } {
 
 # Each reroute takes the wires off the nets of the markers that are left and
 # routes them again. One round left 28 of 55 nets' markers on the top with
-# port buffers, so up to three rounds run while the count falls.
-for { set round 1 } { $left > 0 && $round <= 3 } { incr round } {
+# port buffers, so up to three rounds run while the count falls. Release
+# 1.3's top once went from 25 to 27 markers in its second round, so up to
+# three more rounds follow while any marker is left.
+for { set round 1 } { $left > 0 && $round <= 6 } { incr round } {
   set report $::env(REPORTS_DIR)/5_route_left_$round.rpt
   drt::check_drc -output_file $report
   set file [open $report]
@@ -43,7 +45,7 @@ for { set round 1 } { $left > 0 && $round <= 3 } { incr round } {
   set before $left
   set left [finish_route]
   puts "finish route: $left markers left"
-  if { $left >= $before } {
+  if { $left >= $before && $round >= 3 } {
     break
   }
 }
