@@ -126,7 +126,7 @@ proc port_center { windows } {
 # Delays the top's trees, or else the port gates, by buffers on the net
 # that feeds the port gates, until the top's mean arrival at SS is within
 # 10 ps of the ports' window centre.
-proc balance_clock_window { parasitics } {
+proc balance_clock_window { parasitics { aim 0.0 } } {
   set block [ord::get_db_block]
   set port_gates {}
   foreach inst [$block getInsts] {
@@ -154,9 +154,9 @@ proc balance_clock_window { parasitics } {
   while { 1 } {
     set center [port_center [port_windows slow]]
     lassign [top_sinks slow] count low mean high
-    set offset [expr { $center - $mean }]
-    puts [format "clock balance: ports' centre %.1f ps, top's mean %.1f ps (%d sinks), offset %.1f ps" \
-      $center $mean $count $offset]
+    set offset [expr { $center - $mean - $aim }]
+    puts [format "clock balance: ports' centre %.1f ps, top's mean %.1f ps (%d sinks), offset %.1f ps from %.1f ps" \
+      $center $mean $count $offset $aim]
     if { abs($offset) < 10.0 || ($step > 0 && $offset * $last_offset < 0) } {
       break
     }
@@ -165,18 +165,33 @@ proc balance_clock_window { parasitics } {
       break
     }
 
+    # the net where the ports' branch and the top's part, above any
+    # balance buffer that an earlier call put in front of the port gates
     set root_net [[[lindex $port_gates 0] findITerm CLK] getNet]
+    while { [$root_net getFirstOutput] != "NULL" && \
+            [string match clock_balance_*_ports_* [[[$root_net getFirstOutput] getInst] getName]] } {
+      set root_net [[[[$root_net getFirstOutput] getInst] findITerm A] getNet]
+    }
     set loads {}
     foreach term [$root_net getITerms] {
-      set is_port_gate [expr { [lsearch -exact $port_gates [$term getInst]] >= 0 }]
+      set is_port_gate [expr { [lsearch -exact $port_gates [$term getInst]] >= 0 || \
+        [string match clock_balance_*_ports_* [[$term getInst] getName]] }]
       if { [$term isInputSignal] && ($offset > 0) != $is_port_gate } {
         lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
       }
+    }
+    if { [llength $loads] == 0 } {
+      utl::error FLW 943 "clock balance: no load to delay on [$root_net getName]"
     }
     lassign [[[$root_net getFirstOutput] getInst] getLocation] x y
     set name [expr { $offset > 0 ? "${name_base}_top_$step" : "${name_base}_ports_$step" }]
     foreach gate $port_gates {
       $gate setDoNotTouch 0
+    }
+    foreach term [$root_net getITerms] {
+      if { [string match clock_balance_* [[$term getInst] getName]] } {
+        [$term getInst] setDoNotTouch 0
+      }
     }
     insert_buffer -buffer_cell $balance_master -load_pins $loads -buffer_name $name \
       -net_name ${name}_net -location [list [micron $x] [micron $y]]
