@@ -164,6 +164,8 @@ include flow/layout.mk
 include flow/views_check.mk
 include flow/eco.mk
 include flow/release_1_2.mk
+include flow/release_1_3.mk
+include flow/rehearsal.mk
 else
 place route signoff views:
 	@echo "flow/layout.mk is missing, so the layout stages can't run" >&2
@@ -263,6 +265,10 @@ ci-older:
 
 # the project's own sign-off scripts
 include signoff/checks/checks.mk
+include signoff/checks/spares.mk
+
+# release 1.2's whole top beside release 1.1's
+include tests/top_compare/top_compare.mk
 
 # instance names of two layouts
 include tests/names.mk
@@ -270,21 +276,34 @@ include tests/names.mk
 # the released design's mutants under the added tests
 include tests/mutants.mk
 
-# Release 1.2: both levels are laid out anew from release 1.1's RTL with the
-# receive words captured on the falling edge. Each level gets its whole
-# sign-off, and the project's own checks run on its databases beside them,
-# with the latency count on its RTL, the views against flat timing and the
-# checks' rejections of their bad inputs. The top's run reads the port's
+# Release 1.3: both levels are laid out anew from release 1.2's netlists
+# with spare modules for metal-only changes. Each level gets its whole
+# sign-off, and the project's own checks and the release's further checks
+# run on its databases beside them. The top's run reads the port's
 # report, so the port runs first.
-route: final-1.2
-views: views-1.2
+route: final-1.3
+views: views-1.3
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff-1.2
-signoff: signoff-1.2
+.PHONY: signoff-1.2 signoff-1.3
+signoff: signoff-1.3
 
-# release 1.2, as it was signed off
+signoff-1.3: views-1.3
+	mkdir -p build/checks_release_1_3
+	status=0; \
+	CHECK_VARIANT=release_1_3 CHECK_DESIGN=designs/klaipeda_gbx_1_2.json $(MAKE) own-checks-1.3 \
+		> build/checks_release_1_3/make_own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/gbx_port_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/gbx_port_1_3 || status=1; \
+	signoff run signoff/klaipeda_gbx_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/klaipeda_gbx_1_3 || status=1; \
+	wait $$own || status=1; \
+	cat build/checks_release_1_3/make_own_checks.log; \
+	exit $$status
+
+# release 1.2, as it was signed off: both levels laid out anew from
+# release 1.1's RTL with the receive words captured on the falling edge,
+# the own checks with the latency count on its RTL, the views against flat
+# timing and the checks' rejections of their bad inputs beside them
 signoff-1.2: views-1.2
 	mkdir -p build/checks_release_1_2
 	status=0; \
