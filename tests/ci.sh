@@ -39,22 +39,36 @@ keepout_check_rejects_bad_input() {
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-# CI is centred on release 1.2. Its two testbench lanes and its flow lane run side by side. The sign-off
-# runs read only the patched sources, which are made before the lanes start. The top's lane has about a third
-# more to simulate than the port's, so it gets half of the cores and the port's lane a third, and the flow
-# lane keeps about two busy.
+# CI is centred on release 1.3, whose RTL and bench are release 1.2's. The sign-off runs read only the patched
+# sources, which are made before the lanes start. Each level's checks run as two sign-off runs, because inside one
+# run a build holds the cores that the runs behind it wait for, and the mutant model is the largest build.
+#
+# The mutant runs are the longest chain, so they keep the normal priority, and the other lanes run niced and take
+# the cores that the mutant runs leave. Each level's two runs both get its share of the cores, so together they ask
+# for more than the machine has and no core stands idle while a lane still has work.
 cores=$(nproc)
 TOP_BENCH_CORES=${TOP_BENCH_CORES:-$((cores / 2 > 2 ? cores / 2 : 2))}
 PORT_BENCH_CORES=${PORT_BENCH_CORES:-$((cores / 3 > 2 ? cores / 3 : 2))}
+FILL_NICE=${FILL_NICE:-5}
 
-bench_port_lane() {
-    step bench_port signoff_step signoff/gbx_port_1_2.toml --only lock,design,bench,mutants,coverage \
-        -j "$PORT_BENCH_CORES" --out build/ci/bench_port
+mutants_top_lane() {
+    step mutants_top signoff_step signoff/klaipeda_gbx_1_3.toml --only mutants \
+        -j "$TOP_BENCH_CORES" --out build/ci/mutants_top
+}
+
+mutants_port_lane() {
+    step mutants_port signoff_step signoff/gbx_port_1_3.toml --only mutants \
+        -j "$PORT_BENCH_CORES" --out build/ci/mutants_port
 }
 
 bench_top_lane() {
-    step bench_top signoff_step signoff/klaipeda_gbx_1_2.toml --only lock,design,bench,mutants,coverage \
+    step bench_top signoff_step signoff/klaipeda_gbx_1_3.toml --only lock,design,bench,coverage \
         -j "$TOP_BENCH_CORES" --out build/ci/bench_top
+}
+
+bench_port_lane() {
+    step bench_port signoff_step signoff/gbx_port_1_3.toml --only lock,design,bench,coverage \
+        -j "$PORT_BENCH_CORES" --out build/ci/bench_port
 }
 
 flow_lane() {
@@ -112,11 +126,18 @@ eco_1_1_lane() {
     step bench_top_1_1 signoff_step signoff/klaipeda_gbx_1_1.toml --only lock,design,bench -j 2 --out build/ci/bench_top_1_1
 }
 
-# the lanes named on the command line, else release 1.2's three
+# the lanes named on the command line, else release 1.3's five, the longest first
 start=$SECONDS
 step sources_1_2 make sources-1.2
-for lane in ${@:-bench_port bench_top flow}; do
-    "${lane}_lane" &
+for lane in ${@:-mutants_top mutants_port bench_top bench_port flow}; do
+    (
+        case $lane in
+            mutants_*) ;;
+            # some versions of renice set the value rather than add to it
+            *) renice -n $(($(nice) + FILL_NICE)) -p $BASHPID > /dev/null ;;
+        esac
+        "${lane}_lane"
+    ) &
 done
 wait
 
