@@ -456,10 +456,14 @@ The block-wide core_clk skew limit is 100 ps. It is split as 25 ps between the t
 clock pins and 70 ps inside a partition, which sums to 95 ps. The top's registers must fall inside the ports' window.
 The 70 ps design budget inside the port keeps 10 ps in hand against the 80 ps partition limit.
 
-The deskew macros' clock pins and the top's registers that take the ports' deskew words straight from the port pins
-are clocked 40 ps ahead of the others, which saves hold buffers at the column's most crowded pin edges. Every sink
-counts toward the skew limits, these included. A lead of 100 ps put the macros 124 ps before the ports' latest
-registers, so the lead is held at 40 ps.
+The deskew macros' clock pins are clocked 40 ps ahead of the others, which saves hold buffers at the column's most
+crowded pin edges. Every sink counts toward the skew limits, the macros included. A lead of 100 ps put the macros
+124 ps before the ports' latest registers, so the lead is held at 40 ps.
+
+Up to release 1.2 the top's registers that take the ports' deskew words straight from the port pins had the same
+lead. These registers (the deskews' ``in_data``) also launch the macros' write data, which therefore had no lead at
+all and took 720 of release 1.2's 818 top hold buffers. From release 1.3 they take the tree's own arrival. Their
+inputs from the ports kept 52.3 ps of hold slack at FF with the lead, so they need no hold delay without it.
 
 Gate enables
 ~~~~~~~~~~~~
@@ -574,6 +578,82 @@ The static IR-drop limit is 3% per rail. Because the drops of the two levels add
 partition, measured from its M6 pins, and 1.5% in the top, from the die's supply to the partition pins and the top's
 own cells. Each macro is counted at 3 mW, 48 mW for the sixteen. At the slow corner's 0.63 V, 1.5% is 9.5 mV and a
 macro draws 4.8 mA, which the M5 straps over each stack carry to the M7 grid.
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells, so that a late functional fix costs only metal and via masks. The
+fixes that they are sized by are small. A sticky status bit with its clear and read-back needs a register, an OR and
+an AND for set and clear, and a multiplexer into the read data. A register field's reset value or polarity needs an
+inverter pair around the register or a two-input gate in place of the reset's AND. An enable gated by a register bit
+needs one two-input gate, and a new configuration bit a register with a multiplexer that holds it between writes. A
+state machine's extra transition needs two to four gates on the next state, an exclusive-or among them. A spare
+module therefore holds the cells below. The kit has no multiplexer cell, and AO22 serves as one with one of the
+inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - SDFHx1
+     - 2
+     - registers with a synchronous reset, as every functional register has, through one of the gates
+   * - DFFASRHQNx1
+     - 1
+     - register with an asynchronous reset or set, as in the reset synchronizers
+   * - AND2x2, OR2x2, NAND2x1, NOR2x1
+     - 1 each
+     - two-input gates of both polarities
+   * - INVx1
+     - 2
+     - polarity, or a neutral pair on a net
+   * - AOI21x1, XOR2x1, AO22x1
+     - 1 each
+     - and-or-invert, exclusive-or, multiplexer
+   * - BUFx2
+     - 1
+     - drive for a longer new net
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the module's tie-offs
+
+The 15 cells of a module are placed side by side and fixed after detailed placement, and are named
+``spare_<module>_<role>``. Each level holds at least 1.5% of its placed cells as spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Regular grid
+     - Near their units
+     - Modules
+     - Cells
+   * - ``gbx_port``
+     - 6 x 6 over the core
+     - 2 at the register bank, 1 each at the marker locks, the aligners, the line lock and the FIFO pointers
+     - 42
+     - 630
+   * - ``klaipeda_gbx``
+     - 2 x 8 over the logic column
+     - 2 at the configuration decoder, 1 at each deskew's pointers and 1 at the gate enables
+     - 23
+     - 345
+
+The grid bounds the distance from any register of a level to its nearest spare register and to its nearest spare
+module. The spare check measures both on the final DEF and holds them to 20 um in a port and 45 um at the top.
+
+Every spare input is tied. The module's TIEHI cell holds the asynchronous register's reset and set inactive, and its
+TIELO cell every other input, the registers' clock, scan input and scan enable included. Outputs stay open. The spare
+registers are therefore on no clock tree and in no scan chain. On the tree they would draw clock power and move its
+balance, and in a chain they would change its length and the tester's patterns. A change that uses a spare register
+moves its clock pin from the tie net to the nearest leaf net of its clock, its data input to the new logic and its
+output to the loads, and for an asynchronous reset its RESETN to the domain's synchronizer. To keep the register
+scanned, the change also moves SI to a chain neighbour's output and SE to a scan_en branch, and the chain's patterns
+are generated anew. A gate is reached by moving its inputs from the tie net to the driving nets and hanging its loads
+on its output. Each touched net is routed anew, while every cell, the spares included, keeps its place, so the base
+layers stay as they are.
 
 Scan
 ----
