@@ -22,6 +22,6 @@ export POST_DETAIL_PLACE_TCL = $(RELEASE_13_DIR)/../spares_fix.tcl
 export PRE_CTS_TCL = $(RELEASE_13_DIR)/macro_skew.tcl
 
 # the top's trees balanced 25 ps later than the ports' centre on the
-# global routes, so that they end ahead of it once extracted (see the hook)
+# global routes, so that they end near it once extracted (see the hook)
 export CLOCK_BALANCE_AIM = -25
 export POST_GLOBAL_ROUTE_TCL = $(RELEASE_13_DIR)/top_global_route.tcl

@@ -3,13 +3,13 @@ source [file join [file dirname [info script]] .. klaipeda_gbx clock_window.tcl]
 
 # The top's trees are balanced on the global routes with an aim. Once
 # extracted, they came out 18 to 32 ps earlier against the ports' window
-# than the estimate on the global routes had them. Ahead of the ports'
-# centre by about that much, the macros' lead put them 75 ps before it and
-# the block-wide skew at 121 ps. Behind it by 17 ps, the port inputs of
-# the deskews' in_data took 718 hold buffers, because those registers
-# capture what the ports launch through a short path. The top's mean is
-# therefore set CLOCK_BALANCE_AIM later than the ports' centre here, so
-# that it ends about 15 ps ahead. The rest is release 1.0's hook.
+# than the estimate on the global routes had them. Well ahead of the
+# ports' centre, the macros' lead put them up to 75 ps before it and the
+# block-wide skew at 121 ps. Behind it, the port inputs of the deskews'
+# in_data took 700 and more hold buffers, because those registers capture
+# what the ports launch through a short path. The top's mean is therefore
+# set CLOCK_BALANCE_AIM later than the ports' centre here. The rest is
+# release 1.0's hook.
 set_propagated_clock [all_clocks]
 balance_clock_window -global_routing $::env(CLOCK_BALANCE_AIM)
 repair_timing_helper {*}$::env(REPAIR_TIMING_ARGS)
