@@ -14,6 +14,3 @@ export ECO_REPAIR_ARGS := -hold_missed_only -skip_cell_moves
 # under the 60 ps clock-pin limit at TT. Aimed at 50 ps, the SerDes trees
 # came out a little shallower and hold repair took 270 fewer buffers.
 export CTS_SLEW_ARGS := -max_slew 50
-
-# release 1.3's port: a skew bound of 25 ps
-export CTS_SKEW_ARGS_1_3 := -max_skew 25
