@@ -293,10 +293,13 @@ build/gbx_port_1_3/equiv_place.pass: build/gbx_port_1_3/place.v build/gbx_port_1
 pictures-1.3: runs/gbx_port_route_1_3.png runs/klaipeda_gbx_route_1_3.png runs/gbx_port_spares_1_3.png \
 	runs/klaipeda_gbx_spares_1_3.png
 
-build/%_1_3/spares.png: build/%/results/asap7/%/release_1_3/6_final.def flow/spare_picture.tcl
-	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(call r13_lefs,$*)" \
+define r13_spare_picture
+build/$(1)_1_3/spares.png: $(call r13_results,$(1))/6_final.def flow/spare_picture.tcl
+	mkdir -p $$(dir $$@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_LEFS="$(call r13_lefs,$(1))" \
 		$(PICTURE_EXE) -no_init -exit $(CURDIR)/flow/spare_picture.tcl
+endef
+$(foreach level,gbx_port klaipeda_gbx,$(eval $(call r13_spare_picture,$(level))))
 
 runs/gbx_port_route_1_3.png: build/gbx_port_1_3/6_final.png
 	convert $< -resize 800x800 -strip -colors 64 $@

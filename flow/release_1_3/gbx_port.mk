@@ -1,5 +1,5 @@
 # release 1.2's port settings, with spare modules placed after global
-# placement and a tree built with its leaves at the regular threshold
+# placement
 RELEASE_13_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(RELEASE_13_DIR)/../release_1_2/gbx_port.mk
 export FLOW_VARIANT = release_1_3
@@ -15,12 +15,8 @@ export SPARE_HALO = 1.08
 export POST_GLOBAL_PLACE_TCL = $(RELEASE_13_DIR)/port_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RELEASE_13_DIR)/../spares_fix.tcl
 
-# The cells that drive the sink clusters are built at the regular
-# threshold, so that the tree is balanced with them. In release 1.2 the
-# LVT leaves were swapped after the tree stood, which took the port's own
-# core_clk skew from 25.1 to 39.0 ps.
-export CTS_ARGS += -sink_clustering_buffer "$(addsuffix _ASAP7_75t_R,$(CLOCK_BUFFERS))"
-
-# the tree's skew bound at 25 ps, against release 1.2's 40 ps (the tool
-# settings give both)
-export CTS_ARGS := $(subst $(CTS_SKEW_ARGS),$(CTS_SKEW_ARGS_1_3),$(CTS_ARGS))
+# The clock tree is release 1.2's: LVT cells, the leaves swapped to the
+# regular threshold once it stands. Built with regular-threshold cells as
+# the sink cluster drivers, the port's core_clk skew came out 32 ps
+# instead of 39 ps, but the tree took 150 to 375 more cells and the
+# workload power estimate rose by 0.45 to 1.3 mW, over the 19.34 mW goal.

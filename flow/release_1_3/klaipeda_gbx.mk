@@ -21,7 +21,7 @@ export POST_DETAIL_PLACE_TCL = $(RELEASE_13_DIR)/../spares_fix.tcl
 # the macros' early clock without the port input registers' (see the hook)
 export PRE_CTS_TCL = $(RELEASE_13_DIR)/macro_skew.tcl
 
-# the top's trees balanced 25 ps later than the ports' centre on the
+# the top's trees balanced 10 ps later than the ports' centre on the
 # global routes, so that they end near it once extracted (see the hook)
-export CLOCK_BALANCE_AIM = -25
+export CLOCK_BALANCE_AIM = -10
 export POST_GLOBAL_ROUTE_TCL = $(RELEASE_13_DIR)/top_global_route.tcl
