@@ -271,7 +271,7 @@ own-checks-1.3:
 .PHONY: check-floorplan-1.3 equiv-place-1.3
 check-floorplan-1.3: $(R13_PORT_RESULTS)/2_floorplan.def $(R13_PORT_RESULTS)/3_place.def
 	python3 tests/check_floorplan.py --config flow/gbx_port/config.mk \
-		--floorplan $(R13_PORT_RESULTS)/2_floorplan.def --placed $(R13_PORT_RESULTS)/3_place.def \
+		--floorplan $(R13_PORT_RESULTS)/2_floorplan.def --placed $(R13_PORT_RESULTS)/3_place.def --spare-prefix spare_ \
 		$(foreach lef,$(call layout_lefs,gbx_port),--lef $(lef))
 
 # equivalence of the placed port with release 1.2's RTL in function mode

@@ -318,6 +318,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--floorplan")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spare-prefix", help="scan registers so named are spares, kept out of the chains")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -414,6 +415,8 @@ def main():
     # scan chains
     netlist = Netlist(placed, masters)
     scan = [name for name, (master, _) in placed.components.items() if {"SI", "SE"} <= set(masters[master]["pins"])]
+    spares = [name for name in scan if args.spare_prefix and name.startswith(args.spare_prefix)]
+    scan = [name for name in scan if name not in spares]
     chained = set()
     problems = []
     lengths = []
@@ -440,6 +443,11 @@ def main():
                  "%d to %d registers, aim %d" % (min(lengths, default=0), longest, LONGEST_CHAIN))
     report.check("every scan register", chained == set(scan),
                  "%d registers in chains" % len(chained) if chained == set(scan) else "%d of %d scan registers unstitched" % (len(set(scan) - chained), len(scan)))
+    if args.spare_prefix:
+        stitched = sorted(chained & set(spares))
+        report.check("spare registers unstitched", spares and not stitched,
+                     "%d spare scan registers in no chain" % len(spares) if spares and not stitched
+                     else "no spare register" if not spares else "in a chain: %s" % " ".join(stitched[:4]))
     synchronizers = [name for name in scan if netlist.is_synchronizer(name)]
     report.check("synchronizers unscanned", not synchronizers,
                  "no synchronizer stage has a scan cell" if not synchronizers else "scanned: %s" % " ".join(synchronizers[:4]))

@@ -78,15 +78,16 @@ flow_lane() {
     step latency make latency-1.2
     step synth make synth-1.2
     step equiv make equiv-1.2
-    step early_top signoff_step signoff/klaipeda_gbx_1_2.toml --early build/klaipeda_gbx_1_2/synth.v -D port_views= \
+    step early_top signoff_step signoff/klaipeda_gbx_1_3.toml --early build/klaipeda_gbx_1_2/synth.v -D port_views= \
         --out build/ci/early_top
-    step place_port make place-gbx_port-1.2
-    step equiv_place make equiv-place-1.2
-    step check_place_port make check-place-1.2
-    step check_floorplan_port make check-floorplan-1.2
+    step place_port make place-gbx_port-1.3
+    step equiv_place make equiv-place-1.3
+    step check_place_port make check-place-1.3
+    step check_floorplan_port make check-floorplan-1.3
     step check_floorplan_bad_input floorplan_check_rejects_bad_input
     step check_keepout_bad_input keepout_check_rejects_bad_input
-    step early_port signoff_step signoff/gbx_port_1_2.toml --early build/gbx_port/results/asap7/gbx_port/release_1_2/3_place.def \
+    step check_spares_bad_input make check-spares-reject
+    step early_port signoff_step signoff/gbx_port_1_3.toml --early build/gbx_port/results/asap7/gbx_port/release_1_3/3_place.def \
         --out build/ci/early_port
 }
 
