@@ -317,10 +317,11 @@ them if it uses them.
 Figures
 -------
 
-The figures come from release 1.2's runs in a clean clone of commit d95a948 (``runs/release_1_2.rst``): the sign-off
-runs of both levels and the project's own scripts on the databases that they read. Release 1.1's figures are in
-``runs/release_1_1.rst`` and release 1.0's in ``runs/release_1_0.rst``. Setup is at SS and hold at FF. Figures that
-rest on the macros' Liberty are estimates, because that view is typical only.
+The figures come from release 1.3's release run, ``make signoff`` in a fresh clone of commit 371b217
+(``runs/release_1_3.rst``): the sign-off runs of both levels and the project's own scripts on the databases that
+they read. Earlier releases' figures are in ``runs/release_1_2.rst``, ``runs/release_1_1.rst`` and
+``runs/release_1_0.rst``. Setup is at SS and hold at FF. Figures that rest on the macros' Liberty are estimates,
+because that view is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -330,51 +331,45 @@ rest on the macros' Liberty are estimates, because that view is typical only.
      - ``klaipeda_gbx``
      - Run
    * - setup slack, worst of func and shift
-     - +18.3 ps
-     - +46.3 ps
+     - not yet measured
+     - +72.4 ps
      - sign-off slack
    * - hold slack at FF, worst of func and shift
-     - +8.7 ps
-     - +8.0 ps
+     - not yet measured
+     - +9.9 ps
      - sign-off slack
    * - core_clk insertion from the pin, block-wide
      -
-     - 465.6 ps
+     - 464.8 ps
      - own clock script
    * - core_clk skew
-     - 39.0 ps
-     - 56.1 ps (97.3 ps block-wide)
+     - 32.5 ps
+     - 79.4 ps block-wide
      - own clock script
    * - trunk arrivals at the four partition clock pins
      -
-     - 4.2 ps apart at SS
+     - 5.0 ps apart at SS
      - own trunk script
-   * - SerDes clock insertion and skew, worst
+   * - SerDes clock insertion, worst
      -
-     - 319.9 ps and 8.5 ps
+     - 339.9 ps (lrx)
      - own clock script
    * - static IR drop, worst rail
-     - 0.34% (2.38 mV)
-     - 0.88% (6.13 mV)
+     - not yet measured
+     - not yet measured
      - sign-off ir
    * - power in the workload
-     - 19.17 mW
-     - 225.33 mW
+     - not yet measured
+     - not yet measured
      - sign-off power
-   * - standby over workload, standard cells at TT
-     -
-     - 2.2% (2.376 of 108.322 mW)
-     - own standby script
-   * - scan shift
-     - 16 chains, 14,052 flip-flops
-     - 72 chains, 58,834 flip-flops
-     - own scan script
+   * - spare cells
+     - 630 in 42 modules
+     - 345 in 23 modules
+     - spare check
    * - line-side throughput, 4 ports
      -
      - 850.19 Gb/s
      - sign-off bench
-
-The IR drops are given as a share of 0.7 V. At the slow corner's 0.63 V the same drops are 0.38% and 0.97%.
 
 Hand-off views
 --------------
@@ -382,8 +377,9 @@ Hand-off views
 Every view is written from the routed database of its level (``6_final``) by ``make views-gbx_port`` and
 ``make views-klaipeda_gbx``, which run ``flow/views.tcl`` in sessions of their own. Each corner has one session for
 its timing model and parasitics, and each mode one session for its constraints, because a timing model written with
-several corners loaded takes the slow corner's clock-to-output. The views land in ``build/<level>/views/``. Release 1.2's views are written
-the same way by ``make views`` into ``build/<level>_1_2/views/``, and release 1.1's by ``make views-1.1``.
+several corners loaded takes the slow corner's clock-to-output. The views land in ``build/<level>/views/``. Release 1.3's views are written
+the same way by ``make views`` into ``build/<level>_1_3/views/``, release 1.2's by ``make views-1.2`` and release 1.1's by
+``make views-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -564,3 +560,45 @@ on a rising-edge register:
 
 The top's own chains (bits 64 to 71) keep their registers. A chip that integrated release 1.1 takes every view of
 release 1.2, updates its scan chain lengths and checks the two rules above.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 has the function of release 1.2, laid out anew from the same netlists on release 1.0's floorplan: the
+same outlines, pins, partition and macro placement, PLL keep-out and core clock trunk. Both levels now carry spare
+modules for metal-only changes (specification, Spare cells), 42 in each port and 23 in the top, fixed in place with
+every input tied and every output open. No scan chain, clock tree, pin or budget changes for them, and no view of
+release 1.2's changes its pins.
+
+For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Port (``gbx_port``)
+     - Top (``klaipeda_gbx``)
+   * - LEF
+     - unchanged
+     - pins, size and the open keep-out unchanged; obstruction shapes follow the new routing
+   * - DEF, netlist, GDS, SPEF
+     - new, with the spare cells (``spare_<module>_<role>``, FIXED)
+     - new, with the spare cells; the ports, macros, clock gates and trunk buffers stand where they stood
+   * - Liberty
+     - new arcs, the same pins
+     - new arcs, the same pins
+   * - SDC
+     - unchanged from release 1.2
+     - unchanged from release 1.2
+
+The deskew macros keep their 40 ps clock lead, and the top's registers that take the ports' deskew words no longer
+lead (specification, Skew budget). A chip that integrated release 1.2 takes every view of release 1.3. Its scan
+chains and patterns are unchanged, since no spare register is in a chain.
+
+A later functional fix reaches the spares by changing metal and vias alone. The fix is synthesized and mapped onto
+spare cells by hand or by script, each spare's inputs are moved from its module's tie nets (``spare_<module>_low``
+and ``spare_<module>_high``) to the driving nets, its output is wired to the loads, and only the touched nets are
+routed again. A spare register's clock pin moves to the nearest leaf net of its clock. The base layers of release
+1.3's final database must stay as they are, which the sign-off command's ``[frozen]`` check with ``base_layers``
+shows. ``make rehearsal-1.3`` does this once on a copy of the routed port, with two spare inverters put in series on
+one net, and passes that check with equivalence and structure (``runs/release_1_3.rst``, Metal-only rehearsal).

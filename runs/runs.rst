@@ -454,3 +454,55 @@ runs that decided something are beside this table.
      - 0 (router and deck)
      - 7,748.8 port, 2,245.0 top
      - release_1_2.rst
+   * - r13-p1
+     - gbx_port
+     - final; spares, regular-threshold sink drivers, skew bound 40 ps (core_clk skew 32.6 ps)
+     - +12.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 7,883.4
+     - release_1_3.rst
+   * - r13-p2
+     - gbx_port
+     - final; as r13-p1 with a skew bound of 25 ps (32.1 ps); its sign-off run failed the area and power goals
+       (7,957.8 um2, 20.307 mW)
+     - +15.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 7,957.8
+     - release_1_3.rst
+   * - r13-p3, the release
+     - gbx_port
+     - final; spares with release 1.2's tree (32.5 ps)
+     - +17.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 7,833.6
+     - release_1_3.rst
+   * - r13-t1 to r13-t9
+     - klaipeda_gbx
+     - final; the top's clock balance and macro lead tried (block-wide skew 54.1 to 121.4 ps, 451 to 993 hold
+       buffers)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - release_1_3.rst
+   * - r13-t10, the release
+     - klaipeda_gbx
+     - final; aim 10 ps later on the global routes (block-wide skew 79.4 ps, 654 hold buffers)
+     - +69.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     -
+     - release_1_3.rst

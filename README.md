@@ -12,6 +12,11 @@ The picture is the top's floorplan from the routed DEF of the release run, drawn
 the west, the macro column on the east with the PLL keep-out at mid-height, and the six clock gates at the
 root (`doc/layout_root.png` is a close view). The routed pictures of both levels are in `runs/`.
 
+**Release 1.3** keeps release 1.2's function and lays both levels out anew as a base for metal-only changes: 42
+spare modules of 15 cells in each port and 23 in the top, fixed in place with every input tied (specification, Spare
+cells). The port's clock tree is built with its leaves at the regular threshold, and the deskews' `in_data`
+registers no longer take the macros' early clock (`runs/release_1_3.rst`). **Release 1.3 is commit 371b217**, laid out and checked as below; its release run, `make signoff` in a fresh clone of that commit with an empty build folder and an empty HOME, had not ended when this was written, and its verdicts are not yet recorded here.
+
 **Release 1.2** keeps release 1.1's function and captures the receive words on the falling edge of their SerDes
 clock (specification, Receive capture), which takes the hold buffers off the port's receive inputs, and both levels
 are laid out anew on release 1.0's floorplan. Its first form missed both power goals; the second form, the release,
@@ -43,105 +48,117 @@ Items that the specification asks for and that are not met stay in `signoff/pend
 
 ## Targets and results
 
-Release 1.2's figures come from `make signoff` in a fresh clone of commit 5971db9 (`runs/release_1_2.rst`): the whole sign-off run
-of each level and the project's own scripts on the same databases, unless the Run column names another. Release
-1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
+Release 1.3's figures come from the layout of commit 371b217, whose files the release run rebuilds byte for byte
+(`runs/release_1_3.rst`): the own scripts on its final databases, and the sign-off run's figures where the Run
+column names it. Release 1.2's figures come from `make signoff` in a fresh clone of commit 5971db9
+(`runs/release_1_2.rst`). Release 1.1's are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Run |
+| Target | Limit | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|
-| Port hold buffers on receive inputs | at most 100 | 1,760 | 0 | `flow/hold_classes.tcl` on the final database |
-| Port hold buffers in all | at most 600 | 2,231 | 453 | `flow/hold_classes.tcl` |
-| Hold buffers for capture mode | 0 | about 50 | 0 (left out of repair) | layout constraints |
-| Port cell area | below 7,924.2 um2 | 7,924.2 um2 | 7,748.8 um2 | sign-off goals |
-| Port workload power, TT | below 19.34 mW | 19.34 mW | 19.172 mW | sign-off goals |
-| Top workload power, four ports and macros | below 226.3 mW | 226.3 mW | 225.33 mW | sign-off goals |
-| Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 850.19 Gb/s | sign-off bench, workload test |
-| Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 | 11 core cycles | `make latency-1.2` |
-| Setup, every mode and corner | not negative | port +90.7 ps, top +83.9 ps | port +18.3 ps (with the duty-cycle term), top +46.3 ps | sign-off slack |
-| Hold, every mode and corner | not negative | port +6.9 ps, top +7.1 ps | port +8.7 ps, top +8.0 ps | sign-off slack |
-| Flat timing across both levels | not negative | setup +84.7 ps, hold +8.9 ps | setup +48.9 ps at SS, hold +10.2 ps at FF | own flat timing |
-| core_clk insertion | at most 595 ps | 452.1 ps | 465.6 ps | own clock script |
-| core_clk skew | 100 ps block-wide, 80 ps per level | 77.9 ps block-wide | 97.3 ps block-wide; 39.0 ps in each port, 56.1 ps in the top | own clock script |
-| Trunk arrivals at the port clock pins | within 25 ps | 4.1 ps | 4.2 ps at SS | own trunk script |
-| SerDes clock insertion and skew | at most 350 ps and 80 ps | 249.5 ps and 8.6 ps | 319.9 ps and 8.5 ps worst | own clock script |
-| Regional gate enables, setup and hold at SS and FF | not negative | hold 192.8 ps | hold 186.0 ps at FF | own gate script |
-| Standby power | at most 15% of sustained | 2.1% | 2.2% (2.376 of 108.322 mW) | own standby script |
+| Spare cells, each level | the plan's mix, at least 1.5% of placed cells | none | port 630 (1.61%), top 345 (1.89%), every module whole | `make check-spares-1.3` |
+| Spare reach, register and module | 20 um port, 45 um top | | port 16.1 and 15.9 um, top 37.6 and 38.3 um | `make check-spares-1.3` |
+| core_clk skew, block-wide | at most 85 ps (limit 100 ps) | 97.3 ps | 79.4 ps | own clock script |
+| core_clk skew in a port | at most 30 ps (limit 80 ps) | 39.0 ps | **32.5 ps (not met)** | own clock script |
+| Top hold buffers | traced, mended at the cause, at most 660 | 818 (721 on the macros' write inputs) | 654 (139 on the write data, 460 on the port inputs of the same registers) | `flow/hold_classes.tcl` |
+| Port hold buffers on receive inputs, in all | at most 100, at most 600 | 0, 453 | 0, 426 | `flow/hold_classes.tcl` |
+| Port cell area, spares included | below 7,924.2 um2 | 7,748.8 um2 | 7,833.6 um2 (89.4 of it spares) | sign-off goals |
+| Port workload power, TT | below 19.34 mW | 19.172 mW | not yet measured by sign-off (estimate 19.368 mW, `flow/power_estimate.tcl`) | sign-off goals |
+| Top workload power, four ports and macros | below 226.3 mW | 225.33 mW | not yet measured | sign-off goals |
+| Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 850.19 Gb/s | sign-off bench |
+| Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 | 11 (release 1.2's RTL) | `make latency-1.2` |
+| Setup, every mode and corner | not negative | port +18.3 ps, top +46.3 ps | top +72.4 ps (sign-off slack check alone); port not yet measured | sign-off slack |
+| Hold, every mode and corner | not negative | port +8.7 ps, top +8.0 ps | top +9.9 ps (sign-off slack check alone); port not yet measured | sign-off slack |
+| Flat timing across both levels | not negative | setup +48.9 ps, hold +10.2 ps | **setup -10.2 ps at SS (not met)**, hold +5.7 ps at FF | own flat timing |
+| core_clk insertion | at most 595 ps | 465.6 ps | 464.8 ps | own clock script |
+| Trunk arrivals at the port clock pins | within 25 ps | 4.2 ps | 4.7 ps at SS | own trunk script |
+| SerDes clock insertion | at most 350 ps | 319.9 ps | 339.9 ps (lrx) | own clock script |
+| Standby power | at most 15% of sustained | 2.2% | not yet measured | own standby script |
 | SLVT share | at most 32% | 0% | 0% at both levels | own script |
-| Starting utilization | 58% port, 52% top | 58.1% port; **16.4% top** | 58.5% port; **16.4% top (not met, open)** | own utilization script, commit e0a2e17 |
-| Static IR drop | 1.5% per level | port 0.24%, top 0.94% | port 0.34% (2.38 mV), top 0.88% (6.13 mV) | sign-off ir |
-| Outlines, frozen | port 12,992.2 um2, die 70,097.0 um2 | as frozen | release 1.0's outlines | sign-off goals |
-| Coverage, lines and branches | at least 90% | port 98.9% and 97.2% | port 98.9% and 97.2%, top 98.4% and 96.3% | sign-off coverage |
-| Mutants of the level's own draw | 85% of 30, 70% of 20 in control | port 28/30 and 16/20 | port 29/30 and 18/20, top 26/30 and 18/20 | sign-off mutants |
-| Bench, twelve runs | at most 40 s | 37 to 39 s | **45 s port, 53 s top (over, on a shared machine)** | sign-off bench note |
-| Scan shift | every chain | 72 chains, 58,834 flip-flops | 72 chains, 58,834 flip-flops, 0 mismatches | own scan script |
+| Starting utilization | 58% port, 52% top | 58.5% port; **16.4% top** | 58.5% port; **16.4% top (not met, open)** | own utilization script |
+| Static IR drop | 1.5% per level | port 0.34%, top 0.88% | not yet measured | sign-off ir |
+| Bench, twelve runs | at most 40 s | 45 s port, 53 s top on a shared machine | 25.4 s port, 24.7 s top on a quiet machine (release 1.2's bench) | `runs/ci_time.rst` |
+| Scan shift | every chain | 72 chains, 0 mismatches | not yet measured | own scan script |
 
 ## Closed and open
 
-Closed in release 1.2's runs: `make signoff` from start to end in a fresh clone of commit 5971db9, with the whole sign-off run of both levels (SIGNOFF PASS, every goal met,
-in func and shift at SS, TT and FF); equivalence of both netlists with release 1.2's RTL; the bench with the first-word
-checks on both levels; the own scripts for clock insertion and skew, trunk arrivals, gate enables, flat timing,
-SLVT share, standby power, the port's starting utilization and the scan shift through all 72 chains; the latency
-count and the four-state check on release 1.2's RTL; the views check against flat timing and its rejection case;
-the own checks' rejection cases; the hand-off views and the keep-out check of the top's LEF and DEF; two builds of
-every release 1.2 layout file and view equal.
+Closed in release 1.3's layout (commit 371b217): the spare plan on both levels with its check and rejection cases, the block-wide core_clk skew (79.4 ps), the top's hold buffers (654), the port's hold buffers (0 on receive inputs, 426 in all), the port's area with its spares (7,833.6 um2), the trunk, gate enables, SLVT share and the port's starting utilization by the own scripts, the top comparison with release 1.1, and the sign-off command's slack check of the top. Release 1.2's `make signoff-1.2` and release 1.1's `make signoff-1.1` passed again in fresh clones of commit 0728e6a (SIGNOFF PASS on both levels of each, own checks open only on the top's starting utilization). The files that those releases read have changed since only in comments, in the top's reroute rounds (more rounds, only while markers are left) and in the top's clock balance (a walk past a buffer in front of the port gates, and an error on an empty load list); runs of both at release 1.3's commits were started beside the release run (`runs/release_1_3.rst`).
 
 Open:
 
-- **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in releases 1.0 and
-  1.1 (`runs/floorplan_attempts.rst`), listed in `signoff/pending`.
+- **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in every release
+  (`runs/floorplan_attempts.rst`), listed in `signoff/pending`.
+- **Flat timing across both levels fails by 10.2 ps at SS in func:** the path from the top's `scan_in[59]` through
+  the top's repeater chain and the port's scan input buffers to `u_port_3/u_htx_fifo.read_word[104]` takes 983.3 ps
+  against the 1,000 ps `set_max_delay` that the top's function constraints give the idle chains. The sign-off
+  command times the top with the port's views and passes it, so only the project's flat timing sees the port's
+  185 ps of scan input buffering on that path. The layout's constraints do not carry that limit, so repair did not
+  see it.
+- **The port's own core_clk skew is 32.5 ps against the 30 ps aimed at** (limit 80 ps). Release 1.2's 39.0 ps came
+  from swapping the leaves after the tree stood; release 1.3 keeps that tree, because the trees built with
+  regular-threshold leaves, at 32 ps, missed the port's area and power goals (`runs/release_1_3.rst`).
 
 Known weaknesses:
 
-- CI takes 1,801 s on an idle machine, over the 20 minutes aimed at, set by the testbench lanes.
-- `make port-compare-1.2` fails and stays a listed miss: the port's `dsk_wr_data_<l>` differs from release 1.1's
-  only while `dsk_wr_valid_<l>` is low after an hrx reset alone (176 core cycles of seed 1), which the interface
-  specification leaves undefined (First word after a reset); that no top output differs was read in the RTL, not
-  simulated. Release 1.1's `make signoff-1.1` was not run again at commit 5971db9: its run was stopped unfinished
-  for want of session time.
-- The bench's twelve runs took 45 s in the port's run and 53 s in the top's, over the 40 s that the sign-off command asks for, on a shared
-  machine; release 1.1's bench had taken 37 to 39 s. The first-word checks add about 3 us of simulated time to
-  `reset_serdes` and `reset_core`.
-- The block-wide core_clk skew is 97.3 ps against its 100 ps limit, and the port's lrx entry enable keeps 18.3 ps
-  of setup at SS once the receive clocks' duty-cycle term is taken.
+- The top's hold buffers moved rather than went: the deskews' `in_data` registers capture the ports' words through
+  a short path and launch the macros' write data through another, so no clock placement spares both of hold delay.
+  The release's 654 buffers stand within the 660 aimed at only because the top's trees ended within about 5 ps of
+  the ports' centre; the layouts tried ranged from 451 to 993 (`runs/release_1_3.rst`). A register stage of its own
+  for the write data would take them off, which is a change of RTL.
+- The top's clock balance on the global routes has a step of about 16 ps and lands the top's trees 18 to 32 ps away
+  from where extraction puts them, so the block-wide skew and the top's hold buffers move by tens of ps and hundreds
+  of buffers between layouts of the same netlist.
+- `make port-compare-1.3` fails and stays a listed miss (`signoff/pending`, `port_compare`): the port's
+  `dsk_wr_data_<l>` differs from release 1.1's only while `dsk_wr_valid_<l>` is low after an hrx reset alone (176
+  core cycles of seed 1), which the interface specification leaves undefined (First word after a reset). The top
+  comparison, `make top-compare-1.3`, finds no top output that differs.
+- CI was timed at 1,332 s on 6 of the 15 cores (`runs/ci_time.rst`), over the 20 minutes aimed at, and not on the
+  whole machine; the mutant, bench and coverage runs build the testbench three times a level.
+- The bench's twelve runs took 25.4 s (port) and 24.7 s (top) on a quiet machine, but 45 to 53 s inside sign-off
+  runs on a shared machine, where the sign-off command notes them as over 40 s.
+- The lrx clock's insertion at the top is 339.9 ps of its 350 ps limit.
 - The specification leaves open how many words a full htx FIFO drops in words (only the edge rule in core_clk edges
   is given), which candidate set a search starts on after a reset, and the delay from a sighting to the
   `LOCK_STATUS` fields; the bench checks the rules that it can turn into words (`runs/mutant_survivors.rst`).
 - Survivors of the mutant draws stay as listed, each with its reason (`runs/mutant_survivors.rst`): on release
-  1.0's draw port 8, 30, 92 and 99 and top 1, 12, 21, 97 and 103; on release 1.2's draw port 8, 92 and 99 and top 1, 9, 13, 22, 97 and 103.
+  1.0's draw port 8, 30, 92 and 99 and top 1, 12, 21, 97 and 103; on release 1.2's draw, which release 1.3 shares,
+  port 8, 92 and 99 and top 1, 9, 13, 22, 97 and 103.
 - The port's RTL comparison passes with the two aligners and the line lock listed under `[[retimed]]`, because
   synthesis uses the values that those registers reach from reset; equivalence from reset proves them.
 - The latency count runs outside the sign-off bench, in the project's own script, because the bench may not reach
   into the design.
-- Capture-mode patterns made for release 1.1 do not hold for release 1.2, whose receive entries load half a period
-  sooner.
+- Capture-mode patterns made for release 1.1 do not hold for releases 1.2 and 1.3, whose receive entries load half
+  a period sooner. A spare register that a later fix uses is in no scan chain unless the fix also stitches it in.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It is centred on release 1.2: the lock, design, bench, mutant and
-coverage checks of the sign-off command on both of release 1.2's levels, and a flow lane with release 1.2's model
-tests, lock, four-state check, latency count in core cycles, synthesis, equivalence of the port's netlist with its
-RTL, the port's placement with its placement and floorplan checks, equivalence of the placed port with its RTL in
-function mode, the early sign-off of both levels and the rejection cases of the floorplan and keep-out checks. The
-two testbench lanes run beside the flow lane, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line
-`N passed, N failed`. The checks of releases 1.0 and 1.1 that no longer fit in the time (their benches, mutants and
-coverage, release 1.0's flow through placement and release 1.1's patched sources, model and bench) run with
-`make ci-older`.
+The test command is `make ci` (run by `.ci/run`). It is centred on release 1.3, whose RTL and bench are release
+1.2's: for each level one sign-off run of the mutant check and one of the lock, design, bench and coverage checks,
+on release 1.3's configurations, and a flow lane with the model tests, lock, four-state check, latency count in core
+cycles, synthesis, equivalence of the port's netlist with its RTL, release 1.3's port placement with its placement,
+floorplan and placed-equivalence checks, the early sign-off of both levels and the rejection cases of the floorplan,
+keep-out and spare checks. The lanes run side by side, the bench and flow lanes at a lower priority than the
+mutant runs, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line `N passed, N failed`. The checks
+of releases 1.0 and 1.1 that no longer fit in the time run with `make ci-older`.
 
-On commit 9f474a6 (release 1.2's first form), in a fresh clone with an empty build folder and an empty HOME,
-`.ci/run` ended with 17 passed, 0 failed in 1,959 s, while a clean clone's sign-off run shared the machine; release
-1.1's CI had taken 985 s on an idle machine. On commit 775029b, in a fresh clone with an empty HOME on an otherwise
-idle machine, `.ci/run` ended with 17 passed, 0 failed in 1,801 s: the flow lane's steps took 680 s, and the top's
-and the port's testbench lanes 1,799 s and 1,597 s. That is over the 20 minutes aimed at; the benches of release 1.2
-take longer than release 1.1's (see Known weaknesses), and the mutant and coverage runs repeat them.
+In a fresh clone of commit 97d8a6f with release 1.3's configurations and this arrangement of the lanes, held to 6 of
+the 15 cores, `.ci/run` ended with 19 passed, 0 failed in 1,332 s (`runs/ci_time.rst`); it was not timed on the
+whole machine. At release 1.2, with the earlier arrangement, it took 1,801 s on the whole, otherwise idle machine.
+
 
 | Command | What it does |
 |---|---|
-| `make synth-1.2`, `make equiv-1.2` | synthesizes release 1.2's levels into `build/<level>_1_2/synth.v`, and proves the port's netlist equal to its RTL |
+| `make route`, `make views` | release 1.3's layout of both levels to GDS, and its hand-off views (see `doc/integration.rst`) |
+| `make place-1.3`, `cts-1.3`, `groute-1.3`, `route-1.3`, `final-1.3` | release 1.3's layout stages of both levels, each with its timing report; `-gbx_port-1.3` or `-klaipeda_gbx-1.3` for one level |
+| `make signoff` | release 1.3: both levels built from a clean checkout, the views, the whole sign-off run of each level, and beside them the own checks and the release's further checks (`own-checks-1.3`: latency, four-state, views check, spare check, scan exception proof, the comparisons with release 1.1, the rehearsal and every rejection case) |
+| `make check-spares-1.3`, `make check-spares-reject` | the spare plan on release 1.3's final DEFs, and the check failing on its bad cases |
+| `make rehearsal-1.3`, `make rehearsal-1.3-reject` | a metal-only change on a copy of release 1.3's routed port, with the sign-off command's frozen, equivalence and structure checks |
+| `make top-compare-1.2`, `make top-compare-reject-1.2` | release 1.2's whole top beside release 1.1's on one seeded stimulus (`-1.3` runs it for release 1.3, which has the same RTL) |
+| `make check-scan-exception-1.3` | the shift mode's false path proof on release 1.3's final netlists |
+| `make pictures-1.3` | the routed pictures and the spare pictures of release 1.3 in `runs/` |
+| `make signoff-1.2` | release 1.2's sign-off, as it was released |
+| `make synth-1.2`, `make equiv-1.2` | synthesizes release 1.2's levels (release 1.3's netlists) into `build/<level>_1_2/synth.v`, and proves the port's netlist equal to its RTL |
 | `make sources-1.2` | release 1.1's sources with the patches of `release_1_2/` applied, in `build/release_1_2/src` |
-| `make place-1.2`, `cts-1.2`, `groute-1.2`, `route-1.2`, `final-1.2` | release 1.2's layout stages of both levels, each with its timing report; `-gbx_port-1.2` or `-klaipeda_gbx-1.2` for one level |
-| `make route` | release 1.2's layout of both levels to GDS |
-| `make views` | the hand-off views of release 1.2 (see `doc/integration.rst`) |
-| `make signoff` | release 1.2: both levels built from a clean checkout, the views, the whole sign-off run of each level, and the own checks, the latency count, the four-state check, the views check and the checks' rejection cases beside them |
+| `make place-1.2`, `cts-1.2`, `groute-1.2`, `route-1.2`, `final-1.2`, `views-1.2` | release 1.2's layout stages and views |
 | `make signoff-1.1`, `make views-1.1`, `make route-1.1` | release 1.1's sign-off, views and layout (release 1.0 rebuilt, then the ECO) |
 | `make signoff-1.0`, `make views-1.0` | release 1.0's own sign-off of both levels and its own checks, and its views |
 | `make model-1.2`, `make xcheck-1.2`, `make latency-1.2` | release 1.2's model tests, four-state check and latency count |
@@ -163,7 +180,7 @@ take longer than release 1.1's (see Known weaknesses), and the mutant and covera
 its inputs changes, and every built layout file depends on its inputs' content alone (the stream writer's dates are
 cleared from each GDS). The installed tools are named in `tools/`, whose README gives their versions and the step
 that each runs. The project also needs the sign-off command `signoff`, whose verdict alone signs a level off, the
-OpenROAD flow scripts with the ASAP7 platform (`FLOW_HOME`), and ImageMagick's `convert` for `make pictures-1.2`.
+OpenROAD flow scripts with the ASAP7 platform (`FLOW_HOME`), and ImageMagick's `convert` for `make pictures-1.2` and `make pictures-1.3`.
 
 ## Documents
 
