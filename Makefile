@@ -254,6 +254,8 @@ check-scan-exception-reject:
 		--constraints constraints/gbx_port/shift_1_2.sdc --liberty tests/cases/scan_exception/cells.lib,depends on D with SE high)
 	$(call scan_exception_reject,--level scan_case --netlist tests/cases/scan_exception/netlist.v \
 		--constraints constraints/gbx_port/func_1_2.sdc,holds no set_case_analysis 1 on scan_en)
+	$(call scan_exception_reject,--level scan_case --netlist tests/cases/scan_exception/tied.v \
+		--constraints constraints/gbx_port/shift_1_2.sdc,live: SE on low, reached from None)
 
 # the checks run on every landing, and those of the older releases
 .PHONY: ci ci-older

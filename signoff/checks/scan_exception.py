@@ -159,8 +159,18 @@ def main():
     flops = sorted(instance for instance, cell in netlist.cells.items() if cell.startswith(SCAN_FLOPS))
     if not flops:
         return verdict(name, False, "%s holds no scan flip-flop" % netlist_path)
+    # A flip-flop whose data input and scan enable both hang on tie cells, as a spare register's do, ends no
+    # path, so the false path to its data input hides nothing.
+    ties = set()
+    for instance, cell in netlist.cells.items():
+        if cell.startswith(("TIELO", "TIEHI")):
+            ties.update(net for pin, net in netlist.pins[instance].items() if pin in ("L", "H"))
+    tied = [instance for instance in flops
+            if netlist.pins[instance].get("D") in ties and netlist.pins[instance].get("SE") in ties]
     problems = []
     for instance in flops:
+        if instance in tied:
+            continue
         net = netlist.pins[instance].get("SE")
         source, inversions = enable_source(netlist, drivers, assigned, net)
         if source != "scan_en" or inversions % 2:
@@ -184,8 +194,9 @@ def main():
     for problem in problems[:10]:
         print("  " + problem)
     return verdict(name, not problems,
-                   "%d scan flip-flops of %d masters take SE from scan_en and ignore D with SE high, in %d Liberty files"
-                   % (len(flops), len(masters), len(libraries)) if not problems else
+                   "%d scan flip-flops of %d masters take SE from scan_en and ignore D with SE high, in %d Liberty files%s"
+                   % (len(flops) - len(tied), len(masters), len(libraries),
+                      ", and %d have D and SE on tie cells" % len(tied) if tied else "") if not problems else
                    "%d problems among %d scan flip-flops" % (len(problems), len(flops)))
 
 
