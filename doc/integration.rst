@@ -317,8 +317,8 @@ them if it uses them.
 Figures
 -------
 
-The figures come from release 1.3's release run, ``make signoff`` in a fresh clone of commit 371b217
-(``runs/release_1_3.rst``): the sign-off runs of both levels and the project's own scripts on the databases that
+The figures come from release 1.3's release run, ``make signoff`` in a fresh clone of commit 371b217, with the top's
+sign-off step run again in the same clone (``runs/release_1_3.rst``): the sign-off runs of both levels and the project's own scripts on the databases that
 they read. Earlier releases' figures are in ``runs/release_1_2.rst``, ``runs/release_1_1.rst`` and
 ``runs/release_1_0.rst``. Setup is at SS and hold at FF. Figures that rest on the macros' Liberty are estimates,
 because that view is typical only.
@@ -331,11 +331,11 @@ because that view is typical only.
      - ``klaipeda_gbx``
      - Run
    * - setup slack, worst of func and shift
-     - not yet measured
+     - +25.9 ps
      - +72.4 ps
      - sign-off slack
    * - hold slack at FF, worst of func and shift
-     - not yet measured
+     - +9.3 ps
      - +9.9 ps
      - sign-off slack
    * - core_clk insertion from the pin, block-wide
@@ -355,12 +355,12 @@ because that view is typical only.
      - 339.9 ps (lrx)
      - own clock script
    * - static IR drop, worst rail
-     - not yet measured
-     - not yet measured
+     - 0.29% (2.03 mV)
+     - 0.88% (6.14 mV)
      - sign-off ir
    * - power in the workload
-     - not yet measured
-     - not yet measured
+     - 19.20 mW
+     - 225.03 mW
      - sign-off power
    * - spare cells
      - 630 in 42 modules

@@ -7,13 +7,47 @@ port's clock tree is built with its leaves at the regular threshold, and the des
 tree's own arrival instead of the macros' early clock (specification, Skew budget). The outlines, pins, partition
 and macro placement, PLL keep-out and core clock trunk are release 1.0's.
 
-The release is commit 371b217. Its release run, ``make signoff`` in a fresh clone with an empty build folder and an
-empty HOME, given ``SIGNOFF_ARGS=--record`` so that the figures of ``runs/signoff.csv`` come from it, had not ended
-when this record was written; the figures below come from the same commit's layout built in the main checkout, whose
-final DEFs of both levels are byte for byte the clone's. The first release run, at commit 3efadcd with the
-regular-threshold port tree, was stopped after its port's sign-off: ``SIGNOFF FAIL gbx_port_1_3 (not signed off): 25
-passed; failed: goals`` (``cell_area_um2=7957.8``, ``power_mw=20.307``), every other check passing, the spares
-included.
+The release is commit 371b217. In a fresh clone of it with an empty build folder and an empty HOME, ``make signoff
+SIGNOFF_ARGS=--record`` built both levels, wrote their views and ran each level's sign-off with ``--record``, which
+wrote release 1.3's rows of ``runs/signoff.csv`` (so its record check was not judged), with the own checks and the
+release's further checks beside it. The port ended in SIGNOFF PASS. The top's step stopped at once
+(``SIGNOFF ERROR: .../klaipeda_gbx_1_3 holds files that signoff did not write``): the sign-off processes of an
+earlier release run, at commit 3efadcd, had been stopped while the clone's folder was laid anew and left their
+tracebacks in it. That folder was removed and the top's step was run again in the same clone, same commit, with
+the same command, and ended in SIGNOFF PASS. The make exited 2 after 3,824 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - sign-off ``gbx_port_1_3``
+     - SIGNOFF PASS, 26 passed (19.196 mW, 7,833.6 um2)
+   * - sign-off ``klaipeda_gbx_1_3``, run again in the clone
+     - SIGNOFF PASS, 28 passed (225.03 mW), 2,119 s
+   * - own checks
+     - FAIL: flat timing (below); the rest PASS, the top's starting utilization OPEN as listed
+   * - release checks (``own-checks-1.3``)
+     - PASS each but ``check-scan-exception-1.3``, which failed on the spare registers (mended in commit 4e3c8ed,
+       below), and ``port-compare-1.3``, OPEN as listed (176 differences, each on ``dsk_wr_data`` with its valid low)
+   * - ``make signoff-1.2``, fresh clone of commit 3efadcd, beside it
+     - exit 0 after 5,876 s: SIGNOFF PASS on both levels (27 and 29 passed), own checks OPEN only on the top's
+       starting utilization
+   * - ``make signoff-1.1``, fresh clone of commit 371b217, beside it
+     - exit 0 after 4,097 s: SIGNOFF PASS on both levels (28 and 30 passed), own checks OPEN only on the top's
+       starting utilization
+
+The scan exception proof traced every scan flip-flop's enable to ``scan_en`` and failed on the 84 and 46 spare
+registers, whose enable hangs on a tie cell. Commit 4e3c8ed takes a scan flip-flop whose data input and enable both
+hang on tie cells as ending no path, counts it apart, and still fails one with a tied enable and a live data input
+(a new rejection case). It changes no design, constraint or layout file, and on release 1.3's final netlists::
+
+   PASS scan_exception gbx_port 14052 scan flip-flops of 6 masters take SE from scan_en and ignore D with SE high, in 9 Liberty files, and 84 have D and SE on tie cells
+   PASS scan_exception klaipeda_gbx 2626 scan flip-flops of 1 masters take SE from scan_en and ignore D with SE high, in 9 Liberty files, and 46 have D and SE on tie cells
+
+A first release run at commit 3efadcd, with the port's tree built from regular-threshold sink drivers, was stopped
+after its port's sign-off: ``SIGNOFF FAIL gbx_port_1_3 (not signed off): 25 passed; failed: goals``
+(``cell_area_um2=7957.8``, ``power_mw=20.307``), every other check passing, the spares included.
 
 Spare cells
 -----------
@@ -304,8 +338,8 @@ window in which both aims hold.
 Before and after
 ----------------
 
-Release 1.2's figures are those of its release run (``runs/release_1_2.rst``); release 1.3's are the own scripts'
-and the flow's on the layout of commit 371b217, and the sign-off command's slack check of the top alone.
+Release 1.2's figures are those of its release run (``runs/release_1_2.rst``) and release 1.3's those of its own,
+with the flow's timing on the final databases where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +358,22 @@ and the flow's on the layout of commit 371b217, and the sign-off command's slack
      - 7,748.8
      - 7,833.6
      - 2,245.0
+     - 2,285.9
+   * - workload power (mW, TT)
+     - 19.172
+     - 19.196
+     - 225.33
+     - 225.03
+   * - standby over workload, standard cells at TT
      -
+     -
+     - 2.2%
+     - 2.4% (2.606 of 108.358 mW)
+   * - static IR drop
+     - 0.34%
+     - 0.29% (2.03 mV)
+     - 0.88%
+     - 0.88% (6.14 mV)
    * - setup slack at SS, flow's timing on the final database
      - +14.5 ps
      - +17.5 ps
@@ -337,7 +386,7 @@ and the flow's on the layout of commit 371b217, and the sign-off command's slack
      - +10.3 ps
    * - sign-off slack, setup and hold
      - +18.3 ps, +8.7 ps
-     -
+     - +25.9 ps, +9.3 ps
      - +46.3 ps, +8.0 ps
      - +72.4 ps, +9.9 ps
    * - flat timing across both levels, setup at SS and hold at FF
@@ -374,7 +423,12 @@ and the flow's on the layout of commit 371b217, and the sign-off command's slack
 Report lines
 ------------
 
-From the own scripts in the release run's clone::
+From the sign-off runs and the own scripts in the release run's clone::
+
+   SIGNOFF PASS gbx_port_1_3: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS klaipeda_gbx_1_3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS standby_power 2.4% (2.606 of 108.358 mW, standard cells at TT)
+   PASS scan_shift_klaipeda_gbx 72 chains 58834 flops 0 mismatches
 
    PASS clock_tree_gbx_port 12 figures within limits at SS, closest lrx_clk insertion 310.9 ps of 350
    PASS clock_tree_flat 47 figures within limits at SS, closest lrx_clk_0 insertion 339.9 ps of 350
@@ -393,7 +447,8 @@ Worst paths
 
 The flat timing's worst hold at FF is +5.7 ps, and its worst setup path is the ``scan_in[59]`` path named under Failed or not checked, whose 18 repeaters of the top (800 ps) and the
 port's two scan input buffers (185 ps) take 983.3 ps of the 1,000 ps that the idle chains are given in function.
-The sign-off runs' worst setup and hold paths are read in their reports once the release run has ended.
+The sign-off runs' worst setup and hold figures are those of the table above; their paths were not read path by
+path for this record.
 
 Comparisons with release 1.1
 ----------------------------
@@ -435,8 +490,8 @@ On a copy of a release 1.3 port whose tie nets had been renamed as release 1.3 n
    PASS  equiv        5 of 5 items passed, 51 s
    PASS  frozen       4 of 4 items passed, 58 s
 
-with 0 cells added, removed, resized or moved and 4 nets rerouted. The rehearsal on the release's own port runs in
-the release run's own checks.
+with 0 cells added, removed, resized or moved and 4 nets rerouted. On the release's own port, in the release run's
+own checks, ``make rehearsal-1.3`` and ``make rehearsal-1.3-reject`` passed.
 
 ``make rehearsal-1.3-reject`` runs the stage again on the rehearsal's own result, where the inverters are in use,
 and sees it stop (FLW-0973).
@@ -462,3 +517,8 @@ Failed or not checked
   evened out) ran at 4 threads and with a shorter list of cells that the layout may not use than ``make`` gives, so
   their figures are a guide only; the layouts t1 to t10 ran through ``make`` at the flow's 8 threads.
 - CI was not timed on the whole machine.
+- The release run's record check was not judged, because the run wrote release 1.3's figures; no run has yet
+  compared against them.
+- The top's sign-off step was run a second time in the release clone, after a stale folder from a stopped run kept
+  it from starting; the release run's make exited 2.
+- The sign-off runs' worst setup and hold paths were not read path by path.

@@ -506,3 +506,15 @@ runs that decided something are beside this table.
      - 0
      -
      - release_1_3.rst
+   * - release-1.3-signoff
+     - both
+     - fresh clone of commit 371b217, ``make signoff SIGNOFF_ARGS=--record`` (exit 2 after 3,824 s): port SIGNOFF
+       PASS (19.196 mW, 26 passed); top step run again in the clone, SIGNOFF PASS (225.03 mW, 28 passed); own
+       checks failed flat timing, scan exception proof mended in commit 4e3c8ed
+     - +25.9 port, +72.4 top
+     - 0
+     - +9.3 port, +9.9 top
+     - 0
+     - 0 (router and deck)
+     - 7,833.6 port, 2,285.9 top
+     - release_1_3.rst

@@ -41,6 +41,20 @@ gbx_port_1_2,setup_slack_ns,0.018251
 gbx_port_1_2,synth_cells,33401
 gbx_port_1_2,timed_endpoints,44182
 gbx_port_1_2,wire_length_um,274234
+gbx_port_1_3,bench_line_gbps,850.19
+gbx_port_1_3,cell_area_um2,7833.56
+gbx_port_1_3,core_area_um2,12504.4
+gbx_port_1_3,die_area_um2,12992.2
+gbx_port_1_3,excepted_endpoints,19484
+gbx_port_1_3,exceptions,17
+gbx_port_1_3,hold_slack_ns,0.009286
+gbx_port_1_3,max_delays_ns,1.75
+gbx_port_1_3,period_ns,1
+gbx_port_1_3,power_mw,19.1962
+gbx_port_1_3,setup_slack_ns,0.025862
+gbx_port_1_3,synth_cells,33401
+gbx_port_1_3,timed_endpoints,44182
+gbx_port_1_3,wire_length_um,275019
 klaipeda_gbx,bench_line_gbps,850.19
 klaipeda_gbx,cell_area_um2,2287.14
 klaipeda_gbx,core_area_um2,68761.7
@@ -83,3 +97,17 @@ klaipeda_gbx_1_2,setup_slack_ns,0.046306
 klaipeda_gbx_1_2,synth_cells,7339
 klaipeda_gbx_1_2,timed_endpoints,16754
 klaipeda_gbx_1_2,wire_length_um,291806
+klaipeda_gbx_1_3,bench_line_gbps,850.19
+klaipeda_gbx_1_3,cell_area_um2,2285.9
+klaipeda_gbx_1_3,core_area_um2,68761.7
+klaipeda_gbx_1_3,die_area_um2,70096.9
+klaipeda_gbx_1_3,excepted_endpoints,2978
+klaipeda_gbx_1_3,exceptions,13
+klaipeda_gbx_1_3,hold_slack_ns,0.009911
+klaipeda_gbx_1_3,max_delays_ns,1
+klaipeda_gbx_1_3,period_ns,1
+klaipeda_gbx_1_3,power_mw,225.033
+klaipeda_gbx_1_3,setup_slack_ns,0.072375
+klaipeda_gbx_1_3,synth_cells,7339
+klaipeda_gbx_1_3,timed_endpoints,16754
+klaipeda_gbx_1_3,wire_length_um,290094

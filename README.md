@@ -15,7 +15,14 @@ root (`doc/layout_root.png` is a close view). The routed pictures of both levels
 **Release 1.3** keeps release 1.2's function and lays both levels out anew as a base for metal-only changes: 42
 spare modules of 15 cells in each port and 23 in the top, fixed in place with every input tied (specification, Spare
 cells). The port's clock tree is built with its leaves at the regular threshold, and the deskews' `in_data`
-registers no longer take the macros' early clock (`runs/release_1_3.rst`). **Release 1.3 is commit 371b217**, laid out and checked as below; its release run, `make signoff` in a fresh clone of that commit with an empty build folder and an empty HOME, had not ended when this was written, and its verdicts are not yet recorded here.
+registers no longer take the macros' early clock (`runs/release_1_3.rst`). **Release 1.3 is commit 371b217.** In a fresh clone of that commit with an empty build folder and an empty HOME,
+`make signoff SIGNOFF_ARGS=--record` ended in **SIGNOFF PASS** on the port (`gbx_port_1_3`: 26 passed; 19.196 mW
+against below 19.34 mW, 7,833.6 um2 against below 7,924.2 um2), and the top's sign-off step, run again in the same
+clone because a folder left by an earlier, stopped run had kept it from starting, ended in **SIGNOFF PASS**
+(`klaipeda_gbx_1_3`: 28 passed; 225.03 mW against below 226.3 mW). The record check was not judged, because the
+run wrote the figures that `runs/signoff.csv` now holds. The make itself exited 2: beside the top's stopped step,
+the own checks failed flat timing (listed open below) and the scan exception proof, which release 1.3's spare
+registers broke and which commit 4e3c8ed mends without changing a design or layout file.
 
 **Release 1.2** keeps release 1.1's function and captures the receive words on the falling edge of their SerDes
 clock (specification, Receive capture), which takes the hold buffers off the port's receive inputs, and both levels
@@ -48,9 +55,8 @@ Items that the specification asks for and that are not met stay in `signoff/pend
 
 ## Targets and results
 
-Release 1.3's figures come from the layout of commit 371b217, whose files the release run rebuilds byte for byte
-(`runs/release_1_3.rst`): the own scripts on its final databases, and the sign-off run's figures where the Run
-column names it. Release 1.2's figures come from `make signoff` in a fresh clone of commit 5971db9
+Release 1.3's figures come from its release run in a fresh clone of commit 371b217 (`runs/release_1_3.rst`): the
+whole sign-off run of each level and the project's own scripts on the same databases. Release 1.2's figures come from `make signoff` in a fresh clone of commit 5971db9
 (`runs/release_1_2.rst`). Release 1.1's are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | Target | Limit | Release 1.2 | Release 1.3 | Run |
@@ -62,26 +68,35 @@ column names it. Release 1.2's figures come from `make signoff` in a fresh clone
 | Top hold buffers | traced, mended at the cause, at most 660 | 818 (721 on the macros' write inputs) | 654 (139 on the write data, 460 on the port inputs of the same registers) | `flow/hold_classes.tcl` |
 | Port hold buffers on receive inputs, in all | at most 100, at most 600 | 0, 453 | 0, 426 | `flow/hold_classes.tcl` |
 | Port cell area, spares included | below 7,924.2 um2 | 7,748.8 um2 | 7,833.6 um2 (89.4 of it spares) | sign-off goals |
-| Port workload power, TT | below 19.34 mW | 19.172 mW | not yet measured by sign-off (estimate 19.368 mW, `flow/power_estimate.tcl`) | sign-off goals |
-| Top workload power, four ports and macros | below 226.3 mW | 225.33 mW | not yet measured | sign-off goals |
+| Port workload power, TT | below 19.34 mW | 19.172 mW | 19.196 mW | sign-off goals |
+| Top workload power, four ports and macros | below 226.3 mW | 225.33 mW | 225.03 mW | sign-off goals |
 | Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 850.19 Gb/s | sign-off bench |
 | Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 | 11 (release 1.2's RTL) | `make latency-1.2` |
-| Setup, every mode and corner | not negative | port +18.3 ps, top +46.3 ps | top +72.4 ps (sign-off slack check alone); port not yet measured | sign-off slack |
-| Hold, every mode and corner | not negative | port +8.7 ps, top +8.0 ps | top +9.9 ps (sign-off slack check alone); port not yet measured | sign-off slack |
+| Setup, every mode and corner | not negative | port +18.3 ps, top +46.3 ps | port +25.9 ps, top +72.4 ps | sign-off slack |
+| Hold, every mode and corner | not negative | port +8.7 ps, top +8.0 ps | port +9.3 ps, top +9.9 ps | sign-off slack |
 | Flat timing across both levels | not negative | setup +48.9 ps, hold +10.2 ps | **setup -10.2 ps at SS (not met)**, hold +5.7 ps at FF | own flat timing |
 | core_clk insertion | at most 595 ps | 465.6 ps | 464.8 ps | own clock script |
 | Trunk arrivals at the port clock pins | within 25 ps | 4.2 ps | 4.7 ps at SS | own trunk script |
 | SerDes clock insertion | at most 350 ps | 319.9 ps | 339.9 ps (lrx) | own clock script |
-| Standby power | at most 15% of sustained | 2.2% | not yet measured | own standby script |
+| Standby power | at most 15% of sustained | 2.2% | 2.4% (2.606 of 108.358 mW) | own standby script |
 | SLVT share | at most 32% | 0% | 0% at both levels | own script |
 | Starting utilization | 58% port, 52% top | 58.5% port; **16.4% top** | 58.5% port; **16.4% top (not met, open)** | own utilization script |
-| Static IR drop | 1.5% per level | port 0.34%, top 0.88% | not yet measured | sign-off ir |
+| Static IR drop | 1.5% per level | port 0.34%, top 0.88% | port 0.29% (2.03 mV), top 0.88% (6.14 mV) | sign-off ir |
 | Bench, twelve runs | at most 40 s | 45 s port, 53 s top on a shared machine | 25.4 s port, 24.7 s top on a quiet machine (release 1.2's bench) | `runs/ci_time.rst` |
-| Scan shift | every chain | 72 chains, 0 mismatches | not yet measured | own scan script |
+| Scan shift | every chain | 72 chains, 0 mismatches | 72 chains, 58,834 flip-flops, 0 mismatches | own scan script |
 
 ## Closed and open
 
-Closed in release 1.3's layout (commit 371b217): the spare plan on both levels with its check and rejection cases, the block-wide core_clk skew (79.4 ps), the top's hold buffers (654), the port's hold buffers (0 on receive inputs, 426 in all), the port's area with its spares (7,833.6 um2), the trunk, gate enables, SLVT share and the port's starting utilization by the own scripts, the top comparison with release 1.1, and the sign-off command's slack check of the top. Release 1.2's `make signoff-1.2` and release 1.1's `make signoff-1.1` passed again in fresh clones of commit 0728e6a (SIGNOFF PASS on both levels of each, own checks open only on the top's starting utilization). The files that those releases read have changed since only in comments, in the top's reroute rounds (more rounds, only while markers are left) and in the top's clock balance (a walk past a buffer in front of the port gates, and an error on an empty load list); runs of both at release 1.3's commits were started beside the release run (`runs/release_1_3.rst`).
+Closed in release 1.3's release run (commit 371b217, fresh clone): SIGNOFF PASS on both levels with every goal
+met; the spare plan on both levels with its check and rejection cases; the block-wide core_clk skew (79.4 ps); the
+top's hold buffers (654) and the port's (0 on receive inputs, 426 in all); clock insertion, trunk, gate enables,
+SLVT share, standby power, the port's starting utilization and the scan shift through all 72 chains by the own
+scripts; the latency count and four-state check; the views check and its rejection; the FIFO and top comparisons
+with release 1.1 and their rejections; the metal-only rehearsal (`make rehearsal-1.3`, frozen with base layers,
+equivalence and structure passing) and its rejection. The scan exception proof passes on release 1.3's netlists at
+commit 4e3c8ed. Release 1.2's `make signoff-1.2` (fresh clone of commit 3efadcd, exit 0 after 5,876 s) and release
+1.1's `make signoff-1.1` (fresh clone of commit 371b217, exit 0 after 4,097 s) ran beside the release run and ended
+in SIGNOFF PASS on both levels of each, with the own checks open only on the top's starting utilization.
 
 Open:
 
