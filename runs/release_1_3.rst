@@ -3,8 +3,8 @@ Release 1.3
 
 Release 1.3 has release 1.2's function, unchanged, laid out anew from release 1.2's netlists on release 1.0's
 floorplan as a base for later metal-only changes. Both levels carry spare modules (specification, Spare cells). The
-port's clock tree is built with its leaves at the regular threshold, and the deskews' ``in_data`` registers take the
-tree's own arrival instead of the macros' early clock (specification, Skew budget). The outlines, pins, partition
+port keeps release 1.2's clock tree, the deskews' ``in_data`` registers take the tree's own arrival instead of the
+macros' early clock (specification, Skew budget), and the top's trees are balanced with an aim. The outlines, pins, partition
 and macro placement, PLL keep-out and core clock trunk are release 1.0's.
 
 The release is commit 371b217. In a fresh clone of it with an empty build folder and an empty HOME, ``make signoff

@@ -14,8 +14,10 @@ root (`doc/layout_root.png` is a close view). The routed pictures of both levels
 
 **Release 1.3** keeps release 1.2's function and lays both levels out anew as a base for metal-only changes: 42
 spare modules of 15 cells in each port and 23 in the top, fixed in place with every input tied (specification, Spare
-cells). The port's clock tree is built with its leaves at the regular threshold, and the deskews' `in_data`
-registers no longer take the macros' early clock (`runs/release_1_3.rst`). **Release 1.3 is commit 371b217.** In a fresh clone of that commit with an empty build folder and an empty HOME,
+cells). The deskews' `in_data` registers no longer take the macros' early clock, and the top's trees are balanced
+onto the ports' window with an aim that allows for extraction (`runs/release_1_3.rst`).
+
+**Release 1.3 is commit 371b217.** In a fresh clone of that commit with an empty build folder and an empty HOME,
 `make signoff SIGNOFF_ARGS=--record` ended in **SIGNOFF PASS** on the port (`gbx_port_1_3`: 26 passed; 19.196 mW
 against below 19.34 mW, 7,833.6 um2 against below 7,924.2 um2), and the top's sign-off step, run again in the same
 clone because a folder left by an earlier, stopped run had kept it from starting, ended in **SIGNOFF PASS**
