@@ -1,8 +1,7 @@
 # Release 1.3: both levels laid out anew from release 1.2's netlists and
 # constraints on release 1.0's floorplan, with spare modules placed for
-# metal-only changes and the port's tree balanced with its leaves at the
-# regular threshold. Each level's results stand in a flow variant of their
-# own.
+# metal-only changes. Each level's results stand in a flow variant of
+# their own.
 R13_VARIANT = release_1_3
 r13_config = $(CURDIR)/flow/release_1_3/$(1).mk
 r13_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/$(R13_VARIANT)
