@@ -277,6 +277,7 @@ check-floorplan-1.3: $(R13_PORT_RESULTS)/2_floorplan.def $(R13_PORT_RESULTS)/3_p
 equiv-place-1.3: build/gbx_port_1_3/equiv_place.pass
 
 build/gbx_port_1_3/place.v: $(R13_PORT_RESULTS)/3_place.odb flow/write_netlist.tcl
+	mkdir -p $(dir $@)
 	$(call r13_make,gbx_port) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_place_netlist \
 		NETLIST_STAGE=3_place NETLIST_FILE=$(CURDIR)/$@
 	test -s $@
