@@ -516,7 +516,6 @@ Failed or not checked
 - The experiments of the port's tree that ran outside ``make`` (sink clusters at most 25 um, the routed tree
   evened out) ran at 4 threads and with a shorter list of cells that the layout may not use than ``make`` gives, so
   their figures are a guide only; the layouts t1 to t10 ran through ``make`` at the flow's 8 threads.
-- CI was not timed on the whole machine.
 - The release run's record check was not judged, because the run wrote release 1.3's figures; no run has yet
   compared against them.
 - The top's sign-off step was run a second time in the release clone, after a stale folder from a stopped run kept

@@ -128,8 +128,7 @@ Known weaknesses:
   `dsk_wr_data_<l>` differs from release 1.1's only while `dsk_wr_valid_<l>` is low after an hrx reset alone (176
   core cycles of seed 1), which the interface specification leaves undefined (First word after a reset). The top
   comparison, `make top-compare-1.3`, finds no top output that differs.
-- CI was timed at 1,332 s on 6 of the 15 cores (`runs/ci_time.rst`), over the 20 minutes aimed at, and not on the
-  whole machine; the mutant, bench and coverage runs build the testbench three times a level.
+- The mutant, bench and coverage runs of CI build the testbench three times a level (`runs/ci_time.rst`).
 - The bench's twelve runs took 25.4 s (port) and 24.7 s (top) on a quiet machine, but 45 to 53 s inside sign-off
   runs on a shared machine, where the sign-off command notes them as over 40 s.
 - The lrx clock's insertion at the top is 339.9 ps of its 350 ps limit.
@@ -157,9 +156,11 @@ keep-out and spare checks. The lanes run side by side, the bench and flow lanes 
 mutant runs, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line `N passed, N failed`. The checks
 of releases 1.0 and 1.1 that no longer fit in the time run with `make ci-older`.
 
-In a fresh clone of commit 97d8a6f with release 1.3's configurations and this arrangement of the lanes, held to 6 of
-the 15 cores, `.ci/run` ended with 19 passed, 0 failed in 1,332 s (`runs/ci_time.rst`); it was not timed on the
-whole machine. At release 1.2, with the earlier arrangement, it took 1,801 s on the whole, otherwise idle machine.
+In a fresh clone of commit cb12abe with an empty HOME on an otherwise idle machine, `.ci/run` took 829 s, under the
+20 minutes aimed at, and ended with 19 passed, 1 failed: the placed port's equivalence step found no folder for its
+netlist, which commit 483e971 mends (the step then passed on the same clone). The mutant lanes set the time (top
+827 s, port 589 s), the bench lanes took about 400 s each and the flow lane's longest step, the port's early
+sign-off, 138 s. At release 1.2, with the earlier arrangement, CI took 1,801 s (`runs/ci_time.rst`).
 
 
 | Command | What it does |
