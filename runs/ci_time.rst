@@ -265,7 +265,8 @@ On the whole machine
 
 In a fresh clone of commit cb12abe with an empty HOME, on an otherwise idle machine (load 0.83 at the start),
 ``.ci/run`` took 829 s and ended with 19 passed, 1 failed. The failure was the placed port's equivalence step, whose
-netlist folder did not exist in a clean build; commit 483e971 makes it, and the step then passed in the same clone.
+netlist folder did not exist in a clean build; commit 483e971 makes it. In a fresh clone of that commit with an
+empty HOME, ``.ci/run`` ended with 20 passed, 0 failed in 818 s.
 The lanes took 827 s (top mutants), 589 s (port mutants), 412 s and 402 s (top and port bench and coverage); the flow
 lane's longest step was the port's early sign-off at 138 s.
 
