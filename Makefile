@@ -165,6 +165,7 @@ include flow/views_check.mk
 include flow/eco.mk
 include flow/release_1_2.mk
 include flow/release_1_3.mk
+include flow/release_1_4.mk
 include flow/rehearsal.mk
 else
 place route signoff views:
