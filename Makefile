@@ -279,19 +279,32 @@ include tests/names.mk
 # the released design's mutants under the added tests
 include tests/mutants.mk
 
-# Release 1.3: both levels are laid out anew from release 1.2's netlists
-# with spare modules for metal-only changes. Each level gets its whole
+# Release 1.4: both levels are laid out anew from release 1.4's netlists
+# with release 1.3's flow and spare plan. Each level gets its whole
 # sign-off, and the project's own checks and the release's further checks
 # run on its databases beside them. The top's run reads the port's
 # report, so the port runs first.
-route: final-1.3
-views: views-1.3
+route: final-1.4
+views: views-1.4
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff-1.2 signoff-1.3
-signoff: signoff-1.3
+.PHONY: signoff-1.2 signoff-1.3 signoff-1.4
+signoff: signoff-1.4
 
+signoff-1.4: views-1.4
+	mkdir -p build/checks_release_1_4
+	status=0; \
+	CHECK_VARIANT=release_1_4 CHECK_DESIGN=designs/klaipeda_gbx_1_4.json $(MAKE) own-checks-1.4 \
+		> build/checks_release_1_4/make_own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/gbx_port_1_4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/gbx_port_1_4 || status=1; \
+	signoff run signoff/klaipeda_gbx_1_4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/klaipeda_gbx_1_4 || status=1; \
+	wait $$own || status=1; \
+	cat build/checks_release_1_4/make_own_checks.log; \
+	exit $$status
+
+# release 1.3, as it was signed off: release 1.2's netlists laid out anew
+# with spare modules
 signoff-1.3: views-1.3
 	mkdir -p build/checks_release_1_3
 	status=0; \
