@@ -345,3 +345,11 @@ runs/gbx_port_spares_1_4.png: build/gbx_port_1_4/spares.png
 
 runs/klaipeda_gbx_spares_1_4.png: build/klaipeda_gbx_1_4/spares.png
 	convert $< -resize 400x1200 -strip -colors 64 $@
+
+# release 1.4's model against the committed cases
+.PHONY: model-1.4
+model-1.4: sources-1.4
+	rm -rf build/release_1_4/src/tests
+	mkdir -p build/release_1_4/src/tests
+	cp -r tests/cases build/release_1_4/src/tests/
+	python3 -m pytest -q -p no:cacheprovider build/release_1_4/src/model

@@ -39,7 +39,7 @@ keepout_check_rejects_bad_input() {
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-# CI is centred on release 1.3, whose RTL and bench are release 1.2's. The sign-off runs read only the patched
+# CI is centred on release 1.4, whose RTL and bench are release 1.2's with release 1.4's patches. The sign-off runs read only the patched
 # sources, which are made before the lanes start. Each level's checks run as two sign-off runs, because inside one
 # run a build holds the cores that the runs behind it wait for, and the mutant model is the largest build.
 #
@@ -52,42 +52,42 @@ PORT_BENCH_CORES=${PORT_BENCH_CORES:-$((cores / 3 > 2 ? cores / 3 : 2))}
 FILL_NICE=${FILL_NICE:-5}
 
 mutants_top_lane() {
-    step mutants_top signoff_step signoff/klaipeda_gbx_1_3.toml --only mutants \
+    step mutants_top signoff_step signoff/klaipeda_gbx_1_4.toml --only mutants \
         -j "$TOP_BENCH_CORES" --out build/ci/mutants_top
 }
 
 mutants_port_lane() {
-    step mutants_port signoff_step signoff/gbx_port_1_3.toml --only mutants \
+    step mutants_port signoff_step signoff/gbx_port_1_4.toml --only mutants \
         -j "$PORT_BENCH_CORES" --out build/ci/mutants_port
 }
 
 bench_top_lane() {
-    step bench_top signoff_step signoff/klaipeda_gbx_1_3.toml --only lock,design,bench,coverage \
+    step bench_top signoff_step signoff/klaipeda_gbx_1_4.toml --only lock,design,bench,coverage \
         -j "$TOP_BENCH_CORES" --out build/ci/bench_top
 }
 
 bench_port_lane() {
-    step bench_port signoff_step signoff/gbx_port_1_3.toml --only lock,design,bench,coverage \
+    step bench_port signoff_step signoff/gbx_port_1_4.toml --only lock,design,bench,coverage \
         -j "$PORT_BENCH_CORES" --out build/ci/bench_port
 }
 
 flow_lane() {
-    step model make model-1.2
+    step model make model-1.4
     step lock signoff lock
-    step xcheck make xcheck-1.2
-    step latency make latency-1.2
-    step synth make synth-1.2
-    step equiv make equiv-1.2
-    step early_top signoff_step signoff/klaipeda_gbx_1_3.toml --early build/klaipeda_gbx_1_2/synth.v -D port_views= \
+    step xcheck make xcheck-1.4
+    step latency make latency-1.4
+    step synth make synth-1.4
+    step equiv make equiv-1.4
+    step early_top signoff_step signoff/klaipeda_gbx_1_4.toml --early build/klaipeda_gbx_1_4/synth.v -D port_views= \
         --out build/ci/early_top
-    step place_port make place-gbx_port-1.3
-    step equiv_place make equiv-place-1.3
-    step check_place_port make check-place-1.3
-    step check_floorplan_port make check-floorplan-1.3
+    step place_port make place-gbx_port-1.4
+    step equiv_place make equiv-place-1.4
+    step check_place_port make check-place-1.4
+    step check_floorplan_port make check-floorplan-1.4
     step check_floorplan_bad_input floorplan_check_rejects_bad_input
     step check_keepout_bad_input keepout_check_rejects_bad_input
     step check_spares_bad_input make check-spares-reject
-    step early_port signoff_step signoff/gbx_port_1_3.toml --early build/gbx_port/results/asap7/gbx_port/release_1_3/3_place.def \
+    step early_port signoff_step signoff/gbx_port_1_4.toml --early build/gbx_port/results/asap7/gbx_port/release_1_4/3_place.def \
         --out build/ci/early_port
 }
 
@@ -127,9 +127,9 @@ eco_1_1_lane() {
     step bench_top_1_1 signoff_step signoff/klaipeda_gbx_1_1.toml --only lock,design,bench -j 2 --out build/ci/bench_top_1_1
 }
 
-# the lanes named on the command line, else release 1.3's five, the longest first
+# the lanes named on the command line, else release 1.4's five, the longest first
 start=$SECONDS
-step sources_1_2 make sources-1.2
+step sources_1_4 make sources-1.4
 for lane in ${@:-mutants_top mutants_port bench_top bench_port flow}; do
     (
         case $lane in
