@@ -273,6 +273,9 @@ include signoff/checks/spares.mk
 # release 1.2's whole top beside release 1.1's
 include tests/top_compare/top_compare.mk
 
+# probe runs behind the documents' figures
+include tests/doc_probes/doc_probes.mk
+
 # instance names of two layouts
 include tests/names.mk
 
