@@ -84,10 +84,33 @@ crossing lies inside a port partition, behind synchronizers, and is bounded ther
 clock latency, with no hold check.
 
 The locking rules matter because neither path has rate adaptation. The host path moves line words through an 8-entry
-FIFO into htx_clk, and a free-running htx_clk 200 ppm off its lrx_clk overflows that FIFO after about 23 us and then
-every 45 us. The line path likewise reads its FIFO on every ltx_clk edge at the host word rate. A port whose clocks
-break these rules shows it as overflow and underflow bits in ``STICKY`` and, on the line side, as deskew restarts with
-cause transmit.
+FIFO into ``htx_clk``, and the line path reads its 16-entry FIFO on every ``ltx_clk`` edge at the host word rate. A
+port whose clocks break these rules shows it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Signs
+   * - ``htx_clk`` slow against ``lrx_clk``
+     - the host transmit FIFO drops a word for each word of drift, and each drop sets the htx overflow bit of
+       ``STICKY``
+   * - ``htx_clk`` fast against ``lrx_clk``
+     - the host transmit FIFO runs empty and sends a zero word for each word of drift, which sets the htx underflow
+       bit
+   * - ``ltx_clk`` fast against the host lanes
+     - the line FIFO runs empty, which sets the ltx underflow bit and restarts the deskew with cause transmit
+   * - ``ltx_clk`` slow against the host lanes
+     - the line FIFO's stop level holds ``dsk_rd_ready`` low, so the FIFO never overflows and ``STICKY`` stays
+       clear. The leading lane's ring fills instead, and the deskew restarts with cause overrun
+   * - the two hrx clocks of a port at different rates
+     - the faster lane's ring fills, and the deskew restarts with cause overrun, or with cause transmit first where
+       ``ltx_clk`` follows the faster lane
+
+At 200 ppm slow, ``htx_clk`` gives its first overflow 8.8 to 17.0 us after the FIFO's read side starts, depending on
+the phases, and then one about every 5.65 us. Each locked pair may wander slowly by 300 ps either way. At 400 ps the
+host transmit FIFO underflowed in one of eight runs, and 300 ps gave no FIFO event in eight. These figures come
+from the probe runs of ``make doc-probes``.
 
 Core clock entry
 ~~~~~~~~~~~~~~~~
@@ -257,6 +280,15 @@ Half-width cables leave ports unused. These are stopped at run time, not in a se
 bit in ``GATE_ENABLE``, and the SerDes stops their SerDes clocks. A macro group's gate (bit 4 for ports 0 and 1, bit 5
 for ports 2 and 3) may be closed only when both of its ports are unused. A closed port answers configuration packets
 with status UNAVAILABLE, and its deskew stays idle.
+
+A port's gate may be reopened while its SerDes clocks run. Its receive FIFOs have then overflowed and its transmit
+FIFOs have run empty, so after the reopen ``STICKY`` reads 0x2BF (the lock of both lanes and the line lost, both hrx
+FIFOs and the lrx FIFO overflowed, the ltx and htx FIFOs underflowed) and ``DESKEW_RESTART`` holds the port's lock,
+inactive and transmit bits. The lanes and the line search again, so a receive FIFO that held a marker through the
+closure can cost one more marker period. The port carries traffic again on ``ltx_data`` within five marker periods of
+the reopen and on ``htx_data`` within three, each plus the pipeline and given a running line stream. In the probe runs
+of ``make doc-probes`` (144 closures of 15 to 215 ns at a marker period of 256 words) these took at most 4.1 and 3.0
+periods.
 
 Test
 ----

@@ -149,6 +149,11 @@ Restart causes, each of which sets its bit in ``DESKEW_RESTART`` (see Registers)
    * - transmit
      - the port reports ``dsk_rd_error`` while armed or running: an ltx reset, or an ltx FIFO overflow or underflow
 
+When a port's gate reopens while its SerDes clocks ran, the deskew arms on the lock that the port's outputs held
+through the closure, and then restarts with causes lock and transmit as the port's lanes see their hrx FIFOs'
+overflow and its line FIFO reports the underflow of the closure. ``DESKEW_RESTART`` therefore holds the port's
+lock, inactive and transmit bits after such a reopen.
+
 A restart empties both rings, pulses ``dsk_rd_flush`` to the port, which resets ``gbx_ltx_fifo`` from its core side,
 and returns the deskew to idle. Words written while idle or armed are kept in the ring only as candidates for the
 start and are never read from before the start.
@@ -180,7 +185,10 @@ the even symbols to the host lane whose lane numbers are 0 to 3 (``htx_data_0``)
 ``gbx_htx_fifo`` (8 words of both host lanes) starts reading at a synchronized fill of 2 and then reads on every
 ``htx_clk`` edge. A loss of line lock resets ``gbx_htx_fifo`` from its core side. While it is in reset or not yet
 started, ``htx_data_0`` and ``htx_data_1`` are all zeros. Words are written into it only while the line is locked
-(from the confirming marker on).
+(from the confirming marker on). When a port's gate reopens while its SerDes clocks ran, the line lock holds its
+lock for the first core cycles, so up to two further line words (those that followed the last word sent before the
+closure) reach ``htx_data`` before the lock sees the overflow of ``gbx_lrx_fifo``, returns to search and resets
+``gbx_htx_fifo``.
 
 Latency
 -------
@@ -195,6 +203,13 @@ second is included. The deskew hold is the number of edges from the macro write 
 macro read, less one, because an entry can be read on the edge after its write at the earliest. A word read from
 its ring on that edge is counted with no hold. Each line word carries one word of each host lane, and each of the
 two is counted on its own.
+
+At the ports, a host word is loaded into the read register of ``gbx_hrx_fifo`` on the third ``core_clk`` edge after
+the ``hrx_clk`` edge that samples it, at every phase. A line word is launched on ``ltx_data`` on the fourth to sixth
+``ltx_clk`` edge after the ``core_clk`` edge that writes it into ``gbx_ltx_fifo``, depending on the phase of
+``ltx_clk``, both for the first word after a deskew start with ``ltx_clk`` running and for every later word. The start
+after an ltx reset is given in First word after a reset. These figures come from the latency probe runs of
+``make doc-probes``, on 16 phase sets.
 
 Clocks and resets
 -----------------
@@ -538,15 +553,20 @@ count of zero.
      - LENGTH
      - a read packet with more than one word, or a write packet whose data words do not number ``N``
 
-Input words that follow a header with last, or data words beyond ``N``, are discarded up to and including the next
-word marked last, and a write whose last comes early keeps the words written before it. Writes are applied in order,
+Where several apply, HEADER is given before UNAVAILABLE and UNAVAILABLE before LENGTH. RESET is given to the packet
+discarded after a core reset, whatever it holds.
+
+When a header without last is refused (any status but OK, so also a read header without last), the input words
+after it are discarded up to and including the next word marked last. Data words beyond ``N`` are discarded in the
+same way, and a write whose last comes early keeps the words written before it. Writes are applied in order,
 one register per data word, as the words arrive. Requests are served one at a time, in the order received, so two
 packets to one address take effect in that order, and a read returns the value after every earlier write.
 
-After the release of a core reset, the decoder discards input up to and including the next word marked last, because
-a packet that the reset cut can't be told from a new one. It then answers with one response of status RESET. A user
-must therefore repeat the first packet sent after a reset, even one that the reset did not cut. ``cfg_in_ready`` is
-low while the core reset is asserted.
+After the release of a core reset, the decoder discards input up to and including the next word marked last, because a
+packet that the reset cut can't be told from a new one. It then answers with one response of status RESET, which
+repeats bits 31 to 24 and 15 to 8 of the first word discarded, header or not, with a count of zero (a read header
+0x12030001 is answered 0x12000003). A user must therefore repeat the first packet sent after a reset, even one that
+the reset did not cut. ``cfg_in_ready`` is low while the core reset is asserted.
 
 Registers
 ---------
@@ -582,7 +602,9 @@ Top registers (target 4):
      - RO
      - 0
      - bits ``7p+6:7p``: at the last start of port p, the leading lane's entries written from its marker to the
-       other lane's marker (0 to 124)
+       other lane's marker (0 to 124). With both hrx clocks of the port in phase this is the distance in words
+       between the hrx words that end the two markers at the pins, and with other phases it is within two words of
+       the skew at the pins
 
 Port registers (target p):
 
