@@ -607,6 +607,49 @@ module doc_probe_tb;
       ($realtime - started) / 1000.0);
   endtask
 
+  // ltx_clk or a host lane off its rate, with lane 0 leading by 118 words so that its ring starts near its end.
+  // a negative ppm is fast
+  task automatic test_rate();
+    real ppm;
+    string clock_name;
+    realtime started;
+    realtime restart_time;
+    logic [31:0] sticky;
+    logic [31:0] restarts;
+    if (!$value$plusargs("ppm=%f", ppm)) ppm = 200.0;
+    if (!$value$plusargs("clock=%s", clock_name)) clock_name = "ltx";
+    set_phases();
+    lane_delay[0] = 0;
+    lane_delay[1] = 118;
+    case (clock_name)
+      "ltx": u_ltx_clock.period_ns = SERDES_NS * (1.0 + ppm * 1.0e-6);
+      "hrx_0": u_hrx_clock_0.period_ns = SERDES_NS * (1.0 + ppm * 1.0e-6);
+      "hrx_1": u_hrx_clock_1.period_ns = SERDES_NS * (1.0 + ppm * 1.0e-6);
+      default: begin
+        $display("doc_probe: no clock %s", clock_name);
+        $fatal(1, "DOC PROBE FAIL");
+      end
+    endcase
+    $display("doc_probe: %s %0.0f ppm slow, lane 1 delayed by %0d words", clock_name, ppm, lane_delay[1]);
+    bring_up();
+    $display("doc_probe: DESKEW_SKEW port 0 %0d at the start", dut.u_deskew_0.skew);
+    for (int kind = 0; kind < 4; kind++) begin
+      fifo_events[kind].delete();
+    end
+    cfg_write(0, 2, 32'h1fff);
+    cfg_write(TOP, 2, 32'hfffff);
+    started = $realtime;
+    while (!dut.u_deskew_0.dsk_rd_flush && $realtime < started + 200000.0) begin
+      @(posedge core_clk);
+    end
+    restart_time = $realtime;
+    cycles(20);
+    cfg_read(0, 2, sticky);
+    cfg_read(TOP, 2, restarts);
+    $display("FIGURE rate %s %0.0f ppm slow: first deskew restart %0.3f us after the start, STICKY %h, DESKEW_RESTART port 0 %b",
+      clock_name, ppm, (restart_time - started) / 1000.0, sticky, restarts[4:0]);
+  endtask
+
   // gate closures with the SerDes clocks running
   realtime gated_last;
   realtime reopen_time;
@@ -760,6 +803,7 @@ module doc_probe_tb;
       "drift": test_drift();
       "wander": test_wander();
       "reopen": test_reopen();
+      "rate": test_rate();
       default: begin
         $display("doc_probe: no test %s", test_name);
         $fatal(1, "DOC PROBE FAIL");

@@ -29,6 +29,11 @@ done
 for seed in $(seq 1 9); do
   run reopen "$seed"
 done
+for seed in 1 2; do
+  for rate in ltx:200 ltx:-200 hrx_0:-200 hrx_1:200; do
+    DOC_PROBES_OUT=$out/rate_${rate%:*}_${rate#*:} run rate "$seed" "+clock=${rate%:*}" "+ppm=${rate#*:}"
+  done
+done
 
 {
   echo "hrx pins to read register (core edges), lowest and highest of every run:"
@@ -59,6 +64,8 @@ done
         if ($3 > ltx) ltx = $3; if ($4 > htx) htx = $4 }
       END { print "  " NR " closures of " short " to " long " ns: htx_data words after the reopen " stale_low " to " stale_high \
         ", ltx_data traffic within " ltx " marker periods, htx_data traffic within " htx ", " missing " without traffic after 10 periods" }'
+  echo "a clock off its rate, lane 0 leading by 118 words (a negative ppm is fast):"
+  sed -n 's/^FIGURE rate /  /p' "$out/figures.txt"
 } > "$out/summary.txt"
 cat "$out/summary.txt"
 [ $status -eq 0 ] || echo "DOC PROBES FAIL: a run failed, see $out/figures.txt"
