@@ -109,8 +109,8 @@ port whose clocks break these rules shows it as follows:
 
 At 200 ppm slow, ``htx_clk`` gives its first overflow 8.8 to 17.0 us after the FIFO's read side starts, depending on
 the phases, and then one about every 5.65 us. Each locked pair may wander slowly by 300 ps either way. At 400 ps the
-host transmit FIFO underflowed in one of eight runs, and 300 ps gave no FIFO event in eight. These figures come
-from the probe runs of ``make doc-probes``.
+host transmit FIFO underflowed in one of eight runs, and 300 ps gave no FIFO event in eight. These figures, and the
+signs of ``ltx_clk`` and the host lanes 200 ppm off their rate, come from the probe runs of ``make doc-probes``.
 
 Core clock entry
 ~~~~~~~~~~~~~~~~
