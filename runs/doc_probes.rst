@@ -1,17 +1,18 @@
 Probe runs for the documents
 ============================
 
-Five figures of the interface specification and the integration notes need a simulation. They come from
-``make doc-probes`` on commit c526b1d, run on release 1.3's sources (``make sources-1.2``) with one simulator
-thread a run. The target runs ``tests/doc_probes/run_all.sh``, which makes 73 runs of the probe testbench and
-writes the summary below into ``build/doc_probes/summary.txt``. Every run finished.
+Five figures of the interface specification and the integration notes need a simulation, and the signs of a clock off
+its rate were run as well. They come from ``make doc-probes`` on commit 4b4d9fc, run on release 1.3's sources
+(``make sources-1.2``) with one simulator thread a run. The target runs ``tests/doc_probes/run_all.sh``, which makes
+81 runs of the probe testbench and writes the summary below into ``build/doc_probes/summary.txt``. Every run
+finished.
 
 The probe testbench drives port 0 of the top alone. Ports 1 to 3 are gated and held in reset with their SerDes
 clocks stopped, and the south group's gate is closed. Both host lanes carry a marker block at symbol 0 and bit
-offset 0 every 256 words, with each lane delayed by 0 to 19 words, and the line receive input carries its own line
-stream with a marker every 256 words, so the host-bound path does not depend on the line-bound one. Each seed gives
-every clock a random phase and the lanes random delays. The figures are read from the pins and, where the documents
-count inside the port, from the FIFOs' registers.
+offset 0 every 256 words, and the line receive input carries its own line stream with a marker every 256 words, so
+the host-bound path does not depend on the line-bound one. Each seed gives every clock a random phase and delays
+each lane by 0 to 19 words, except in the rate runs, where lane 1 lags by 118 words. The figures are read from the
+pins and, where the documents count inside the port, from the FIFOs' registers.
 
 Figures
 -------
@@ -64,6 +65,26 @@ Figures
      - 4 to 10 words
      - 0 to 2 words, the line words that followed the last word before the closure, in order
      - reopen, seeds 1 to 9
+   * - ltx_clk 200 ppm slow
+     - integration notes, Clocks
+     - ltx FIFO bits in STICKY, deskew restarts with cause transmit
+     - STICKY clear, deskew restart with cause overrun after 42 us
+     - rate, seeds 1 and 2
+   * - ltx_clk 200 ppm fast
+     - integration notes, Clocks
+     - as above
+     - ltx underflow (STICKY bit 7), deskew restart with cause transmit after 15 us
+     - rate, seeds 1 and 2
+   * - leading host lane 200 ppm fast
+     - integration notes, Clocks
+     - not given
+     - STICKY clear, deskew restart with cause overrun after 44 us
+     - rate, seeds 1 and 2
+   * - lagging host lane 200 ppm slow, ltx_clk at the leading lane's rate
+     - integration notes, Clocks
+     - not given
+     - ltx underflow, deskew restart with cause transmit after 15 us
+     - rate, seeds 1 and 2
 
 The summary of the run::
 
@@ -81,6 +102,15 @@ The summary of the run::
   gate reopened with the SerDes clocks running, registers read once both sides carry traffic:
     144 STICKY 000002bf, DESKEW_RESTART port 0 11100
     144 closures of 15 to 215 ns: htx_data words after the reopen 0 to 2, ltx_data traffic within 4.06 marker periods, htx_data traffic within 3.01, 0 without traffic after 10 periods
+  a clock off its rate, lane 0 leading by 118 words (a negative ppm is fast):
+    ltx 200 ppm slow: first deskew restart 42.220 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
+    ltx -200 ppm slow: first deskew restart 14.885 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
+    hrx_0 -200 ppm slow: first deskew restart 44.489 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
+    hrx_1 200 ppm slow: first deskew restart 14.843 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
+    ltx 200 ppm slow: first deskew restart 42.629 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
+    ltx -200 ppm slow: first deskew restart 14.657 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
+    hrx_0 -200 ppm slow: first deskew restart 44.645 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
+    hrx_1 200 ppm slow: first deskew restart 14.720 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
 
 The extremes come from these runs::
 
@@ -97,6 +127,10 @@ FIFO sits after its start and on where the full test falls against the core cloc
 interval. The wander is a triangle of 10 us on ``htx_clk`` and on ``ltx_clk`` at once, from a random point of it,
 and each run lasts one whole wander period after both transmit FIFOs start, so a FIFO can meet a phase change of
 twice the amplitude from its start. The line FIFO gave no event at either amplitude.
+
+In the rate runs lane 0 leads by 118 words, so its ring starts 119 entries full and a slow ``ltx_clk`` overruns it
+after about eight words of drift. The line FIFO stops the deskew at its stop level, so it neither overflows nor sets
+a ``STICKY`` bit. With less skew the ring starts emptier and the overrun comes correspondingly later.
 
 Gate reopen
 -----------
@@ -116,9 +150,9 @@ three on ``htx_data``, each plus the pipeline.
 Not run
 -------
 
-- The slow and fast ``ltx_clk`` of the integration notes' Clocks table and the host lanes at different rates were
-  settled by reading the RTL, not by a run. At 200 ppm the leading ring would take about 100 words of drift, some
-  560 us, to overrun.
+- The rows of the integration notes' Clocks table for a slow or fast ``htx_clk`` were settled by reading the RTL.
+  The drift runs show the overflow of a slow ``htx_clk`` but do not count underflows.
+- A fast lagging host lane was not run. Its ring starts nearly empty, so it would take some 700 us to overrun.
 - Only marker period 256 was simulated. The reopen bounds at the production period follow from the lock rules.
 - Only symbol position 0 and bit offset 0 were used, so the aligner's search never took its second candidate set.
 - The probes read registers inside the design, so they run in the four-state simulator only, not in the sign-off
