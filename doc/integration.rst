@@ -284,11 +284,11 @@ with status UNAVAILABLE, and its deskew stays idle.
 A port's gate may be reopened while its SerDes clocks run. Its receive FIFOs have then overflowed and its transmit
 FIFOs have run empty, so after the reopen ``STICKY`` reads 0x2BF (the lock of both lanes and the line lost, both hrx
 FIFOs and the lrx FIFO overflowed, the ltx and htx FIFOs underflowed) and ``DESKEW_RESTART`` holds the port's lock,
-inactive and transmit bits. The lanes and the line search again, so a receive FIFO that held a marker through the
-closure can cost one more marker period. The port carries traffic again on ``ltx_data`` within five marker periods of
-the reopen and on ``htx_data`` within three, each plus the pipeline and given a running line stream. In the probe runs
-of ``make doc-probes`` (144 closures of 15 to 215 ns at a marker period of 256 words) these took at most 4.1 and 3.0
-periods.
+inactive and transmit bits. The lanes and the line search again. A marker among the words that a receive FIFO held
+through the closure can be sighted and then fail its confirmation, which costs one more marker period. The port
+carries traffic again on ``ltx_data`` within five marker periods of the reopen and on ``htx_data`` within three, each
+plus the pipeline and given a running line stream. In the probe runs of ``make doc-probes`` (144 closures of 15 to 215
+ns at a marker period of 256 words) these took at most 4.1 and 3.0 periods.
 
 Test
 ----

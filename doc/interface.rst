@@ -185,7 +185,7 @@ the even symbols to the host lane whose lane numbers are 0 to 3 (``htx_data_0``)
 ``gbx_htx_fifo`` (8 words of both host lanes) starts reading at a synchronized fill of 2 and then reads on every
 ``htx_clk`` edge. A loss of line lock resets ``gbx_htx_fifo`` from its core side. While it is in reset or not yet
 started, ``htx_data_0`` and ``htx_data_1`` are all zeros. Words are written into it only while the line is locked
-(from the confirming marker on). When a port's gate reopens while its SerDes clocks ran, the line lock holds its
+(from the confirming marker on). When a port's gate reopens while its SerDes clocks ran, the line lock keeps its
 lock for the first core cycles, so up to two further line words (those that followed the last word sent before the
 closure) reach ``htx_data`` before the lock sees the overflow of ``gbx_lrx_fifo``, returns to search and resets
 ``gbx_htx_fifo``.
