@@ -73,6 +73,11 @@ are tested per cycle. At ``C`` = 10 there is one set, offsets 0 to 9. Below 10 t
 consecutive offsets, the last one wrapping to offset 0. The search dwells on one set for ``P + 1`` valid words before
 it moves to the next, so a marker is never missed because of the cycle on which it falls.
 
+A search, and the sighting that ends it, take ``P`` from ``AM_PERIOD`` as it reads at the time, also when the search
+starts after a write that a lock had not yet taken at an expected marker. A dwell ends on the first valid word at
+which it has taken at least ``P + 1`` words, so after a write of a smaller period a dwell that has already passed it
+ends on its next word.
+
 A match is a sighting. It sets the lane's bit offset and symbol position, and from the next valid word on, the lane's
 output words are shifted so that the sighted marker block starts at symbol 0. The lane then expects the next marker
 exactly ``P`` words after the sighted one.
@@ -81,7 +86,9 @@ Marker lock
 ~~~~~~~~~~~
 
 A marker at an expected position is good when at most 2 of its 8 fixed symbols differ from ``AM0`` or ``AM1`` (any
-number of bit errors in one symbol count as one). The first expected marker after a sighting confirms it and gives
+number of bit errors in one symbol count as one) and at most 2 of its 4 lane symbols differ from both ``LS(f)`` and
+``LS(f+4)``, where ``f`` is the symbol's FEC lane. A marker seen one symbol early or late has 2 fixed symbols wrong and
+every lane symbol wrong, so it is bad. The first expected marker after a sighting confirms it and gives
 lock if it is good, and returns the lane to search otherwise. While locked, every expected marker is checked. Three
 bad markers in a row end the lock and return the lane to search. A bad marker that does not end the lock is still
 flagged as a marker, so a single corrupted marker never disturbs the deskew pair.
@@ -111,8 +118,8 @@ marker word). The deskew of a port has three states:
      - both lanes are locked, the port is active and ``dsk_rd_error`` is low: to armed
    * - armed
      - waiting for a marker pair
-     - a marker is written on one lane while the other lane's last marker was written at most 124 of that lane's
-       entries earlier (or in the same cycle): to running
+     - a marker is written on one lane while the other lane's last marker since the last restart was written at
+       most 124 of that lane's entries earlier (or in the same cycle): to running
    * - running
      - both lanes read in lockstep
      - a restart cause: to idle
@@ -149,9 +156,11 @@ Restart causes, each of which sets its bit in ``DESKEW_RESTART`` (see Registers)
    * - transmit
      - the port reports ``dsk_rd_error`` while armed or running: an ltx reset, or an ltx FIFO overflow or underflow
 
-A restart empties both rings, pulses ``dsk_rd_flush`` to the port, which resets ``gbx_ltx_fifo`` from its core side,
-and returns the deskew to idle. Words written while idle or armed are kept in the ring only as candidates for the
-start and are never read from before the start.
+A restart empties both rings, raises ``dsk_rd_flush`` to the port, which resets ``gbx_ltx_fifo`` from its core side,
+and returns the deskew to idle. ``dsk_rd_flush`` is high for one cycle, or for as long as the port is not active, so
+that a port whose gate is closed takes the flush on its first core edges after the gate reopens. Words written while
+idle or armed are kept in the ring only as candidates for the start and are never read from before the start. Markers
+written before a restart are never candidates.
 
 Line transmit FIFO
 ~~~~~~~~~~~~~~~~~~
@@ -173,7 +182,9 @@ Host-bound path
 (480 bits) for the fixed part of the line marker at every symbol position 0 to 23, with an exact match, and takes the
 lane order from bit 2 of the lane number in the symbol that follows the fixed part. Lock follows the rule of Marker
 lock, with a period of ``AM_PERIOD`` line words: the first expected marker confirms, and three bad ones in a row end
-the lock. A line marker is good when at most 4 of its 16 fixed symbols differ.
+the lock. A line marker is good when at most 4 of its 16 fixed symbols differ and at most 4 of its 8 lane symbols
+differ from those of the sighted lane order. A line marker seen one or two symbols off is therefore bad, and a
+sighting whose lane order came from a wrong bit is not confirmed and returns the line to search.
 
 Once a marker is sighted, ``gbx_demux`` shifts the stream so that the line marker block starts at symbol 0 and sends
 the even symbols to the host lane whose lane numbers are 0 to 3 (``htx_data_0``) and the odd symbols to the other.
@@ -460,7 +471,7 @@ Host and line ports keep the top's meaning, for lanes 0 and 1 of the port (``hrx
    * - ``dsk_rd_flush``
      - in
      - 1
-     - one-cycle pulse: the deskew restarted; reset the line FIFO
+     - high for one cycle, or until the port is active again: the deskew restarted; reset the line FIFO
    * - ``reg_req``, ``reg_write``
      - in
      - 1
@@ -622,7 +633,8 @@ unchanged. A core reset clears them.
 
 Unused bits read as zero and ignore writes. A write to a read-only register has no effect and answers OK. Writing 1
 to a sticky bit clears it, and an event in the same cycle as the clear keeps the bit set. A write to ``AM_PERIOD``
-takes effect at the next expected marker, so a locked lane may lose lock if the period changes. A write to
+takes effect at the next expected marker of a lane or line that has sighted its marker, so a locked lane may lose
+lock if the period changes, and at once for a search (see Marker search). A write to
 ``GATE_ENABLE`` changes the gates from the second core edge after the write's data word is taken.
 
 Release 1.2 changes no register. The tables above hold for releases 1.1 and 1.2, and release 1.0 lacks bits 10 to
