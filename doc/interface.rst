@@ -74,9 +74,8 @@ consecutive offsets, the last one wrapping to offset 0. The search dwells on one
 it moves to the next, so a marker is never missed because of the cycle on which it falls.
 
 A search, and the sighting that ends it, take ``P`` from ``AM_PERIOD`` as it reads at the time, also when the search
-starts after a write that a lock had not yet taken at an expected marker. A dwell ends on the first valid word at
-which it has taken at least ``P + 1`` words, so after a write of a smaller period a dwell that has already passed it
-ends on its next word.
+starts after a write that a lock had not yet taken at an expected marker. A dwell that has already taken ``P + 1``
+words when a write makes ``P`` smaller ends on one of its next two valid words.
 
 A match is a sighting. It sets the lane's bit offset and symbol position, and from the next valid word on, the lane's
 output words are shifted so that the sighted marker block starts at symbol 0. The lane then expects the next marker
