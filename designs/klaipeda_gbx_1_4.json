@@ -73,12 +73,12 @@
       "+test=reset_core",
       "+test=reset_serdes",
       "+test=skew",
-      "+test=gate",
+      "+test=gate+idle_markers+gate_flush",
       "+test=marker_errors+sticky_markers+sticky_reset",
       "+test=cfg",
       "+test=phases",
       "+test=host_order",
-      "+test=marker_limits",
+      "+test=marker_limits+marker_slips+line_order+period_write",
       "+test=positions"
     ]
   },
