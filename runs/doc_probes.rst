@@ -112,7 +112,20 @@ The summary of the run::
     hrx_0 -200 ppm slow: first deskew restart 44.645 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
     hrx_1 200 ppm slow: first deskew restart 14.720 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
 
-The extremes come from these runs::
+The same 81 runs on release 1.4's sources (``DOC_PROBES_SOURCE=build/release_1_4/src``, commit c68ddb6, which
+``make doc-probes`` now reads) gave the same summary line for line, but for the times of the rate runs, whose signs
+and causes are the same::
+
+    ltx 200 ppm slow: first deskew restart 42.509 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
+    ltx -200 ppm slow: first deskew restart 9.529 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
+    hrx_0 -200 ppm slow: first deskew restart 44.779 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
+    hrx_1 200 ppm slow: first deskew restart 15.132 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
+    ltx 200 ppm slow: first deskew restart 37.270 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
+    ltx -200 ppm slow: first deskew restart 14.946 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
+    hrx_0 -200 ppm slow: first deskew restart 44.934 us after the start, STICKY 00000000, DESKEW_RESTART port 0 00001
+    hrx_1 200 ppm slow: first deskew restart 15.009 us after the start, STICKY 00000080, DESKEW_RESTART port 0 10000
+
+The extremes of release 1.3's run come from these runs::
 
   doc_probe: seed 15, phases (ns) core 0.735 hrx 0.714 0.386 htx 0.039 lrx 0.026 ltx 1.034, lane delays 16 12 words
   FIGURE htx_overflow 0 at 8.801 us after the start
