@@ -90,9 +90,10 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 # shift. The bound here adds the 4 ns output delay of shift, so that repair sees the same 1 ns on chip.
 set_max_delay -ignore_clock_latency 5000 -to [get_ports {scan_out[*]}]
 # The chains' inputs are bounded at 1 ns to their first register in function mode. The port's timing view
-# folds its core_clk insertion (about 175 ps at SS) into the scan inputs' arcs, which hides the port's own
-# scan input buffering (up to 185 ps), so the bound here keeps 220 ps of the 1 ns for them.
+# hides its own scan input buffering (up to 230 ps), and carries no arc at all for a chain that starts on
+# a SerDes-clocked register, so the route to each port's scan pins is bounded at 720 ps of the 1 ns.
 set_max_delay -ignore_clock_latency 4780 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 4720 -from [get_ports {scan_in[*]}] -to [get_pins {u_port_*/scan_in[*]}]
 
 # configuration inputs in shift mode, driven by the tester on scan_clk, for hold repair
 set_input_delay {*}$scan_outside -max 4000 -add_delay $config_inputs
