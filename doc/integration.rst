@@ -349,11 +349,10 @@ them if it uses them.
 Figures
 -------
 
-The figures come from release 1.3's release run, ``make signoff`` in a fresh clone of commit 371b217, with the top's
-sign-off step run again in the same clone (``runs/release_1_3.rst``): the sign-off runs of both levels and the project's own scripts on the databases that
-they read. Earlier releases' figures are in ``runs/release_1_2.rst``, ``runs/release_1_1.rst`` and
-``runs/release_1_0.rst``. Setup is at SS and hold at FF. Figures that rest on the macros' Liberty are estimates,
-because that view is typical only.
+The figures come from release 1.4's release run (``runs/release_1_4.rst``): the port's sign-off in a fresh clone of
+commit 8e19341, and the top's layout, views, sign-off and the project's own scripts in the same clone at commit
+afc7441. Earlier releases' figures are in ``runs/release_1_3.rst`` to ``runs/release_1_0.rst``. Setup is at SS and
+hold at FF. Figures that rest on the macros' Liberty are estimates, because that view is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -363,36 +362,36 @@ because that view is typical only.
      - ``klaipeda_gbx``
      - Run
    * - setup slack, worst of func and shift
-     - +25.9 ps
-     - +72.4 ps
+     - +19.5 ps
+     - +32.6 ps
      - sign-off slack
    * - hold slack at FF, worst of func and shift
-     - +9.3 ps
-     - +9.9 ps
+     - +9.0 ps
+     - +3.1 ps
      - sign-off slack
    * - core_clk insertion from the pin, block-wide
      -
-     - 464.8 ps
+     - 443.5 ps
      - own clock script
    * - core_clk skew
-     - 32.5 ps
-     - 79.4 ps block-wide
+     - 33.4 ps
+     - 63.3 ps block-wide
      - own clock script
    * - trunk arrivals at the four partition clock pins
      -
-     - 5.0 ps apart at SS
+     - 3.0 ps apart at SS
      - own trunk script
    * - SerDes clock insertion, worst
      -
-     - 339.9 ps (lrx)
+     - 331.5 ps (lrx)
      - own clock script
    * - static IR drop, worst rail
-     - 0.29% (2.03 mV)
-     - 0.88% (6.14 mV)
+     - 0.26% (1.84 mV)
+     - 1.41% (9.87 mV, VDD)
      - sign-off ir
    * - power in the workload
-     - 19.20 mW
-     - 225.03 mW
+     - 19.67 mW
+     - 227.02 mW
      - sign-off power
    * - spare cells
      - 630 in 42 modules
@@ -400,8 +399,12 @@ because that view is typical only.
      - spare check
    * - line-side throughput, 4 ports
      -
-     - 850.19 Gb/s
+     - 849.81 Gb/s
      - sign-off bench
+
+The idle scan inputs into three chains of port 3 miss their 1 ns function-mode bound by up to 125.4 ps in flat
+timing (``signoff/pending``). They carry no traffic in function mode, and shift mode times them at the 10 ns of
+``scan_clk``.
 
 Hand-off views
 --------------
@@ -634,3 +637,50 @@ routed again. A spare register's clock pin moves to the nearest leaf net of its 
 1.3's final database must stay as they are, which the sign-off command's ``[frozen]`` check with ``base_layers``
 shows. ``make rehearsal-1.3`` does this once on a copy of the routed port, with two spare inverters put in series on
 one net, and passes that check with equivalence and structure (``runs/release_1_3.rst``, Metal-only rehearsal).
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 mends five faults of the marker lock, the deskew and the flush of a stopped port, and both levels are laid
+out anew with release 1.3's flow, floorplan and spare plan. The interface specification states the rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Section of the interface specification
+   * - a host or line marker is judged on its lane symbols as well, so an alignment one or two symbols off is lost
+     - Marker lock, Host-bound path
+   * - the line's lane order is confirmed by the lane symbols of the confirming marker
+     - Host-bound path
+   * - a dwell that a smaller ``AM_PERIOD`` has left behind ends on one of its next two words
+     - Marker search
+   * - markers written while the deskew is idle are start candidates until the next restart
+     - Deskew
+   * - ``dsk_rd_flush`` stays high while the port is not active, so a closed port takes it when its gate reopens
+     - Deskew
+
+For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Port (``gbx_port``)
+     - Top (``klaipeda_gbx``)
+   * - LEF
+     - pins and size unchanged
+     - pins, size and the open keep-out unchanged; obstruction shapes follow the new routing
+   * - DEF, netlist, GDS, SPEF
+     - new
+     - new; the ports, macros, clock gates and trunk buffers stand where they stood
+   * - Liberty
+     - new arcs, the same pins
+     - new arcs, the same pins
+   * - SDC
+     - unchanged from release 1.2
+     - unchanged from release 1.2
+
+A lane or line whose stream slips by a symbol now loses its lock after three bad markers and locks again at the
+new place, where release 1.3 kept the old alignment and reported nothing. A chip that integrated release 1.3 takes
+every view of release 1.4, and its scan patterns must be made again from release 1.4's netlists.

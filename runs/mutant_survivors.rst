@@ -114,6 +114,22 @@ reasons below (1, 13 as release 1.0's 12, 22 as its 21, 97 and 103), and one new
        FIFO writes the same words as release 1.1 did on the same pointer edges. The two differ only in the hold of the
        receive words at the pins, which the sign-off's timing sees and a simulation without delays can't.
 
+Release 1.4's draws
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's RTL gives draws of its own, run in the release's sign-off runs in a fresh clone of commit 8e19341
+(``build/signoff/gbx_port_1_4``, ``build/signoff/klaipeda_gbx_1_4``). The port catches 29 of 30 and 18 of 20 in
+control, with one more proved equivalent in each. Its survivors are the changes of release 1.2's draw with their
+reasons above, under new numbers: 8 (``u_hrx_fifo_1.u_overflow_sync.stage_1`` inverted, release 1.0's 8), 93 (the
+test-mode bypass of a marker lock's reset synchronizer stuck on, as 92) and 101 (hrx 1 FIFO entries written while
+the write side is held in reset, as 99). None of the mended units (the marker locks, the line lock, the aligners,
+the deskew and the ltx FIFO's event mask) has a survivor. The top catches 26 of 30 and 17 of 20 in control. Its survivors
+1, 9, 13 and 22 are those of release 1.2's first form with the same numbers and their reasons above and below, 98 is
+release 1.2's 97 (port 2's ltx FIFO flags an overflow when it is full and no word arrives) and 104 its 103 (port 1's
+symbol mux takes ``dsk_rd_valid`` without the core reset). The one new survivor, 90, holds bit 14 of the value that
+port 3's lane 0 aligner loads into its dwell count when a dwell ends at 0, which that value already is, so it
+changes no register and can't change an output.
+
 Relock after a stream jump
 --------------------------
 

@@ -518,3 +518,36 @@ runs that decided something are beside this table.
      - 0 (router and deck)
      - 7,833.6 port, 2,285.9 top
      - release_1_3.rst
+   * - r14-0
+     - both
+     - final; release 1.4's flow on release 1.2's RTL (main build, commit 1219c1e), flat timing +77.1 ps setup at SS
+     - +21.3 port, +49.6 top
+     - 0
+     - +10.1 port, +10.4 top
+     - 0
+     - 0
+     -
+     - release_1_4.rst
+   * - r14-1
+     - both
+     - final; release 1.4's RTL (main build, commit c68ddb6); equal, file for file, to the release run's DEFs and GDS
+     - +15.8 port, +6.9 top
+     - 0
+     - +10.3 port, +11.2 top
+     - 0
+     - 0
+     -
+     - release_1_4.rst
+   * - release-1.4-signoff
+     - both
+     - fresh clone of commit 8e19341, ``make signoff SIGNOFF_ARGS=--record``: port SIGNOFF OPEN (19.667 mW over
+       its goal, listed; 25 passed), top failed slack on ``scan_in[63]`` and was stopped; same clone at commit
+       afc7441, top laid out again, views and whole sign-off: SIGNOFF FAIL (227.02 mW over its goal, listed
+       since; 26 passed); own checks failed flat timing (-125.4 ps, listed)
+     - +19.5 port, +32.6 top
+     - 0
+     - +9.0 port, +3.1 top
+     - 0
+     - 0 (router and deck)
+     - 7,867 port, 2,249.9 top
+     - release_1_4.rst

@@ -8,9 +8,25 @@ pointers, the configuration decoder, the six regional clock gates and the core c
 
 <img src="doc/layout.png" alt="floorplan of the top" height="400">
 
-The picture is the top's floorplan from the routed DEF of the release run, drawn by `flow/floorplan_picture.tcl`: the four ports on
+The picture is the top's floorplan, which every release keeps, drawn from a routed DEF by `flow/floorplan_picture.tcl`: the four ports on
 the west, the macro column on the east with the PLL keep-out at mid-height, and the six clock gates at the
 root (`doc/layout_root.png` is a close view). The routed pictures of both levels are in `runs/`.
+
+**Release 1.4** mends five faults of release 1.3's RTL: a host lane or line that slips by a symbol kept its old
+alignment, one bit error at a line sighting swapped the host lanes, an `AM_PERIOD` write during a search could stretch
+a dwell to the counter's wrap, a marker written while the deskew was idle was passed over for a period, and a gate
+closed while the deskew ran let one stray word out after the reopen. The interface specification states the mended
+rules (Marker search, Marker lock, Host-bound path, Deskew), the testbench has a test of each that fails on release
+1.3's RTL, and both levels are laid out anew with release 1.3's flow, floorplan and spare plan (`runs/release_1_4.rst`).
+
+**Release 1.4 is commit afc7441.** In a fresh clone of commit 8e19341 with an empty build folder and an empty HOME,
+`make signoff SIGNOFF_ARGS=--record` built both levels and ended in **SIGNOFF OPEN** on the port (`gbx_port_1_4`: 25
+passed; open: the workload power goal, 19.667 mW against below 19.34 mW, listed in `signoff/pending`). The top's
+sign-off in that run failed one setup path, from the idle scan input `scan_in[63]` into port 3, by 92 ps. Commit
+afc7441 bounds those routes in the top's layout constraints, and in the same clone, pulled to it, the top alone was
+laid out again, its views written and its whole sign-off run: it ended in **SIGNOFF FAIL** (`klaipeda_gbx_1_4`: 26 passed; failed: the workload power goal, 227.02 mW against below 226.3 mW, which had no row in `signoff/pending` then and has one now; open: levels, because the port reads OPEN). Setup is +32.6 ps and hold +3.1 ps at the top. The port's layout files were unchanged,
+so its sign-off stands. Release 1.4 is therefore not signed off: the power goals of both levels and the flat timing
+across both levels stay open (below).
 
 **Release 1.3** keeps release 1.2's function and lays both levels out anew as a base for metal-only changes: 42
 spare modules of 15 cells in each port and 23 in the top, fixed in place with every input tied (specification, Spare
@@ -57,69 +73,70 @@ Items that the specification asks for and that are not met stay in `signoff/pend
 
 ## Targets and results
 
-Release 1.3's figures come from its release run in a fresh clone of commit 371b217 (`runs/release_1_3.rst`): the
-whole sign-off run of each level and the project's own scripts on the same databases. Release 1.2's figures come from `make signoff` in a fresh clone of commit 5971db9
+Release 1.4's figures come from its release run (`runs/release_1_4.rst`): in a fresh clone, the port's whole
+sign-off run at commit 8e19341, and the top's layout, views and whole sign-off run with the project's own scripts
+at commit afc7441, on the same databases. Release 1.3's come from its release run in a fresh clone of commit
+371b217 (`runs/release_1_3.rst`), release 1.2's from `make signoff` in a fresh clone of commit 5971db9
 (`runs/release_1_2.rst`). Release 1.1's are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
-| Target | Limit | Release 1.2 | Release 1.3 | Run |
+| Target | Limit | Release 1.3 | Release 1.4 | Run |
 |---|---|---|---|---|
-| Spare cells, each level | the plan's mix, at least 1.5% of placed cells | none | port 630 (1.61%), top 345 (1.89%), every module whole | `make check-spares-1.3` |
-| Spare reach, register and module | 20 um port, 45 um top | | port 16.1 and 15.9 um, top 37.6 and 38.3 um | `make check-spares-1.3` |
-| core_clk skew, block-wide | at most 85 ps (limit 100 ps) | 97.3 ps | 79.4 ps | own clock script |
-| core_clk skew in a port | at most 30 ps (limit 80 ps) | 39.0 ps | **32.5 ps (not met)** | own clock script |
-| Top hold buffers | traced, mended at the cause, at most 660 | 818 (721 on the macros' write inputs) | 654 (139 on the write data, 460 on the port inputs of the same registers) | `flow/hold_classes.tcl` |
-| Port hold buffers on receive inputs, in all | at most 100, at most 600 | 0, 453 | 0, 426 | `flow/hold_classes.tcl` |
-| Port cell area, spares included | below 7,924.2 um2 | 7,748.8 um2 | 7,833.6 um2 (89.4 of it spares) | sign-off goals |
-| Port workload power, TT | below 19.34 mW | 19.172 mW | 19.196 mW | sign-off goals |
-| Top workload power, four ports and macros | below 226.3 mW | 225.33 mW | 225.03 mW | sign-off goals |
-| Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 850.19 Gb/s | sign-off bench |
-| Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 | 11 (release 1.2's RTL) | `make latency-1.2` |
-| Setup, every mode and corner | not negative | port +18.3 ps, top +46.3 ps | port +25.9 ps, top +72.4 ps | sign-off slack |
-| Hold, every mode and corner | not negative | port +8.7 ps, top +8.0 ps | port +9.3 ps, top +9.9 ps | sign-off slack |
-| Flat timing across both levels | not negative | setup +48.9 ps, hold +10.2 ps | **setup -10.2 ps at SS (not met)**, hold +5.7 ps at FF | own flat timing |
-| core_clk insertion | at most 595 ps | 465.6 ps | 464.8 ps | own clock script |
-| Trunk arrivals at the port clock pins | within 25 ps | 4.2 ps | 4.7 ps at SS | own trunk script |
-| SerDes clock insertion | at most 350 ps | 319.9 ps | 339.9 ps (lrx) | own clock script |
-| Standby power | at most 15% of sustained | 2.2% | 2.4% (2.606 of 108.358 mW) | own standby script |
-| SLVT share | at most 32% | 0% | 0% at both levels | own script |
-| Starting utilization | 58% port, 52% top | 58.5% port; **16.4% top** | 58.5% port; **16.4% top (not met, open)** | own utilization script |
-| Static IR drop | 1.5% per level | port 0.34%, top 0.88% | port 0.29% (2.03 mV), top 0.88% (6.14 mV) | sign-off ir |
-| Bench, twelve runs | at most 40 s | 45 s port, 53 s top on a shared machine | 25.4 s port, 24.7 s top on a quiet machine (release 1.2's bench) | `runs/ci_time.rst` |
-| Scan shift | every chain | 72 chains, 0 mismatches | 72 chains, 58,834 flip-flops, 0 mismatches | own scan script |
+| Spare cells, each level | the plan's mix, at least 1.5% of placed cells | port 630 (1.61%), top 345 (1.89%), every module whole | port 630 (1.60%), top 345 (1.90%), every module whole | `make check-spares-1.4` |
+| Spare reach, register and module | 20 um port, 45 um top | port 16.1 and 15.9 um, top 37.6 and 38.3 um | port 16.4 and 16.2 um, top 37.6 and 38.5 um | `make check-spares-1.4` |
+| core_clk skew, block-wide | at most 85 ps (limit 100 ps) | 79.4 ps | 63.3 ps | own clock script |
+| core_clk skew in a port | at most 30 ps (limit 80 ps) | **32.5 ps (not met)** | **33.4 ps (not met)** | own clock script |
+| Top hold buffers | traced, mended at the cause, at most 660 | 654 (139 on the write data, 460 on the port inputs of the same registers) | 550 (260 on data inputs, 268 on the macros' write inputs and others, 22 on scan) | `flow/hold_classes.tcl` |
+| Port hold buffers on receive inputs, in all | at most 100, at most 600 | 0, 426 | 0, 418 | `flow/hold_classes.tcl` |
+| Port cell area, spares included | below 7,924.2 um2 | 7,833.6 um2 (89.4 of it spares) | 7,867 um2 | sign-off goals |
+| Port workload power, TT | below 19.34 mW | 19.196 mW | **19.667 mW (not met, listed)** with 5% more words in the workload | sign-off goals |
+| Top workload power, four ports and macros | below 226.3 mW | 225.03 mW | **227.02 mW (not met, listed after the run)** | sign-off goals |
+| Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 849.81 Gb/s | sign-off bench |
+| Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 (release 1.2's RTL) | 11 | `make latency-1.4` |
+| Setup, every mode and corner | not negative | port +25.9 ps, top +72.4 ps | port +19.5 ps, top +32.6 ps | sign-off slack |
+| Hold, every mode and corner | not negative | port +9.3 ps, top +9.9 ps | port +9.0 ps, top +3.1 ps | sign-off slack |
+| Flat timing across both levels | not negative | **setup -10.2 ps at SS (not met)**, hold +5.7 ps at FF | **setup -125.4 ps at SS (not met, listed)**, hold +7.4 ps at FF | own flat timing |
+| core_clk insertion | at most 595 ps | 464.8 ps | 443.5 ps | own clock script |
+| Trunk arrivals at the port clock pins | within 25 ps | 4.7 ps at SS | 3.0 ps at SS | own trunk script |
+| SerDes clock insertion | at most 350 ps | 339.9 ps (lrx) | 331.5 ps (lrx) | own clock script |
+| Standby power | at most 15% of sustained | 2.4% (2.606 of 108.358 mW) | 2.4% (2.637 of 109.126 mW) | own standby script |
+| SLVT share | at most 32% | 0% at both levels | 0% at both levels | own script |
+| Starting utilization | 58% port, 52% top | 58.5% port; **16.4% top (not met, open)** | 58.6% port; **16.4% top (not met, open)** | own utilization script |
+| Static IR drop | 1.5% per level | port 0.29% (2.03 mV), top 0.88% (6.14 mV) | port 0.26% (1.84 mV), top 1.41% (9.87 mV, VDD) | sign-off ir |
+| Bench, twelve runs | at most 40 s | 25.4 s port, 24.7 s top on a quiet machine (release 1.2's bench) | not timed on a quiet machine; the added cases take about 3.5 s more, and the port's runs took 43 s on a shared machine | `runs/ci_time.rst` |
+| Scan shift | every chain | 72 chains, 58,834 flip-flops, 0 mismatches | 72 chains, 58,850 flip-flops, 0 mismatches | own scan script |
 
 ## Closed and open
 
-Closed in release 1.3's release run (commit 371b217, fresh clone): SIGNOFF PASS on both levels with every goal
-met; the spare plan on both levels with its check and rejection cases; the block-wide core_clk skew (79.4 ps); the
-top's hold buffers (654) and the port's (0 on receive inputs, 426 in all); clock insertion, trunk, gate enables,
-SLVT share, standby power, the port's starting utilization and the scan shift through all 72 chains by the own
-scripts; the latency count and four-state check; the views check and its rejection; the FIFO and top comparisons
-with release 1.1 and their rejections; the metal-only rehearsal (`make rehearsal-1.3`, frozen with base layers,
-equivalence and structure passing) and its rejection. The scan exception proof passes on release 1.3's netlists at
-commit 4e3c8ed. Release 1.2's `make signoff-1.2` (fresh clone of commit 3efadcd, exit 0 after 5,876 s) and release
-1.1's `make signoff-1.1` (fresh clone of commit 371b217, exit 0 after 4,097 s) ran beside the release run and ended
-in SIGNOFF PASS on both levels of each, with the own checks open only on the top's starting utilization.
+Closed in release 1.4's release run: the five faults of release 1.3's RTL, each with a test that fails on release
+1.3's RTL and passes on release 1.4's, and the rules stated in the interface specification; every sign-off check of both levels but the workload power goals
+(and, at the top, levels, which follows the port's OPEN); the spare plan on both levels;
+the block-wide core_clk skew (63.3 ps); the top's hold buffers (550) and the port's (0 on receive inputs, 418 in
+all); clock insertion, trunk, gate enables, SLVT share, standby power (2.4%), the scan shift through all 72 chains and the port's starting utilization by the own
+scripts; the latency count (11 core cycles), four-state check, equivalence of the port's netlist, views check, spare check, scan exception proof and every rejection case (`own-checks-1.4`); CI in a fresh clone of commit afc7441 (20 passed, 0 failed). The document probes (`make doc-probes`, `runs/doc_probes.rst`) gave the documented figures on
+release 1.4's sources.
 
 Open:
 
+- **The port's workload power goal is not met:** 19.667 mW against below 19.34 mW (`signoff/pending`,
+  `gbx_port_1_4:goals:power_mw`). The goal caps release 1.1's power for an unchanged function; release 1.4's deskew
+  starts on the first marker pair, so the same workload carries 5% more words in 2% less time, and its energy rose
+  0.3% (`runs/release_1_4.rst`, Workload power). The top's goal fails for the same cause: 227.02 mW against below 226.3 mW (`klaipeda_gbx_1_4:goals:power_mw`). The top's sign-off run ended in SIGNOFF FAIL because that row was added after it; it was not run again.
+- **Flat timing across both levels fails by 125.4 ps at SS in func** (`signoff/pending`, `flat_timing`): the idle
+  scan inputs into chains of port 3 that start on SerDes-clocked registers take up to 1,078.5 ps against the
+  1,000 ps `set_max_delay` of the top's function constraints. The port's timing view has no arc from such a scan
+  input, so the top's layout sees no path there and leaves the route's buffering long; the sign-off command's top
+  run passes it.
 - **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in every release
   (`runs/floorplan_attempts.rst`), listed in `signoff/pending`.
-- **Flat timing across both levels fails by 10.2 ps at SS in func:** the path from the top's `scan_in[59]` through
-  the top's repeater chain and the port's scan input buffers to `u_port_3/u_htx_fifo.read_word[104]` takes 983.3 ps
-  against the 1,000 ps `set_max_delay` that the top's function constraints give the idle chains. The sign-off
-  command times the top with the port's views and passes it, so only the project's flat timing sees the port's
-  185 ps of scan input buffering on that path. The layout's constraints do not carry that limit, so repair did not
-  see it.
-- **The port's own core_clk skew is 32.5 ps against the 30 ps aimed at** (limit 80 ps). Release 1.2's 39.0 ps came
-  from swapping the leaves after the tree stood; release 1.3 keeps that tree, because the trees built with
-  regular-threshold leaves, at 32 ps, missed the port's area and power goals (`runs/release_1_3.rst`).
+- **The port's own core_clk skew is 33.4 ps against the 30 ps aimed at** (limit 80 ps), with release 1.3's tree
+  (`runs/release_1_3.rst`).
 
 Known weaknesses:
 
 - The top's hold buffers moved rather than went: the deskews' `in_data` registers capture the ports' words through
   a short path and launch the macros' write data through another, so no clock placement spares both of hold delay.
-  The release's 654 buffers stand within the 660 aimed at only because the top's trees ended within about 5 ps of
-  the ports' centre; the layouts tried ranged from 451 to 993 (`runs/release_1_3.rst`). A register stage of its own
+  Release 1.3's 654 buffers and release 1.4's 550 stand within the 660 aimed at because the top's trees ended near
+  the ports' centre; release 1.3's layouts tried ranged from 451 to 993 (`runs/release_1_3.rst`). A register stage of its own
   for the write data would take them off, which is a change of RTL.
 - The top's clock balance on the global routes has a step of about 16 ps and lands the top's trees 18 to 32 ps away
   from where extraction puts them, so the block-wide skew and the top's hold buffers move by tens of ps and hundreds
@@ -129,48 +146,55 @@ Known weaknesses:
   core cycles of seed 1), which the interface specification leaves undefined (First word after a reset). The top
   comparison, `make top-compare-1.3`, finds no top output that differs.
 - The mutant, bench and coverage runs of CI build the testbench three times a level (`runs/ci_time.rst`).
-- The bench's twelve runs took 25.4 s (port) and 24.7 s (top) on a quiet machine, but 45 to 53 s inside sign-off
-  runs on a shared machine, where the sign-off command notes them as over 40 s.
-- The lrx clock's insertion at the top is 339.9 ps of its 350 ps limit.
+- The bench's twelve runs took 25.4 s (port) and 24.7 s (top) on a quiet machine at release 1.3, but 45 to 53 s
+  inside sign-off runs on a shared machine. Release 1.4's added cases take about 3.5 s more, and its runs were not
+  timed on a quiet machine.
+- Release 1.4's tests of the five faults have known limits (`runs/release_1_4.rst`, Tests): the idle-marker case
+  after an hrx reset runs at a marker period of 256, the period-write case checks the second candidate set only, and
+  the lane-order case judges the order six periods after the release.
+- The lrx clock's insertion at the top is 331.5 ps of its 350 ps limit.
 - The specification leaves open how many words a full htx FIFO drops in words (only the edge rule in core_clk edges
   is given), which candidate set a search starts on after a reset, and the delay from a sighting to the
   `LOCK_STATUS` fields; the bench checks the rules that it can turn into words (`runs/mutant_survivors.rst`).
 - Survivors of the mutant draws stay as listed, each with its reason (`runs/mutant_survivors.rst`): on release
   1.0's draw port 8, 30, 92 and 99 and top 1, 12, 21, 97 and 103; on release 1.2's draw, which release 1.3 shares,
-  port 8, 92 and 99 and top 1, 9, 13, 22, 97 and 103.
+  port 8, 92 and 99 and top 1, 9, 13, 22, 97 and 103; on release 1.4's draw port 8, 93 and 101 and top 1, 9, 13, 22, 90, 98 and 104.
 - The port's RTL comparison passes with the two aligners and the line lock listed under `[[retimed]]`, because
   synthesis uses the values that those registers reach from reset; equivalence from reset proves them.
 - The latency count runs outside the sign-off bench, in the project's own script, because the bench may not reach
   into the design.
-- Capture-mode patterns made for release 1.1 do not hold for releases 1.2 and 1.3, whose receive entries load half
+- Capture-mode patterns made for release 1.1 do not hold for releases 1.2 to 1.4, whose receive entries load half
   a period sooner. A spare register that a later fix uses is in no scan chain unless the fix also stitches it in.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It is centred on release 1.3, whose RTL and bench are release
-1.2's: for each level one sign-off run of the mutant check and one of the lock, design, bench and coverage checks,
-on release 1.3's configurations, and a flow lane with the model tests, lock, four-state check, latency count in core
-cycles, synthesis, equivalence of the port's netlist with its RTL, release 1.3's port placement with its placement,
+The test command is `make ci` (run by `.ci/run`). It is centred on release 1.4, whose RTL, bench and model are
+release 1.2's with the patches of `release_1_4/`: for each level one sign-off run of the mutant check and one of the
+lock, design, bench and coverage checks, on release 1.4's configurations, and a flow lane with the model tests, lock,
+four-state check, latency count in core cycles, synthesis, equivalence of the port's netlist with its RTL, release
+1.4's port placement with its placement,
 floorplan and placed-equivalence checks, the early sign-off of both levels and the rejection cases of the floorplan,
 keep-out and spare checks. The lanes run side by side, the bench and flow lanes at a lower priority than the
 mutant runs, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line `N passed, N failed`. The checks
 of releases 1.0 and 1.1 that no longer fit in the time run with `make ci-older`.
 
-In a fresh clone of commit cb12abe with an empty HOME on an otherwise idle machine, `.ci/run` took 829 s, under the
-20 minutes aimed at, and ended with 19 passed, 1 failed: the placed port's equivalence step found no folder for its
-netlist, which commit 483e971 mends. In a fresh clone of that commit, `.ci/run` ended with 20 passed, 0 failed in
-818 s. The mutant lanes set the time (top
-827 s, port 589 s), the bench lanes took about 400 s each and the flow lane's longest step, the port's early
-sign-off, 138 s. At release 1.2, with the earlier arrangement, CI took 1,801 s (`runs/ci_time.rst`).
+In a fresh clone of commit afc7441 with an empty HOME, `.ci/run` ended with 20 passed, 0 failed in 1,326 s, run at
+the lowest priority beside release 1.4's top sign-off run, so the time is not that of an idle machine. On the idle
+machine, release 1.3's CI took 818 s in a fresh clone of commit 483e971 (`runs/ci_time.rst`).
 
 
 | Command | What it does |
 |---|---|
-| `make route`, `make views` | release 1.3's layout of both levels to GDS, and its hand-off views (see `doc/integration.rst`) |
+| `make route`, `make views` | release 1.4's layout of both levels to GDS, and its hand-off views (see `doc/integration.rst`) |
+| `make place-1.4`, `cts-1.4`, `groute-1.4`, `route-1.4`, `final-1.4` | release 1.4's layout stages of both levels, each with its timing report; `-gbx_port-1.4` or `-klaipeda_gbx-1.4` for one level |
+| `make signoff` | release 1.4: both levels built from a clean checkout, the views, the whole sign-off run of each level, and beside them the own checks and the release's further checks (`own-checks-1.4`: latency, four-state, equivalence, views check, spare check, scan exception proof and every rejection case) |
+| `make sources-1.4`, `make synth-1.4`, `make equiv-1.4`, `make model-1.4`, `make latency-1.4`, `make xcheck-1.4` | release 1.4's patched sources, synthesis, equivalence of the port's netlist, model tests, latency count and four-state check |
+| `make check-spares-1.4`, `make check-scan-exception-1.4`, `make pictures-1.4` | the spare plan and the scan exception proof on release 1.4's layout, and its pictures in `runs/` |
+| `make doc-probes` | the probe runs behind the figures of the interface specification and the integration notes (`runs/doc_probes.rst`) |
+| `make signoff-1.3` | release 1.3's sign-off, as it was released, with its own and further checks (`own-checks-1.3`: latency, four-state, views check, spare check, scan exception proof, the comparisons with release 1.1, the rehearsal and every rejection case) |
 | `make place-1.3`, `cts-1.3`, `groute-1.3`, `route-1.3`, `final-1.3` | release 1.3's layout stages of both levels, each with its timing report; `-gbx_port-1.3` or `-klaipeda_gbx-1.3` for one level |
-| `make signoff` | release 1.3: both levels built from a clean checkout, the views, the whole sign-off run of each level, and beside them the own checks and the release's further checks (`own-checks-1.3`: latency, four-state, views check, spare check, scan exception proof, the comparisons with release 1.1, the rehearsal and every rejection case) |
 | `make check-spares-1.3`, `make check-spares-reject` | the spare plan on release 1.3's final DEFs, and the check failing on its bad cases |
-| `make rehearsal-1.3`, `make rehearsal-1.3-reject` | a metal-only change on a copy of release 1.3's routed port, with the sign-off command's frozen, equivalence and structure checks |
+| `make rehearsal-1.3`, `make rehearsal-1.3-reject` | a metal-only change on a copy of release 1.3's routed port, with the sign-off command's frozen, equivalence and structure checks; outside release 1.4's build and CI, last run in release 1.3's release run at commit 371b217 |
 | `make top-compare-1.2`, `make top-compare-reject-1.2` | release 1.2's whole top beside release 1.1's on one seeded stimulus (`-1.3` runs it for release 1.3, which has the same RTL) |
 | `make check-scan-exception-1.3` | the shift mode's false path proof on release 1.3's final netlists |
 | `make pictures-1.3` | the routed pictures and the spare pictures of release 1.3 in `runs/` |
@@ -178,7 +202,7 @@ sign-off, 138 s. At release 1.2, with the earlier arrangement, CI took 1,801 s (
 | `make synth-1.2`, `make equiv-1.2` | synthesizes release 1.2's levels (release 1.3's netlists) into `build/<level>_1_2/synth.v`, and proves the port's netlist equal to its RTL |
 | `make sources-1.2` | release 1.1's sources with the patches of `release_1_2/` applied, in `build/release_1_2/src` |
 | `make place-1.2`, `cts-1.2`, `groute-1.2`, `route-1.2`, `final-1.2`, `views-1.2` | release 1.2's layout stages and views |
-| `make signoff-1.1`, `make views-1.1`, `make route-1.1` | release 1.1's sign-off, views and layout (release 1.0 rebuilt, then the ECO) |
+| `make signoff-1.1`, `make views-1.1`, `make route-1.1` | release 1.1's sign-off, views and layout (release 1.0 rebuilt, then the ECO of `eco/` and `flow/eco.mk`); outside release 1.4's build and CI, last run in a fresh clone of commit 371b217 |
 | `make signoff-1.0`, `make views-1.0` | release 1.0's own sign-off of both levels and its own checks, and its views |
 | `make model-1.2`, `make xcheck-1.2`, `make latency-1.2` | release 1.2's model tests, four-state check and latency count |
 | `make check-place-1.2`, `make check-floorplan-1.2`, `make equiv-place-1.2` | the checks of release 1.2's placed port |
