@@ -70,8 +70,9 @@ R14_TOP_VIEWS = $(CURDIR)/build/klaipeda_gbx_1_4/views
 # level's settings of the release
 r14_scripts = $(call r13_scripts,$(1)) flow/release_1_4/$(1).mk
 
-# the top's layout constraints budget the ports' scan input buffering
-r14_flow_sdc_gbx_port = constraints/gbx_port/flow_1_2.sdc
+# Each level's layout constraints bound the idle scan inputs of function mode: the port's own
+# buffering to 230 ps, the top's route to each port's scan pins to 720 ps.
+r14_flow_sdc_gbx_port = constraints/gbx_port/flow_1_4.sdc
 r14_flow_sdc_klaipeda_gbx = constraints/klaipeda_gbx/flow_1_4.sdc
 
 # $(call r14_level,LEVEL,EXTRA_PREREQUISITES)

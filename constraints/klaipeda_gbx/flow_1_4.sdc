@@ -90,10 +90,20 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 # shift. The bound here adds the 4 ns output delay of shift, so that repair sees the same 1 ns on chip.
 set_max_delay -ignore_clock_latency 5000 -to [get_ports {scan_out[*]}]
 # The chains' inputs are bounded at 1 ns to their first register in function mode. The port's timing view
-# hides its own scan input buffering (up to 230 ps), and carries no arc at all for a chain that starts on
-# a SerDes-clocked register, so the route to each port's scan pins is bounded at 720 ps of the 1 ns.
-set_max_delay -ignore_clock_latency 4780 -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 4720 -from [get_ports {scan_in[*]}] -to [get_pins {u_port_*/scan_in[*]}]
+# hides its own scan input buffering, which its layout keeps to 230 ps, so the route to each port's scan
+# pins is bounded at 720 ps of the 1 ns. The scan inputs' delay above counts from scan_clk's mean arrival,
+# and a chain that starts on a SerDes-clocked register is timed against that clock, which scan_clk
+# excludes. So a virtual clock with no latency, outside both clock groups, launches the scan inputs for
+# function mode, and the bounds are set from it: they then reach every chain's first register whatever
+# its clock, and lose no latency.
+create_clock -name scan_idle -period 10000
+set_clock_uncertainty -setup 30 [get_clocks scan_idle]
+set_clock_uncertainty -hold 10 [get_clocks scan_idle]
+set_input_delay -clock scan_idle -max 4000 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock scan_idle -min 0 -add_delay [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_clocks scan_idle]
+set_max_delay -ignore_clock_latency 4780 -from [get_clocks scan_idle]
+set_max_delay -ignore_clock_latency 4720 -from [get_clocks scan_idle] -to [get_pins {u_port_*/scan_in[*]}]
 
 # configuration inputs in shift mode, driven by the tester on scan_clk, for hold repair
 set_input_delay {*}$scan_outside -max 4000 -add_delay $config_inputs
