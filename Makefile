@@ -167,6 +167,7 @@ include flow/release_1_2.mk
 include flow/release_1_3.mk
 include flow/release_1_4.mk
 include flow/rehearsal.mk
+include flow/power_compare.mk
 else
 place route signoff views:
 	@echo "flow/layout.mk is missing, so the layout stages can't run" >&2
