@@ -302,6 +302,12 @@ cleared. The shift constraints hold them so, and hold the SerDes clock inputs at
 In shift the tester drives ``scan_in`` and the data and configuration inputs at most 4 ns after the ``scan_clk``
 edge, and samples every output 4 ns before it, against the mean arrival of ``scan_clk`` at the registers.
 
+In function the chains are idle, and the function constraints bound each scan input at 1 ns to the first register
+of its chain, whatever that register's clock, and each scan output at 1 ns from the last. Of a port chain's 1 ns,
+the port's layout keeps its own scan input buffering to 230 ps and the top's layout keeps the route to the port's
+scan pin to 720 ps. The ports' timing views fold the port's clock insertion into their arcs, so flat timing across
+both levels judges these paths (Figures).
+
 ``scan_in`` and ``scan_out`` carry 72 chains. Bit ``16p+c`` is chain c of port p, and bits 64 to 71 are the top's own
 chains. Each chain stays inside one clock domain. The lengths below are those of the signed-off layout, as its
 stitching step reported them:
@@ -316,11 +322,11 @@ stitching step reported them:
    * - ``16p`` to ``16p+7``
      - port p
      - ``core_clk``
-     - 1,046 to 1,047
+     - 1,048
    * - ``16p+8``
      - port p
      - ``core_clk``
-     - 1,047 (release 1.0), 1,055 (release 1.1)
+     - 1,049
    * - ``16p+9``, ``16p+10``
      - port p
      - ``hrx_clk_0``, ``hrx_clk_1`` of the port
@@ -349,10 +355,10 @@ them if it uses them.
 Figures
 -------
 
-The figures come from release 1.4's release run (``runs/release_1_4.rst``): the port's sign-off in a fresh clone of
-commit 8e19341, and the top's layout, views, sign-off and the project's own scripts in the same clone at commit
-afc7441. Earlier releases' figures are in ``runs/release_1_3.rst`` to ``runs/release_1_0.rst``. Setup is at SS and
-hold at FF. Figures that rest on the macros' Liberty are estimates, because that view is typical only.
+The figures come from release 1.4's release run (``runs/release_1_4.rst``, Second layout): ``make signoff`` in a
+fresh clone of commit 2a5b93a, with the project's own scripts beside it. Earlier releases' figures are in
+``runs/release_1_3.rst`` to ``runs/release_1_0.rst``. Setup is at SS and hold at FF. Figures that rest on the
+macros' Liberty are estimates, because that view is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -362,36 +368,40 @@ hold at FF. Figures that rest on the macros' Liberty are estimates, because that
      - ``klaipeda_gbx``
      - Run
    * - setup slack, worst of func and shift
-     - +19.5 ps
-     - +32.6 ps
+     - +33.6 ps
+     - +83.2 ps
      - sign-off slack
    * - hold slack at FF, worst of func and shift
-     - +9.0 ps
-     - +3.1 ps
+     - +8.8 ps
+     - +8.0 ps
      - sign-off slack
+   * - flat timing across both levels, function mode
+     -
+     - setup +45.5 ps at SS, hold +10.1 ps at FF
+     - own flat timing script
    * - core_clk insertion from the pin, block-wide
      -
-     - 443.5 ps
+     - 446.3 ps
      - own clock script
    * - core_clk skew
-     - 33.4 ps
-     - 63.3 ps block-wide
+     - 38.2 ps
+     - 62.5 ps block-wide
      - own clock script
    * - trunk arrivals at the four partition clock pins
      -
-     - 3.0 ps apart at SS
+     - 5.2 ps apart at SS
      - own trunk script
    * - SerDes clock insertion, worst
      -
-     - 331.5 ps (lrx)
+     - 323.3 ps (lrx)
      - own clock script
    * - static IR drop, worst rail
-     - 0.26% (1.84 mV)
-     - 1.41% (9.87 mV, VDD)
+     - 0.23% (1.64 mV)
+     - 1.22% (8.51 mV, VDD)
      - sign-off ir
    * - power in the workload
-     - 19.67 mW
-     - 227.02 mW
+     - 19.75 mW
+     - 227.39 mW
      - sign-off power
    * - spare cells
      - 630 in 42 modules
@@ -402,19 +412,15 @@ hold at FF. Figures that rest on the macros' Liberty are estimates, because that
      - 849.81 Gb/s
      - sign-off bench
 
-The idle scan inputs into three chains of port 3 miss their 1 ns function-mode bound by up to 125.4 ps in flat
-timing (``signoff/pending``). They carry no traffic in function mode, and shift mode times them at the 10 ns of
-``scan_clk``.
-
 Hand-off views
 --------------
 
 Every view is written from the routed database of its level (``6_final``) by ``make views-gbx_port`` and
 ``make views-klaipeda_gbx``, which run ``flow/views.tcl`` in sessions of their own. Each corner has one session for
 its timing model and parasitics, and each mode one session for its constraints, because a timing model written with
-several corners loaded takes the slow corner's clock-to-output. The views land in ``build/<level>/views/``. Release 1.3's views are written
-the same way by ``make views`` into ``build/<level>_1_3/views/``, release 1.2's by ``make views-1.2`` and release 1.1's by
-``make views-1.1``.
+several corners loaded takes the slow corner's clock-to-output. The views land in ``build/<level>/views/``. Release 1.4's views are written
+the same way by ``make views`` into ``build/<level>_1_4/views/``, release 1.3's by ``make views-1.3``, release 1.2's by
+``make views-1.2`` and release 1.1's by ``make views-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +477,7 @@ view times the scan inputs into the ports optimistically and the scan outputs pe
 insertion. Flat timing (``make check-flat-timing``) judges these paths in full.
 
 The views of release 1.0 come from its release run (``runs/release_1_0.rst``), and ``make views-1.0`` builds them.
-``make views`` builds those of release 1.1 into ``build/gbx_port_1_1/views/`` and ``build/klaipeda_gbx_1_1/views/``
-(see Changes in release 1.1).
+``make views`` builds those of release 1.4 into ``build/gbx_port_1_4/views/`` and ``build/klaipeda_gbx_1_4/views/``.
 
 The macros' Liberty is typical only, so timing that passes through them is an estimate in every view. The top's SDC
 gives the SerDes data budgets against the clock pins (450 ps after the edge for receive, 450 ps before it for
@@ -642,7 +647,8 @@ Changes in release 1.4
 ----------------------
 
 Release 1.4 mends five faults of the marker lock, the deskew and the flush of a stopped port, and both levels are laid
-out anew with release 1.3's flow, floorplan and spare plan. The interface specification states the rules:
+out anew with release 1.3's flow, floorplan and spare plan, and with layout constraints that keep each idle scan
+input within its function-mode bound (Test). The interface specification states the rules:
 
 .. list-table::
    :header-rows: 1

@@ -130,6 +130,9 @@ symbol mux takes ``dsk_rd_valid`` without the core reset). The one new survivor,
 port 3's lane 0 aligner loads into its dwell count when a dwell ends at 0, which that value already is, so it
 changes no register and can't change an output.
 
+The release's second layout (``make signoff`` in a fresh clone of commit 2a5b93a) ran the same draws on the same RTL
+and gave the same counts and the same survivors at both levels.
+
 Relock after a stream jump
 --------------------------
 

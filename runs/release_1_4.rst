@@ -2,12 +2,220 @@ Release 1.4
 ===========
 
 Release 1.4 mends five faults of release 1.3's RTL (release 1.2's), found by running the top's ports against the
-interface specification, and lays both levels out anew with release 1.3's flow, floorplan and spare plan. The RTL
+interface specification, and lays both levels out anew with release 1.3's flow, floorplan and spare plan. Its first layout (commit
+afc7441) missed flat timing across both levels; its second layout (commit 2a5b93a), the release's, meets it. The RTL
 changes stand in ``release_1_4/70_rtl.patch`` and the model's in ``release_1_4/75_model.patch``, applied after
-release 1.2's patches; the tests that show each fault stand in ``release_1_4/80_tests.patch``, applied after those.
+release 1.2's patches; the tests that show each fault stand in ``release_1_4/80_tests.patch``, applied after those,
+and the bench's print of the workload's window of sustained traffic in ``release_1_4/85_tests.patch``.
+
+Second layout
+-------------
+
+Release 1.4's first layout (commit afc7441, below) missed flat timing across both levels by 125.4 ps, and neither
+level's sign-off passed its workload power goal. The second layout changes no RTL, test of function, limit, goal or
+sign-off constraint. Its layout constraints launch the idle scan inputs of function mode from a virtual clock
+(below, Scan inputs), and the bench prints the window of its sustained traffic, over which both releases' power was
+measured on equal traffic (below, Workload power).
 
 Release run
------------
+~~~~~~~~~~~
+
+In a fresh clone of commit 2a5b93a with an empty build folder and an empty HOME, ``make signoff SIGNOFF_ARGS=--record``
+synthesized and laid out both levels, wrote their views, and ran the whole sign-off of each level with the own checks
+and the release's further checks beside them. The clone's final DEFs of both levels were equal, file for file, to the
+main build's, made from the same commit's layout scripts and constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - sign-off ``gbx_port_1_4``
+     - SIGNOFF OPEN, 25 passed; open: goals (``power_mw`` 19.751 against at most 19.34, listed); +33.6 ps setup,
+       +8.8 ps hold, 7,862.1 um2, 0.23% IR drop (1.64 mV)
+   * - sign-off ``klaipeda_gbx_1_4``
+     - SIGNOFF OPEN, 26 passed; open: goals (``power_mw`` 227.39 against at most 226.3, listed) and levels
+       (the port's report reads OPEN); +83.2 ps setup, +8.0 ps hold, 1.22% IR drop on VDD (8.51 mV)
+   * - own checks and release checks (``own-checks-1.4``)
+     - own checks OPEN on the top's starting utilization alone, as listed; flat timing PASS (setup +45.5 ps at SS,
+       hold +10.1 ps at FF), clock tree, trunk (5.2 ps), gate timing (hold +176.0 ps at FF), port utilization
+       (58.6%), SLVT share (0%), standby power (2.4%) and scan shift (72 chains, 58,850 flip-flops, 0 mismatches)
+       PASS; release checks PASS: latency (11 core cycles), four-state, equivalence, views check and its rejection,
+       the own checks' rejections, spares and their rejection, scan exception proof and its rejection
+
+The lock reads ``N/A`` in the clone, which has no locked folder beside it; ``signoff lock`` in the main checkout at
+the same commit passed (0 of 12 locked files changed, no pending row off the locked list). The record check was not
+judged: the runs wrote the figures that ``runs/signoff.csv`` now holds.
+
+Scan inputs
+~~~~~~~~~~~
+
+The first layout's top, read in the layout's own timer with its final constraints, found no path at all from
+``scan_in[57]`` or ``scan_in[63]``. Two causes stood together:
+
+- The layout constraints give the scan inputs an input delay against ``scan_clk`` alone, and make ``scan_clk`` and the
+  functional clocks logically exclusive, so that function and shift are timed in one session. A chain that starts on
+  a SerDes-clocked register of a port is checked at the port's pin against that SerDes clock (the port's timing view
+  has a setup arc for every scan input, against the clock of the chain's first register), so no path from a scan
+  input to it was timed, and the 720 ps bound of commit afc7441 to the ports' scan pins bound nothing there.
+- The input delay counts from ``scan_clk``'s mean arrival at the registers (about 258 ps in the port), so every
+  bound from a scan input lost that latency. The top's repair saw the routes into port 3's core-clocked chains 236
+  to 275 ps short of their bound, set those ends apart as out of reach, and left them as placed; the port's own
+  repair would likewise have seen its scan input paths of about 105 ps at 160 ps over a 230 ps bound.
+
+Both layout constraints now add a virtual clock, ``scan_idle``, with no latency and outside both clock groups. It
+launches the scan inputs with the same 4 ns input delay, its hold is a false path, and the function-mode bounds are
+set from it: 4,230 ps in the port (230 ps for the port's own scan input buffering), 4,780 ps in the top and 4,720 ps
+to the ports' scan pins (720 ps for the top's route). Shift is timed from ``scan_clk`` as before. A first trial that
+kept the bounds from the ports, so still losing the latency, met flat timing with +73.8 ps of setup at SS (SS alone was
+timed); the bounds from the virtual clock gave +45.5 ps, where the worst path lies inside the ports
+(``u_line_lock.wr_valid``), so the figure now follows the port's own layout, and every scan input path keeps at least
+187 ps at SS in flat timing. The first layout's record held that the port's view has no arc for such a scan input;
+it has one, and the clock groups kept it untimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, function mode
+     - setup
+     - hold
+   * - SS
+     - +45.5 ps
+     - +27.7 ps
+   * - TT
+     - +113.8 ps
+     - +18.3 ps
+   * - FF
+     - +108.8 ps
+     - +10.1 ps
+
+Workload power
+~~~~~~~~~~~~~~
+
+The port's whole-run workload power on this layout is 19.751 mW and the top's 227.39 mW, against caps of 19.34 and
+226.3 mW that are release 1.1's figures over the same whole run. The run brings the ports up and then carries 2.5 us
+of sustained traffic; release 1.4's deskew starts on the first marker pair, so its bring-up ends 144 ns sooner and
+the run holds more traffic in less time.
+
+``make power-compare`` counts the port's power over the window of sustained traffic alone, which the bench now prints
+(``FIGURE workload_from_ns``, ``workload_to_ns`` and ``workload_words``), on release 1.3's layout and on release
+1.4's, with the same stimulus (seed 1 and the same marker periods). Release 1.3's bench is release 1.2's with the same
+print added in a copy of its sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - On the window of sustained traffic
+     - release 1.3
+     - release 1.4, first layout
+     - release 1.4, second layout
+   * - window
+     - 4,255.9 to 6,799.9 ns
+     - 4,111.9 to 6,655.9 ns
+     - 4,111.9 to 6,655.9 ns
+   * - line words carried
+     - 9,012
+     - 9,008
+     - 9,008
+   * - power
+     - 22.049 mW
+     - 22.122 mW (+0.33%)
+     - 22.212 mW (+0.74%)
+   * - registers of the lock units (``u_am_lock_*``, ``u_line_lock``, ``u_demux``)
+     - 2.987 mW
+     - 2.998 mW
+     - 2.996 mW
+   * - clock buffers
+     - 3.101 mW
+     - 3.069 mW
+     - 3.152 mW
+
+On equal traffic release 1.4 draws 0.3 to 0.7% more than release 1.3, and the two layouts of the same netlist differ
+by 0.4% between themselves, mostly in the clock tree and repair buffers. The lock units' registers add about
+0.01 mW; the added logic of about 225 cells a port has no names of its own in the netlist and was not priced apart.
+Both releases lie near 22 mW on this window, over the cap of 19.34 mW, because the cap was taken over the whole run,
+bring-up included; the window therefore does not serve as the goal's workload without a new cap, which is not made.
+On the whole run, which the goal keeps, the caps ask for 2.1% less power at the port (19.751 to below 19.34 mW).
+
+Recovery in the layout was looked for and not found: leakage is 0.008 mW, over half of the port's power is the
+registers' clock pins, which the RTL's clock gating sets, and the flow already gives all spare slack to power
+(``repair_timing -recover_power 100`` after the tree). A trial on the first layout's netlist that set the 386
+registers which repair leaves at x2 back to x1 (each keeps over 100 ps of setup slack at its output) saved 0.03 mW of
+register power in an estimate from the sign-off run's activity, and added more in clock and repair buffers. The
+register clock pins' internal power is flat in clock slew between 20 and 80 ps in the kit's tables, so a sharper
+tree would not reduce it. Synthesis infers no further clock gates under the register policy that keeps the
+registers' names for the rtl check. Both goal rows therefore stay in ``signoff/pending`` with this cause.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gbx_port``
+     - ``klaipeda_gbx``
+   * - setup slack, worst of func and shift
+     - +33.6 ps
+     - +83.2 ps
+   * - hold slack at FF
+     - +8.8 ps
+     - +8.0 ps
+   * - flat timing, setup at SS and hold at FF
+     -
+     - +45.5 ps, +10.1 ps
+   * - core_clk insertion and skew
+     - 273.0 ps, 38.2 ps
+     - 446.3 ps, 62.5 ps block-wide, 49.3 ps in the top
+   * - SerDes clock insertion, worst
+     - 291.7 ps (lrx)
+     - 323.3 ps (lrx)
+   * - trunk arrivals at the partition clock pins
+     -
+     - 5.2 ps apart at SS
+   * - hold buffers (``flow/hold_classes.tcl``)
+     - 456: 255 on the deskew read inputs, 107 on scan, 49 on data inputs, 31 on the register bus and configuration
+       inputs, 14 other, none on the receive inputs
+     - 296: 50 on data inputs, 230 on the macros' write inputs and other, 16 on scan
+   * - spare cells
+     - 630 (1.59% of 39,514), reach 15.7 and 15.7 um
+     - 345 (1.91% of 18,069), reach 37.8 and 38.3 um
+   * - workload power
+     - 19.751 mW
+     - 227.39 mW
+   * - static IR drop
+     - 0.23% (1.64 mV)
+     - 1.22% (8.51 mV, VDD)
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20 (survivors 8, 93, 101, as on the first layout)
+     - 26 of 30, 17 of 20 (survivors 1, 9, 13, 22, 90, 98, 104, as on the first layout)
+   * - standby power
+     -
+     - 2.4% (2.588 of 109.444 mW)
+
+The port's core_clk skew of 38.2 ps misses the 30 ps aimed at (limit 80 ps), against 33.4 ps on the first layout.
+
+
+Failed or not checked
+~~~~~~~~~~~~~~~~~~~~~
+
+- The port's workload power goal fails (19.751 mW against 19.34 mW) and stands in ``signoff/pending``; the port's
+  verdict is SIGNOFF OPEN, not PASS.
+- The top's workload power goal fails (227.39 mW against 226.3 mW), listed before the run; the top's verdict is
+  SIGNOFF OPEN, and its levels check follows the port's OPEN.
+- The top's starting utilization stays open as listed, and the port's core_clk skew (38.2 ps) misses the 30 ps
+  aimed at.
+- The record check was not judged: the runs wrote the figures that ``runs/signoff.csv`` now holds.
+- The equal-traffic comparison was run on the port alone; the top's power on that window was not measured. The added
+  logic cells of the lock units were not priced apart from the rest of the port.
+- The comparisons with release 1.1 and the metal-only rehearsal were not run, as for the first layout.
+- The bench's twelve runs were not timed on a quiet machine.
+- The sign-off runs' worst setup and hold paths were not read path by path; of flat timing the worst path was read
+  (inside the ports) and the scan input paths' margin.
+- The top's static IR drop (1.22% on VDD, at most 1.5% aimed at) was not traced to its place.
+
+First layout: release run
+-------------------------
 
 In a fresh clone of commit 8e19341 with an empty build folder and an empty HOME, ``make signoff
 SIGNOFF_ARGS=--record`` built both levels, wrote their views and ran the port's whole sign-off, which ended in
@@ -98,8 +306,8 @@ six periods after the release, so a wrong order that mends itself sooner would p
 polls every 10 to 100 ns. The existing ``marker_limits`` and ``gate`` tests now run with the new cases' stream
 settings and seeds.
 
-Layout
-------
+First layout
+------------
 
 Release 1.4's flow is release 1.3's (``flow/release_1_4.mk``, ``flow/release_1_4/``) with one change of the top's
 layout constraints (``constraints/klaipeda_gbx/flow_1_4.sdc``): an idle scan input is bounded at 780 ps on chip
@@ -109,8 +317,8 @@ at SS, against release 1.3's -10.2 ps. With release 1.4's netlists the scan chai
 port 3's chains now start on SerDes-clocked registers. Their scan input paths came out long (below), and flat timing
 misses.
 
-Figures
--------
+First layout: figures
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +365,8 @@ The top's first layout at commit 8e19341 had +6.9 ps of setup and +11.2 ps of ho
 buffers, a block-wide skew of 67.6 ps and flat timing of -269.4 ps at SS (``scan_in[63]`` into port 3's chain 15
 through 23 repeaters of 1,025 ps and a hold buffer of 163 ps inside the port).
 
-Scan inputs
------------
+First layout: scan inputs
+-------------------------
 
 The chains are stitched by location after global placement, so a new netlist gives new chain heads. Three of port
 3's chains now start on registers clocked by ``ltx_clk``, ``lrx_clk`` and ``hrx_clk``. On the first top layout,
@@ -175,8 +383,8 @@ did not shorten that route was not traced in this release. The miss stays in ``s
 port's own scan input paths in its layout constraints, and repeaters placed by script on the top's scan routes,
 would reach it, at the cost of a new layout of both levels.
 
-Failed or not checked
----------------------
+First layout: failed or not checked
+-----------------------------------
 
 - The port's workload power goal fails (19.667 mW against 19.34 mW) and stands in ``signoff/pending``; the port's
   sign-off verdict is SIGNOFF OPEN, not PASS.

@@ -551,3 +551,37 @@ runs that decided something are beside this table.
      - 0 (router and deck)
      - 7,867 port, 2,249.9 top
      - release_1_4.rst
+   * - r14-2
+     - both
+     - final; the idle scan inputs launched from a virtual clock, the bounds still set from the scan ports (a trial
+       in a separate clone); flat timing at SS
+     - +73.8 flat
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - release_1_4.rst
+   * - r14-3
+     - both
+     - final; the bounds set from the virtual clock (main build, commit 15e3706); equal, file for file, to the
+       release run's final DEFs; flat timing at SS, TT and FF
+     - +45.5 flat
+     - 0
+     - +10.1 flat
+     - 0
+     - 0
+     - -
+     - release_1_4.rst
+   * - release-1.4-signoff-2
+     - both
+     - fresh clone of commit 2a5b93a, ``make signoff SIGNOFF_ARGS=--record``: port SIGNOFF OPEN (19.751 mW over its
+       goal, listed; 25 passed), top SIGNOFF OPEN (227.39 mW over its goal, listed, and levels; 26 passed); own
+       checks OPEN on the top's starting utilization alone, flat timing passed
+     - +33.6 port, +83.2 top
+     - 0
+     - +8.8 port, +8.0 top
+     - 0
+     - 0 (router and deck)
+     - 7,862.1 port, 2,239.3 top
+     - release_1_4.rst

@@ -56,19 +56,22 @@ gbx_port_1_3,synth_cells,33401
 gbx_port_1_3,timed_endpoints,44182
 gbx_port_1_3,wire_length_um,275019
 gbx_port_1_4,bench_line_gbps,849.81
-gbx_port_1_4,cell_area_um2,7867.05
+gbx_port_1_4,bench_workload_from_ns,4111.94
+gbx_port_1_4,bench_workload_to_ns,6655.94
+gbx_port_1_4,bench_workload_words,9008
+gbx_port_1_4,cell_area_um2,7862.06
 gbx_port_1_4,core_area_um2,12504.4
 gbx_port_1_4,die_area_um2,12992.2
 gbx_port_1_4,excepted_endpoints,19494
 gbx_port_1_4,exceptions,17
-gbx_port_1_4,hold_slack_ns,0.009032
+gbx_port_1_4,hold_slack_ns,0.008819
 gbx_port_1_4,max_delays_ns,1.75
 gbx_port_1_4,period_ns,1
-gbx_port_1_4,power_mw,19.6669
-gbx_port_1_4,setup_slack_ns,0.019507
+gbx_port_1_4,power_mw,19.7506
+gbx_port_1_4,setup_slack_ns,0.033604
 gbx_port_1_4,synth_cells,33626
 gbx_port_1_4,timed_endpoints,44194
-gbx_port_1_4,wire_length_um,278784
+gbx_port_1_4,wire_length_um,279037
 klaipeda_gbx,bench_line_gbps,850.19
 klaipeda_gbx,cell_area_um2,2287.14
 klaipeda_gbx,core_area_um2,68761.7
@@ -126,16 +129,19 @@ klaipeda_gbx_1_3,synth_cells,7339
 klaipeda_gbx_1_3,timed_endpoints,16754
 klaipeda_gbx_1_3,wire_length_um,290094
 klaipeda_gbx_1_4,bench_line_gbps,849.81
-klaipeda_gbx_1_4,cell_area_um2,2249.91
+klaipeda_gbx_1_4,bench_workload_from_ns,4111.94
+klaipeda_gbx_1_4,bench_workload_to_ns,6655.94
+klaipeda_gbx_1_4,bench_workload_words,9008
+klaipeda_gbx_1_4,cell_area_um2,2239.34
 klaipeda_gbx_1_4,core_area_um2,68761.7
 klaipeda_gbx_1_4,die_area_um2,70096.9
 klaipeda_gbx_1_4,excepted_endpoints,2978
 klaipeda_gbx_1_4,exceptions,13
-klaipeda_gbx_1_4,hold_slack_ns,0.003109
+klaipeda_gbx_1_4,hold_slack_ns,0.008043
 klaipeda_gbx_1_4,max_delays_ns,1
 klaipeda_gbx_1_4,period_ns,1
-klaipeda_gbx_1_4,power_mw,227.018
-klaipeda_gbx_1_4,setup_slack_ns,0.032643
+klaipeda_gbx_1_4,power_mw,227.385
+klaipeda_gbx_1_4,setup_slack_ns,0.083247
 klaipeda_gbx_1_4,synth_cells,7328
 klaipeda_gbx_1_4,timed_endpoints,16754
-klaipeda_gbx_1_4,wire_length_um,291341
+klaipeda_gbx_1_4,wire_length_um,290471
