@@ -270,6 +270,9 @@ empty HOME, ``.ci/run`` ended with 20 passed, 0 failed in 818 s.
 The lanes took 827 s (top mutants), 589 s (port mutants), 412 s and 402 s (top and port bench and coverage); the flow
 lane's longest step was the port's early sign-off at 138 s.
 
+Release 1.4's CI, on its second layout's commit 388ec2a, in a fresh clone with an empty HOME and no other run on the
+machine, ended with 20 passed, 0 failed in 948 s: the lanes took 947 s (top mutants), 694 s (port mutants), 538 s and 543 s (top and port bench and coverage), and the flow lane's longest step was the port's early sign-off at 138 s.
+
 Failed or not checked
 ---------------------
 

@@ -17,16 +17,18 @@ alignment, one bit error at a line sighting swapped the host lanes, an `AM_PERIO
 a dwell to the counter's wrap, a marker written while the deskew was idle was passed over for a period, and a gate
 closed while the deskew ran let one stray word out after the reopen. The interface specification states the mended
 rules (Marker search, Marker lock, Host-bound path, Deskew), the testbench has a test of each that fails on release
-1.3's RTL, and both levels are laid out anew with release 1.3's flow, floorplan and spare plan (`runs/release_1_4.rst`).
+1.3's RTL, and both levels are laid out anew with release 1.3's flow, floorplan and spare plan, with layout
+constraints that hold every idle scan input within its function-mode bound (`runs/release_1_4.rst`).
 
-**Release 1.4 is commit afc7441.** In a fresh clone of commit 8e19341 with an empty build folder and an empty HOME,
-`make signoff SIGNOFF_ARGS=--record` built both levels and ended in **SIGNOFF OPEN** on the port (`gbx_port_1_4`: 25
-passed; open: the workload power goal, 19.667 mW against below 19.34 mW, listed in `signoff/pending`). The top's
-sign-off in that run failed one setup path, from the idle scan input `scan_in[63]` into port 3, by 92 ps. Commit
-afc7441 bounds those routes in the top's layout constraints, and in the same clone, pulled to it, the top alone was
-laid out again, its views written and its whole sign-off run: it ended in **SIGNOFF FAIL** (`klaipeda_gbx_1_4`: 26 passed; failed: the workload power goal, 227.02 mW against below 226.3 mW, which had no row in `signoff/pending` then and has one now; open: levels, because the port reads OPEN). Setup is +32.6 ps and hold +3.1 ps at the top. The port's layout files were unchanged,
-so its sign-off stands. Release 1.4 is therefore not signed off: the power goals of both levels and the flat timing
-across both levels stay open (below).
+**Release 1.4's design and layout are those of commit 2a5b93a.** In a fresh clone of that commit with an empty build
+folder and an empty HOME, `make signoff SIGNOFF_ARGS=--record` built both levels and ended in **SIGNOFF OPEN** on the
+port (`gbx_port_1_4`: 25 passed; open: the workload power goal, 19.751 mW against below 19.34 mW) and **SIGNOFF OPEN**
+on the top (`klaipeda_gbx_1_4`: 26 passed; open: the workload power goal, 227.39 mW against below 226.3 mW, and levels,
+which follows the port). Both goal rows stand in `signoff/pending`. The own checks beside them passed flat timing
+across both levels (setup +45.5 ps at SS, hold +10.1 ps at FF) and every other check but the top's starting
+utilization, which stays listed, and the release's further checks passed. Release 1.4 is therefore not signed off:
+the workload power goals of both levels are not met (below). Later commits change records, documents and the
+equal-traffic power comparison's configuration only.
 
 **Release 1.3** keeps release 1.2's function and lays both levels out anew as a base for metal-only changes: 42
 spare modules of 15 cells in each port and 23 in the top, fixed in place with every input tied (specification, Spare
@@ -73,69 +75,72 @@ Items that the specification asks for and that are not met stay in `signoff/pend
 
 ## Targets and results
 
-Release 1.4's figures come from its release run (`runs/release_1_4.rst`): in a fresh clone, the port's whole
-sign-off run at commit 8e19341, and the top's layout, views and whole sign-off run with the project's own scripts
-at commit afc7441, on the same databases. Release 1.3's come from its release run in a fresh clone of commit
+Release 1.4's figures come from its release run (`runs/release_1_4.rst`, Second layout): `make signoff` in a fresh
+clone of commit 2a5b93a, with the project's own scripts beside it. Release 1.3's come from its release run in a fresh clone of commit
 371b217 (`runs/release_1_3.rst`), release 1.2's from `make signoff` in a fresh clone of commit 5971db9
 (`runs/release_1_2.rst`). Release 1.1's are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | Target | Limit | Release 1.3 | Release 1.4 | Run |
 |---|---|---|---|---|
-| Spare cells, each level | the plan's mix, at least 1.5% of placed cells | port 630 (1.61%), top 345 (1.89%), every module whole | port 630 (1.60%), top 345 (1.90%), every module whole | `make check-spares-1.4` |
-| Spare reach, register and module | 20 um port, 45 um top | port 16.1 and 15.9 um, top 37.6 and 38.3 um | port 16.4 and 16.2 um, top 37.6 and 38.5 um | `make check-spares-1.4` |
-| core_clk skew, block-wide | at most 85 ps (limit 100 ps) | 79.4 ps | 63.3 ps | own clock script |
-| core_clk skew in a port | at most 30 ps (limit 80 ps) | **32.5 ps (not met)** | **33.4 ps (not met)** | own clock script |
-| Top hold buffers | traced, mended at the cause, at most 660 | 654 (139 on the write data, 460 on the port inputs of the same registers) | 550 (260 on data inputs, 268 on the macros' write inputs and others, 22 on scan) | `flow/hold_classes.tcl` |
-| Port hold buffers on receive inputs, in all | at most 100, at most 600 | 0, 426 | 0, 418 | `flow/hold_classes.tcl` |
-| Port cell area, spares included | below 7,924.2 um2 | 7,833.6 um2 (89.4 of it spares) | 7,867 um2 | sign-off goals |
-| Port workload power, TT | below 19.34 mW | 19.196 mW | **19.667 mW (not met, listed)** with 5% more words in the workload | sign-off goals |
-| Top workload power, four ports and macros | below 226.3 mW | 225.03 mW | **227.02 mW (not met, listed after the run)** | sign-off goals |
+| Spare cells, each level | the plan's mix, at least 1.5% of placed cells | port 630 (1.61%), top 345 (1.89%), every module whole | port 630 (1.59%), top 345 (1.91%), every module whole | `make check-spares-1.4` |
+| Spare reach, register and module | 20 um port, 45 um top | port 16.1 and 15.9 um, top 37.6 and 38.3 um | port 15.7 and 15.7 um, top 37.8 and 38.3 um | `make check-spares-1.4` |
+| core_clk skew, block-wide | at most 85 ps (limit 100 ps) | 79.4 ps | 62.5 ps | own clock script |
+| core_clk skew in a port | at most 30 ps (limit 80 ps) | **32.5 ps (not met)** | **38.2 ps (not met)** | own clock script |
+| Top hold buffers | traced, mended at the cause, at most 660 | 654 (139 on the write data, 460 on the port inputs of the same registers) | 296 (50 on data inputs, 230 on the macros' write inputs and others, 16 on scan) | `flow/hold_classes.tcl` |
+| Port hold buffers on receive inputs, in all | at most 100, at most 600 | 0, 426 | 0, 456 | `flow/hold_classes.tcl` |
+| Port cell area, spares included | below 7,924.2 um2 | 7,833.6 um2 (89.4 of it spares) | 7,862.1 um2 (89.4 of it spares) | sign-off goals |
+| Port workload power, TT | below 19.34 mW | 19.196 mW | **19.751 mW (not met, listed)**; on equal traffic +0.74% over release 1.3 | sign-off goals, `make power-compare` |
+| Top workload power, four ports and macros | below 226.3 mW | 225.03 mW | **227.39 mW (not met, listed)** | sign-off goals |
 | Line-side throughput, 4 ports | at least 849 Gb/s | 850.19 Gb/s | 849.81 Gb/s | sign-off bench |
 | Latency, host FIFO read to line FIFO write | at most 14 core cycles | 11 (release 1.2's RTL) | 11 | `make latency-1.4` |
-| Setup, every mode and corner | not negative | port +25.9 ps, top +72.4 ps | port +19.5 ps, top +32.6 ps | sign-off slack |
-| Hold, every mode and corner | not negative | port +9.3 ps, top +9.9 ps | port +9.0 ps, top +3.1 ps | sign-off slack |
-| Flat timing across both levels | not negative | **setup -10.2 ps at SS (not met)**, hold +5.7 ps at FF | **setup -125.4 ps at SS (not met, listed)**, hold +7.4 ps at FF | own flat timing |
-| core_clk insertion | at most 595 ps | 464.8 ps | 443.5 ps | own clock script |
-| Trunk arrivals at the port clock pins | within 25 ps | 4.7 ps at SS | 3.0 ps at SS | own trunk script |
-| SerDes clock insertion | at most 350 ps | 339.9 ps (lrx) | 331.5 ps (lrx) | own clock script |
-| Standby power | at most 15% of sustained | 2.4% (2.606 of 108.358 mW) | 2.4% (2.637 of 109.126 mW) | own standby script |
+| Setup, every mode and corner | not negative | port +25.9 ps, top +72.4 ps | port +33.6 ps, top +83.2 ps | sign-off slack |
+| Hold, every mode and corner | not negative | port +9.3 ps, top +9.9 ps | port +8.8 ps, top +8.0 ps | sign-off slack |
+| Flat timing across both levels | not negative | **setup -10.2 ps at SS (not met)**, hold +5.7 ps at FF | setup +45.5 ps at SS, hold +10.1 ps at FF | own flat timing |
+| core_clk insertion | at most 595 ps | 464.8 ps | 446.3 ps | own clock script |
+| Trunk arrivals at the port clock pins | within 25 ps | 4.7 ps at SS | 5.2 ps at SS | own trunk script |
+| SerDes clock insertion | at most 350 ps | 339.9 ps (lrx) | 323.3 ps (lrx) | own clock script |
+| Standby power | at most 15% of sustained | 2.4% (2.606 of 108.358 mW) | 2.4% (2.588 of 109.444 mW) | own standby script |
 | SLVT share | at most 32% | 0% at both levels | 0% at both levels | own script |
 | Starting utilization | 58% port, 52% top | 58.5% port; **16.4% top (not met, open)** | 58.6% port; **16.4% top (not met, open)** | own utilization script |
-| Static IR drop | 1.5% per level | port 0.29% (2.03 mV), top 0.88% (6.14 mV) | port 0.26% (1.84 mV), top 1.41% (9.87 mV, VDD) | sign-off ir |
+| Static IR drop | 1.5% per level | port 0.29% (2.03 mV), top 0.88% (6.14 mV) | port 0.23% (1.64 mV), top 1.22% (8.51 mV, VDD) | sign-off ir |
 | Bench, twelve runs | at most 40 s | 25.4 s port, 24.7 s top on a quiet machine (release 1.2's bench) | not timed on a quiet machine; the added cases take about 3.5 s more, and the port's runs took 43 s on a shared machine | `runs/ci_time.rst` |
 | Scan shift | every chain | 72 chains, 58,834 flip-flops, 0 mismatches | 72 chains, 58,850 flip-flops, 0 mismatches | own scan script |
 
 ## Closed and open
 
 Closed in release 1.4's release run: the five faults of release 1.3's RTL, each with a test that fails on release
-1.3's RTL and passes on release 1.4's, and the rules stated in the interface specification; every sign-off check of both levels but the workload power goals
-(and, at the top, levels, which follows the port's OPEN); the spare plan on both levels;
-the block-wide core_clk skew (63.3 ps); the top's hold buffers (550) and the port's (0 on receive inputs, 418 in
-all); clock insertion, trunk, gate enables, SLVT share, standby power (2.4%), the scan shift through all 72 chains and the port's starting utilization by the own
-scripts; the latency count (11 core cycles), four-state check, equivalence of the port's netlist, views check, spare check, scan exception proof and every rejection case (`own-checks-1.4`); CI in a fresh clone of commit afc7441 (20 passed, 0 failed). The document probes (`make doc-probes`, `runs/doc_probes.rst`) gave the documented figures on
-release 1.4's sources.
+1.3's RTL and passes on release 1.4's, and the rules stated in the interface specification; every sign-off check of
+both levels but the workload power goals (and, at the top, levels, which follows the port's OPEN); flat timing across
+both levels (setup +45.5 ps at SS, hold +10.1 ps at FF), with every idle scan input now bounded in both levels'
+layouts; the spare plan on both levels; the block-wide core_clk skew (62.5 ps); the top's hold buffers (296) and the
+port's (0 on receive inputs, 456 in all); clock insertion, trunk, gate enables, SLVT share, standby power (2.4%), the
+scan shift through all 72 chains and the port's starting utilization by the own scripts; the latency count (11 core
+cycles), four-state check, equivalence of the port's netlist, views check, spare check, scan exception proof and every
+rejection case (`own-checks-1.4`); CI in a fresh clone of commit 388ec2a (20 passed, 0 failed). The document probes (`make doc-probes`, `runs/doc_probes.rst`) gave the
+documented figures on release 1.4's sources.
 
 Open:
 
-- **The port's workload power goal is not met:** 19.667 mW against below 19.34 mW (`signoff/pending`,
-  `gbx_port_1_4:goals:power_mw`). The goal caps release 1.1's power for an unchanged function; release 1.4's deskew
-  starts on the first marker pair, so the same workload carries 5% more words in 2% less time, and its energy rose
-  0.3% (`runs/release_1_4.rst`, Workload power). The top's goal fails for the same cause: 227.02 mW against below 226.3 mW (`klaipeda_gbx_1_4:goals:power_mw`). The top's sign-off run ended in SIGNOFF FAIL because that row was added after it; it was not run again.
-- **Flat timing across both levels fails by 125.4 ps at SS in func** (`signoff/pending`, `flat_timing`): the idle
-  scan inputs into chains of port 3 that start on SerDes-clocked registers take up to 1,078.5 ps against the
-  1,000 ps `set_max_delay` of the top's function constraints. The port's timing view has no arc from such a scan
-  input, so the top's layout sees no path there and leaves the route's buffering long; the sign-off command's top
-  run passes it.
+- **The workload power goals of both levels are not met:** the port draws 19.751 mW against below 19.34 mW and the
+  top 227.39 mW against below 226.3 mW (`signoff/pending`, `gbx_port_1_4:goals:power_mw` and
+  `klaipeda_gbx_1_4:goals:power_mw`). The caps are release 1.1's figures over the whole workload run, which brings
+  the ports up and then carries 2.5 us of traffic. Release 1.4's deskew starts on the first marker pair, so its
+  bring-up ends 144 ns sooner and the same run holds more traffic in less time. On equal traffic (`make
+  power-compare`: the same stimulus and 9,012 against 9,008 line words in windows of 2,544 ns) the port draws
+  22.049 mW on release 1.3 and 22.212 mW on release 1.4 (+0.74%, +0.33% on release 1.4's first layout), the lock
+  units' registers about 0.01 mW of it; both releases lie over the cap on that window, which the cap was not taken
+  over, and no new cap is set. No layout of release 1.4's RTL was found that takes the 2.1% off the whole run:
+  over half the port's power is register clocking that the RTL sets (`runs/release_1_4.rst`, Workload power).
 - **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in every release
   (`runs/floorplan_attempts.rst`), listed in `signoff/pending`.
-- **The port's own core_clk skew is 33.4 ps against the 30 ps aimed at** (limit 80 ps), with release 1.3's tree
+- **The port's own core_clk skew is 38.2 ps against the 30 ps aimed at** (limit 80 ps), with release 1.3's tree
   (`runs/release_1_3.rst`).
 
 Known weaknesses:
 
 - The top's hold buffers moved rather than went: the deskews' `in_data` registers capture the ports' words through
   a short path and launch the macros' write data through another, so no clock placement spares both of hold delay.
-  Release 1.3's 654 buffers and release 1.4's 550 stand within the 660 aimed at because the top's trees ended near
+  Release 1.3's 654 buffers and release 1.4's 296 stand within the 660 aimed at because the top's trees ended near
   the ports' centre; release 1.3's layouts tried ranged from 451 to 993 (`runs/release_1_3.rst`). A register stage of its own
   for the write data would take them off, which is a change of RTL.
 - The top's clock balance on the global routes has a step of about 16 ps and lands the top's trees 18 to 32 ps away
@@ -152,7 +157,7 @@ Known weaknesses:
 - Release 1.4's tests of the five faults have known limits (`runs/release_1_4.rst`, Tests): the idle-marker case
   after an hrx reset runs at a marker period of 256, the period-write case checks the second candidate set only, and
   the lane-order case judges the order six periods after the release.
-- The lrx clock's insertion at the top is 331.5 ps of its 350 ps limit.
+- The lrx clock's insertion at the top is 323.3 ps of its 350 ps limit.
 - The specification leaves open how many words a full htx FIFO drops in words (only the edge rule in core_clk edges
   is given), which candidate set a search starts on after a reset, and the delay from a sighting to the
   `LOCK_STATUS` fields; the bench checks the rules that it can turn into words (`runs/mutant_survivors.rst`).
@@ -178,9 +183,8 @@ keep-out and spare checks. The lanes run side by side, the bench and flow lanes 
 mutant runs, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line `N passed, N failed`. The checks
 of releases 1.0 and 1.1 that no longer fit in the time run with `make ci-older`.
 
-In a fresh clone of commit afc7441 with an empty HOME, `.ci/run` ended with 20 passed, 0 failed in 1,326 s, run at
-the lowest priority beside release 1.4's top sign-off run, so the time is not that of an idle machine. On the idle
-machine, release 1.3's CI took 818 s in a fresh clone of commit 483e971 (`runs/ci_time.rst`).
+In a fresh clone of commit 388ec2a with an empty HOME, with no other run on the machine, `.ci/run` ended with 20
+passed, 0 failed in 948 s (`runs/ci_time.rst`).
 
 
 | Command | What it does |
@@ -190,6 +194,7 @@ machine, release 1.3's CI took 818 s in a fresh clone of commit 483e971 (`runs/c
 | `make signoff` | release 1.4: both levels built from a clean checkout, the views, the whole sign-off run of each level, and beside them the own checks and the release's further checks (`own-checks-1.4`: latency, four-state, equivalence, views check, spare check, scan exception proof and every rejection case) |
 | `make sources-1.4`, `make synth-1.4`, `make equiv-1.4`, `make model-1.4`, `make latency-1.4`, `make xcheck-1.4` | release 1.4's patched sources, synthesis, equivalence of the port's netlist, model tests, latency count and four-state check |
 | `make check-spares-1.4`, `make check-scan-exception-1.4`, `make pictures-1.4` | the spare plan and the scan exception proof on release 1.4's layout, and its pictures in `runs/` |
+| `make power-compare` | the port's power on the workload's window of sustained traffic, on release 1.3's and release 1.4's layouts, side by side (about 25 minutes; outside the sign-off and CI) |
 | `make doc-probes` | the probe runs behind the figures of the interface specification and the integration notes (`runs/doc_probes.rst`) |
 | `make signoff-1.3` | release 1.3's sign-off, as it was released, with its own and further checks (`own-checks-1.3`: latency, four-state, views check, spare check, scan exception proof, the comparisons with release 1.1, the rehearsal and every rejection case) |
 | `make place-1.3`, `cts-1.3`, `groute-1.3`, `route-1.3`, `final-1.3` | release 1.3's layout stages of both levels, each with its timing report; `-gbx_port-1.3` or `-klaipeda_gbx-1.3` for one level |
