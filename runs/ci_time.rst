@@ -149,6 +149,65 @@ its scheduler (416 against release 1.1's 330), and the watchers wait on theirs i
 checker's other waits are reached only in the reset runs. Release 1.3 keeps release 1.2's bench, so the bench is left
 as it is. Starting the watchers only in the reset runs would take about 3 s off the other ten.
 
+Release 1.4's bench
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's bench (release 1.2's with the patches of ``release_1_4/``) was timed the same way on release 1.4's
+release run: the benches that the sign-off command built in the fresh clone of commit 2a5b93a were run again with the
+commands beside its logs, each of the twelve runs in turn, twice for each level, on a machine with no other run (load
+0.03 before the first and 1.01 after the last). Every run printed ``BENCH PASS``. The table gives the processor time,
+the mean of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Port 1.4 (s)
+     - Top 1.4 (s)
+   * - ``workload``
+     - 1.67
+     - 1.75
+   * - ``standby``
+     - 0.20
+     - 0.22
+   * - ``reset_core``
+     - 1.18
+     - 1.27
+   * - ``reset_serdes``
+     - 1.53
+     - 1.68
+   * - ``skew``
+     - 1.11
+     - 1.14
+   * - ``gate+idle_markers+gate_flush``
+     - 2.24
+     - 2.27
+   * - ``marker_errors+sticky_markers+sticky_reset``
+     - 2.07
+     - 2.11
+   * - ``cfg``
+     - 0.92
+     - 0.94
+   * - ``phases``
+     - 1.96
+     - 1.95
+   * - ``host_order``
+     - 0.78
+     - 0.83
+   * - ``marker_limits+marker_slips+line_order+period_write``
+     - 4.45
+     - 4.55
+   * - ``positions``
+     - 8.29
+     - 8.43
+   * - all twelve
+     - 26.4 (26.2 and 26.6)
+     - 27.1 (27.1 and 27.1)
+
+The twelve runs take about 27 s on a quiet machine, within the 40 s that the sign-off command asks for, against
+release 1.2's 25.4 s and 24.7 s. Inside the release run, where both levels' sign-off ran side by side, the sign-off
+command gave 28.6 s (port) and 28.1 s (top) as the runs' processor time.
+
 Where CI's time goes
 --------------------
 
@@ -276,8 +335,9 @@ machine, ended with 20 passed, 0 failed in 948 s: the lanes took 947 s (top muta
 Failed or not checked
 ---------------------
 
-- The bench and CI timings shared the machine with layout and sign-off runs, and only the reruns of the built benches
-  were taken at a load under 2. No whole sign-off bench check was run at a low load.
+- The bench and CI timings of releases 1.1 to 1.3 shared the machine with layout and sign-off runs, and only the
+  reruns of the built benches were taken at a load under 2. No whole sign-off bench check was run at a low load.
+  Release 1.4's reruns were taken with no other run on the machine.
 - The copies of the bench that separate the patches' costs were built only for timing and are not kept. The copies
   without the watchers fail ``reset_core`` and ``reset_serdes``, so they were compared on the other ten runs.
 - The whole CI was not run in the earlier arrangement on the same six cores, so the before and after rows of CI differ

@@ -137,14 +137,75 @@ Both releases lie near 22 mW on this window, over the cap of 19.34 mW, because t
 bring-up included; the window therefore does not serve as the goal's workload without a new cap, which is not made.
 On the whole run, which the goal keeps, the caps ask for 2.1% less power at the port (19.751 to below 19.34 mW).
 
-Recovery in the layout was looked for and not found: leakage is 0.008 mW, over half of the port's power is the
-registers' clock pins, which the RTL's clock gating sets, and the flow already gives all spare slack to power
-(``repair_timing -recover_power 100`` after the tree). A trial on the first layout's netlist that set the 386
+Recovery in the layout was looked for and not found. Leakage is 0.008 mW. The flow already gives all spare slack to
+power (``repair_timing -recover_power 100`` after the tree). A trial on the first layout's netlist that set the 386
 registers which repair leaves at x2 back to x1 (each keeps over 100 ps of setup slack at its output) saved 0.03 mW of
 register power in an estimate from the sign-off run's activity, and added more in clock and repair buffers. The
 register clock pins' internal power is flat in clock slew between 20 and 80 ps in the kit's tables, so a sharper
-tree would not reduce it. Synthesis infers no further clock gates under the register policy that keeps the
-registers' names for the rtl check. Both goal rows therefore stay in ``signoff/pending`` with this cause.
+tree would not reduce it.
+
+Where the port's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the instance table of the release run's power check (19.751 mW): the registers draw 10.53 mW, the clock buffers
+3.07 mW, logic 3.44 mW, repair buffers 1.33 mW, the output buffers 0.99 mW (each output carries the 10 fF load of the
+port constraints) and the input buffers 0.31 mW. The 9,600 FIFO entry registers sit behind the RTL's clock gates and
+draw 0.24 to 0.41 uW each; a register whose clock runs in every cycle draws about 1.2 uW even when its value never
+changes. Of the registers whose clock runs in every cycle, 659 have an enable and changed their value in under 0.5%
+of the workload's clock cycles (the activity of the same run): the aligners' symbol and offset selects, shift and
+dwell, the marker locks' ``period_last``, the line lock's marker copies and counts and the register file's
+``AM_PERIOD`` copies and read data. They draw 0.787 mW together, which is more than the 0.41 mW that the cap asks
+for, and only a clock gate ahead of them takes it off.
+
+Trials on release 1.4's second layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial laid out the port alone from commit 7081a54 in a clone of its own, with one change. The first three were
+priced by ``flow/power_estimate.tcl`` with the release run's activity, which gives the released layout's 19.751 mW
+exactly; the last two changed the netlist, which that activity no longer fits, and were priced by the sign-off
+command's power check (``--only power``) on the trial's own files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Port power
+     - Where it went
+   * - r14-p1
+     - clock nets at double spacing on M4 to M6, by a non-default rule given before global routing
+     - 19.764 mW (estimate)
+     - clock buffers unchanged (3.072 mW)
+   * - r14-p2
+     - placement density 0.80 in place of 0.66
+     - 19.811 mW (estimate)
+     - repair buffers -0.09 mW, clock buffers and registers +0.16 mW
+   * - r14-p3
+     - tree leaves aimed at 56 ps of slew in place of 50 ps
+     - 19.818 mW (estimate)
+     - 638 clock buffers in place of 685, but repair and hold buffers +0.05 mW and clock buffers +0.02 mW
+   * - r14-p4
+     - synthesis infers clock gates (at least four bits a gate) and the scan stitch gives them ``scan_en`` as test
+       enable; sign-off slack, electrical and clock checks passed (setup +27.1 ps, hold +8.8 ps)
+     - 20.199 mW
+     - 160 gates on 960 bits that load in most cycles (the aligners' ``last_word``, the demux's
+       ``previous_data``, the receive FIFOs' read words): those registers -0.06 mW, the gates +0.24 mW, 152 more clock
+       buffers +0.69 mW, logic and repair -0.48 mW; none of the 659 idle registers got a gate
+   * - r14-p5
+     - a change of RTL, as a trial only: clock gates (the RTL's own wrapper) ahead of the aligners' shift and selects
+       and the register file's ``AM_PERIOD`` copies, 430 bits behind three gates, their test enables tied low (so the
+       trial's chains do not shift those registers)
+     - 19.117 mW
+     - registers -0.56 mW, clock buffers -0.13 mW, repair buffers +0.10 mW
+
+No layout of release 1.4's RTL that was tried meets the port's cap: the layout settings move the power by under
+0.1 mW, and the clock gates that synthesis infers cost more than they save, because the registers that it can gate
+load in most cycles. The registers that draw power while idle are gated only by a change of RTL, which this release
+does not make. The trial r14-p5 (0.634 mW below the release, 19.117 mW against the cap of 19.34 mW) shows the size of
+that change; it was not verified beyond the workload run that its power check made, and its chains miss the gated
+registers. At the top, whose figure counts the four ports at the port's own workload power, 0.634 mW a port would
+take 227.39 mW to about 224.9 mW against 226.3 mW; the top was not laid out with it. Both goal rows therefore stay in
+``signoff/pending`` with this cause.
 
 Figures
 ~~~~~~~
@@ -209,10 +270,18 @@ Failed or not checked
 - The equal-traffic comparison was run on the port alone; the top's power on that window was not measured. The added
   logic cells of the lock units were not priced apart from the rest of the port.
 - The comparisons with release 1.1 and the metal-only rehearsal were not run, as for the first layout.
-- The bench's twelve runs were not timed on a quiet machine.
+- The power trials r14-p1 to r14-p5 ran in clones of their own, which the tree does not keep; each change is described
+  above. The first three were priced by estimate only. r14-p4 ran the sign-off command's power, slack, electrical
+  and clock checks alone, and r14-p5 its power check alone; r14-p5's change of RTL was checked for equivalence with
+  its own netlist, its chains miss the gated registers, and the top was laid out with neither.
+- The bench's twelve runs were timed afterwards, on the release run's built benches with no other run on the
+  machine: 26.4 s (port) and 27.1 s (top), within 40 s (``runs/ci_time.rst``, Release 1.4's bench).
 - The sign-off runs' worst setup and hold paths were not read path by path; of flat timing the worst path was read
   (inside the ports) and the scan input paths' margin.
-- The top's static IR drop (1.22% on VDD, at most 1.5% aimed at) was not traced to its place.
+- The top's static IR drop (1.22% on VDD, at most 1.5% aimed at) peaks on the row along the north edge of the top
+  pair of macros (``u_ram_1_0`` and ``u_ram_1_1``, y = 446.3 um, x = 129 to 137 um), where a leaf clock buffer and a
+  dozen repeaters sit: 7.3 to 8.5 mV there, read from the release run's voltage table. Why that row drops more than
+  release 1.3's worst place (0.88%) was not traced.
 
 First layout: release run
 -------------------------

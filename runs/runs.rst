@@ -585,3 +585,56 @@ runs that decided something are beside this table.
      - 0 (router and deck)
      - 7,862.1 port, 2,239.3 top
      - release_1_4.rst
+   * - r14-p1
+     - gbx_port
+     - final, trial from commit 7081a54: clock nets at double spacing; power 19.764 mW (estimate); slack by the flow's
+       final report, as in r14-p2, r14-p3 and r14-p5
+     - +8.1
+     - 0
+     - +10.1
+     - -
+     - -
+     - -
+     - release_1_4.rst
+   * - r14-p2
+     - gbx_port
+     - final, trial: placement density 0.80; power 19.811 mW (estimate)
+     - +9.7
+     - 0
+     - +10.2
+     - -
+     - -
+     - -
+     - release_1_4.rst
+   * - r14-p3
+     - gbx_port
+     - final, trial: tree leaves aimed at 56 ps; power 19.818 mW (estimate)
+     - +6.7
+     - 0
+     - +9.9
+     - -
+     - -
+     - -
+     - release_1_4.rst
+   * - r14-p4
+     - gbx_port
+     - final, trial: clock gates inferred in synthesis; sign-off power 20.199 mW; sign-off slack,
+       electrical and clocks passed
+     - +27.1
+     - 0
+     - +8.8
+     - -
+     - -
+     - -
+     - release_1_4.rst
+   * - r14-p5
+     - gbx_port
+     - final, trial of an RTL change (not released): idle registers behind clock
+       gates; sign-off power 19.117 mW
+     - +7.2
+     - 0
+     - +10.1
+     - -
+     - -
+     - -
+     - release_1_4.rst

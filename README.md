@@ -103,7 +103,7 @@ clone of commit 2a5b93a, with the project's own scripts beside it. Release 1.3's
 | SLVT share | at most 32% | 0% at both levels | 0% at both levels | own script |
 | Starting utilization | 58% port, 52% top | 58.5% port; **16.4% top (not met, open)** | 58.6% port; **16.4% top (not met, open)** | own utilization script |
 | Static IR drop | 1.5% per level | port 0.29% (2.03 mV), top 0.88% (6.14 mV) | port 0.23% (1.64 mV), top 1.22% (8.51 mV, VDD) | sign-off ir |
-| Bench, twelve runs | at most 40 s | 25.4 s port, 24.7 s top on a quiet machine (release 1.2's bench) | not timed on a quiet machine; the added cases take about 3.5 s more, and the port's runs took 43 s on a shared machine | `runs/ci_time.rst` |
+| Bench, twelve runs | at most 40 s | 25.4 s port, 24.7 s top on a quiet machine (release 1.2's bench) | 26.4 s port, 27.1 s top on a quiet machine (the release run's built benches run again) | `runs/ci_time.rst` |
 | Scan shift | every chain | 72 chains, 58,834 flip-flops, 0 mismatches | 72 chains, 58,850 flip-flops, 0 mismatches | own scan script |
 
 ## Closed and open
@@ -129,8 +129,13 @@ Open:
   power-compare`: the same stimulus and 9,012 against 9,008 line words in windows of 2,544 ns) the port draws
   22.049 mW on release 1.3 and 22.212 mW on release 1.4 (+0.74%, +0.33% on release 1.4's first layout), the lock
   units' registers about 0.01 mW of it; both releases lie over the cap on that window, which the cap was not taken
-  over, and no new cap is set. No layout of release 1.4's RTL was found that takes the 2.1% off the whole run:
-  over half the port's power is register clocking that the RTL sets (`runs/release_1_4.rst`, Workload power).
+  over, and no new cap is set. No layout of release 1.4's RTL that was tried takes the 2.1% off the whole run:
+  wire spacing, placement density and the tree's slew aim moved the port's power by under 0.1 mW, and clock gates
+  inferred in synthesis raised it to 20.199 mW, because the registers that they can gate load in most cycles. The
+  power that can be taken off is in 659 registers with enables whose clock runs in every cycle while their value
+  changes in under 0.5% of cycles (0.787 mW); only clock gates in the RTL reach them. A trial of that change of RTL,
+  not released and not verified beyond its power run, gave 19.117 mW on the port (`runs/release_1_4.rst`, Workload
+  power).
 - **The top's starting utilization is not met:** 16.4% of its 7,913 um2 of rows against 52%, as in every release
   (`runs/floorplan_attempts.rst`), listed in `signoff/pending`.
 - **The port's own core_clk skew is 38.2 ps against the 30 ps aimed at** (limit 80 ps), with release 1.3's tree
@@ -151,9 +156,8 @@ Known weaknesses:
   core cycles of seed 1), which the interface specification leaves undefined (First word after a reset). The top
   comparison, `make top-compare-1.3`, finds no top output that differs.
 - The mutant, bench and coverage runs of CI build the testbench three times a level (`runs/ci_time.rst`).
-- The bench's twelve runs took 25.4 s (port) and 24.7 s (top) on a quiet machine at release 1.3, but 45 to 53 s
-  inside sign-off runs on a shared machine. Release 1.4's added cases take about 3.5 s more, and its runs were not
-  timed on a quiet machine.
+- The bench's twelve runs take 26.4 s (port) and 27.1 s (top) on a quiet machine at release 1.4 (25.4 s and 24.7 s
+  at release 1.3), but took 45 to 53 s inside sign-off runs on a shared machine.
 - Release 1.4's tests of the five faults have known limits (`runs/release_1_4.rst`, Tests): the idle-marker case
   after an hrx reset runs at a marker period of 256, the period-write case checks the second candidate set only, and
   the lane-order case judges the order six periods after the release.
