@@ -330,7 +330,11 @@ The lanes took 827 s (top mutants), 589 s (port mutants), 412 s and 402 s (top a
 lane's longest step was the port's early sign-off at 138 s.
 
 Release 1.4's CI, on its second layout's commit 388ec2a, in a fresh clone with an empty HOME and no other run on the
-machine, ended with 20 passed, 0 failed in 948 s: the lanes took 947 s (top mutants), 694 s (port mutants), 538 s and 543 s (top and port bench and coverage), and the flow lane's longest step was the port's early sign-off at 138 s.
+machine, ended with 20 passed, 0 failed in 948 s: the lanes took 947 s (top mutants), 694 s (port mutants), 538 s and 543 s (top and port bench and coverage), and the flow lane's longest step was the port's early sign-off at 138 s. On commit 2f24048, which changes records
+alone, a fresh clone with an empty HOME and no other run on the machine (load 1.85 at the start, from a run stopped
+just before) ended with 20 passed, 0 failed in 1,093 s: the lanes took 1,091 s (top mutants), 884 s (port mutants),
+661 s and 651 s (top and port bench and coverage), and the flow lane's longest step was the port's early sign-off at
+180 s.
 
 Failed or not checked
 ---------------------
