@@ -31,3 +31,20 @@ power-compare: views-1.3 views-1.4 $(POWER_WINDOW_SOURCES)/applied
 	tail -n 4 build/power_window/gbx_port_1_3_window.log build/power_window/gbx_port_1_4_window.log; \
 	python3 flow/power_compare.py build/signoff/gbx_port_1_3_window build/signoff/gbx_port_1_4_window || status=1; \
 	exit $$status
+
+# The top on the same windows. Its configurations name the port runs of power-compare as the ports'
+# reports, but in these runs the sign-off command counts the ports only at what their Liberty states,
+# which is no power (its note says so), so the top's figures hold its own cells and the macros, and the
+# ports' share on the window is power-compare's. Each top run takes about 25 minutes.
+.PHONY: power-compare-top
+power-compare-top: power-compare
+	status=0; \
+	signoff run signoff/klaipeda_gbx_1_3_window.toml --only power -j 4 --out build/signoff/klaipeda_gbx_1_3_window \
+		> build/power_window/klaipeda_gbx_1_3_window.log 2>&1 & earlier=$$!; \
+	signoff run signoff/klaipeda_gbx_1_4_window.toml --only power -j 4 --out build/signoff/klaipeda_gbx_1_4_window \
+		> build/power_window/klaipeda_gbx_1_4_window.log 2>&1 || status=1; \
+	wait $$earlier || status=1; \
+	tail -n 4 build/power_window/klaipeda_gbx_1_3_window.log build/power_window/klaipeda_gbx_1_4_window.log; \
+	python3 flow/power_compare.py build/signoff/klaipeda_gbx_1_3_window build/signoff/klaipeda_gbx_1_4_window \
+		|| status=1; \
+	exit $$status

@@ -1,10 +1,11 @@
-"""Compare two sign-off power runs of the port on the workload's window of sustained traffic.
+"""Compare two sign-off power runs of one level on the workload's window of sustained traffic.
 
 Each argument is the folder of a `signoff run --only power` whose configuration counts the activity
 from the workload run's figure workload_from_ns to its workload_to_ns. The table gives each run's
-window, the line words that the window carried, its power and energy, the power of each kind of cell
-and that of the registers of the lock units. A missing report, figure or table stops the comparison
-with exit status 1.
+window, the line words that the window carried, its power and energy, the power of each kind of cell,
+that of the registers of the lock units, and the power that the figure counts apart from the instance
+table (at the top, what the sign-off command states for macros and hardened blocks). A missing
+report, figure or table stops the comparison with exit status 1.
 """
 import json
 import os
@@ -66,6 +67,9 @@ def main():
             }
             for name, watts in groups.items():
                 row["%s (mW)" % name] = watts * 1e3
+            # the lock units' registers are among the registers, so they are not added again
+            cells = groups["registers"] + groups["clock buffers"] + groups["other cells"]
+            row["counted apart from the cells (mW)"] = power["power_mw"] - cells * 1e3
         except (OSError, KeyError, ValueError, StopIteration) as error:
             print("power comparison: %s: %s" % (folder, error), file=sys.stderr)
             return 1

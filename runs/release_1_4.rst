@@ -137,6 +137,15 @@ Both releases lie near 22 mW on this window, over the cap of 19.34 mW, because t
 bring-up included; the window therefore does not serve as the goal's workload without a new cap, which is not made.
 On the whole run, which the goal keeps, the caps ask for 2.1% less power at the port (19.751 to below 19.34 mW).
 
+``make power-compare-top`` counts the top the same way, on release 1.3's and release 1.4's top layouts, with the
+port runs above named as the ports' reports. In these runs the sign-off command counts the ports only at what their
+Liberty views state, which is no power (its note says so), so each figure holds the top's own cells and the macros
+(16 macros at the 3.0 mW that the limits state for each, 48.0 mW): 150.910 mW on release 1.3 and 150.876 mW on
+release 1.4 (-0.02%), of which the top's registers 4.564 and 4.552 mW and its clock buffers 2.470 and 2.476 mW. With
+the four ports at the port runs' power, the top draws 239.11 mW on release 1.3 and 239.72 mW on release 1.4 on the
+window (+0.26%), a sum of two runs rather than one sign-off figure; both lie over the top's cap of 226.3 mW there,
+as the port does over its own.
+
 Recovery in the layout was looked for and not found. Leakage is 0.008 mW. The flow already gives all spare slack to
 power (``repair_timing -recover_power 100`` after the tree). A trial on the first layout's netlist that set the 386
 registers which repair leaves at x2 back to x1 (each keeps over 100 ps of setup slack at its output) saved 0.03 mW of
@@ -267,8 +276,9 @@ Failed or not checked
 - The top's starting utilization stays open as listed, and the port's core_clk skew (38.2 ps) misses the 30 ps
   aimed at.
 - The record check was not judged: the runs wrote the figures that ``runs/signoff.csv`` now holds.
-- The equal-traffic comparison was run on the port alone; the top's power on that window was not measured. The added
-  logic cells of the lock units were not priced apart from the rest of the port.
+- On equal traffic the top's figure leaves the ports out, and its total with them is a sum of the top's run and four
+  times the port's, not one sign-off figure. The added logic cells of the lock units were not priced apart from the
+  rest of the port.
 - The comparisons with release 1.1 and the metal-only rehearsal were not run, as for the first layout.
 - The power trials r14-p1 to r14-p5 ran in clones of their own, which the tree does not keep; each change is described
   above. The first three were priced by estimate only. r14-p4 ran the sign-off command's power, slack, electrical

@@ -128,8 +128,9 @@ Open:
   bring-up ends 144 ns sooner and the same run holds more traffic in less time. On equal traffic (`make
   power-compare`: the same stimulus and 9,012 against 9,008 line words in windows of 2,544 ns) the port draws
   22.049 mW on release 1.3 and 22.212 mW on release 1.4 (+0.74%, +0.33% on release 1.4's first layout), the lock
-  units' registers about 0.01 mW of it; both releases lie over the cap on that window, which the cap was not taken
-  over, and no new cap is set. No layout of release 1.4's RTL that was tried takes the 2.1% off the whole run:
+  units' registers about 0.01 mW of it, and the top's own cells and macros 150.910 and 150.876 mW (`make
+  power-compare-top`); both releases lie over the caps on that window, which the caps were not taken over, and no
+  new cap is set. No layout of release 1.4's RTL that was tried takes the 2.1% off the whole run:
   wire spacing, placement density and the tree's slew aim moved the port's power by under 0.1 mW, and clock gates
   inferred in synthesis raised it to 20.199 mW, because the registers that they can gate load in most cycles. The
   power that can be taken off is in 659 registers with enables whose clock runs in every cycle while their value
@@ -199,6 +200,7 @@ passed, 0 failed in 1,093 s (`runs/ci_time.rst`).
 | `make sources-1.4`, `make synth-1.4`, `make equiv-1.4`, `make model-1.4`, `make latency-1.4`, `make xcheck-1.4` | release 1.4's patched sources, synthesis, equivalence of the port's netlist, model tests, latency count and four-state check |
 | `make check-spares-1.4`, `make check-scan-exception-1.4`, `make pictures-1.4` | the spare plan and the scan exception proof on release 1.4's layout, and its pictures in `runs/` |
 | `make power-compare` | the port's power on the workload's window of sustained traffic, on release 1.3's and release 1.4's layouts, side by side (about 25 minutes; outside the sign-off and CI) |
+| `make power-compare-top` | the same for the top, after `make power-compare`; the top's figures hold its own cells and the macros, since these runs count the ports at their Liberty views, which state no power (about 45 minutes more) |
 | `make doc-probes` | the probe runs behind the figures of the interface specification and the integration notes (`runs/doc_probes.rst`) |
 | `make signoff-1.3` | release 1.3's sign-off, as it was released, with its own and further checks (`own-checks-1.3`: latency, four-state, views check, spare check, scan exception proof, the comparisons with release 1.1, the rehearsal and every rejection case) |
 | `make place-1.3`, `cts-1.3`, `groute-1.3`, `route-1.3`, `final-1.3` | release 1.3's layout stages of both levels, each with its timing report; `-gbx_port-1.3` or `-klaipeda_gbx-1.3` for one level |
