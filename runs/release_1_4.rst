@@ -137,7 +137,8 @@ Both releases lie near 22 mW on this window, over the cap of 19.34 mW, because t
 bring-up included; the window therefore does not serve as the goal's workload without a new cap, which is not made.
 On the whole run, which the goal keeps, the caps ask for 2.1% less power at the port (19.751 to below 19.34 mW).
 
-``make power-compare-top`` counts the top the same way, on release 1.3's and release 1.4's top layouts, with the
+``make power-compare-top`` (run whole at commit 6d5e994, 1,916 s, exit 0, with the port runs above again giving the
+same figures) counts the top the same way, on release 1.3's and release 1.4's top layouts, with the
 port runs above named as the ports' reports. In these runs the sign-off command counts the ports only at what their
 Liberty views state, which is no power (its note says so), so each figure holds the top's own cells and the macros
 (16 macros at the 3.0 mW that the limits state for each, 48.0 mW): 150.910 mW on release 1.3 and 150.876 mW on

@@ -28,7 +28,7 @@ which follows the port). Both goal rows stand in `signoff/pending`. The own chec
 across both levels (setup +45.5 ps at SS, hold +10.1 ps at FF) and every other check but the top's starting
 utilization, which stays listed, and the release's further checks passed. Release 1.4 is therefore not signed off:
 the workload power goals of both levels are not met (below). Later commits change records, documents and the
-equal-traffic power comparison's configuration only.
+equal-traffic power comparison's configurations and script only.
 
 **Release 1.3** keeps release 1.2's function and lays both levels out anew as a base for metal-only changes: 42
 spare modules of 15 cells in each port and 23 in the top, fixed in place with every input tied (specification, Spare
@@ -200,7 +200,7 @@ passed, 0 failed in 1,093 s (`runs/ci_time.rst`).
 | `make sources-1.4`, `make synth-1.4`, `make equiv-1.4`, `make model-1.4`, `make latency-1.4`, `make xcheck-1.4` | release 1.4's patched sources, synthesis, equivalence of the port's netlist, model tests, latency count and four-state check |
 | `make check-spares-1.4`, `make check-scan-exception-1.4`, `make pictures-1.4` | the spare plan and the scan exception proof on release 1.4's layout, and its pictures in `runs/` |
 | `make power-compare` | the port's power on the workload's window of sustained traffic, on release 1.3's and release 1.4's layouts, side by side (about 25 minutes; outside the sign-off and CI) |
-| `make power-compare-top` | the same for the top, after `make power-compare`; the top's figures hold its own cells and the macros, since these runs count the ports at their Liberty views, which state no power (about 45 minutes more) |
+| `make power-compare-top` | the same for the top, after `make power-compare`; the top's figures hold its own cells and the macros, since these runs count the ports at their Liberty views, which state no power (32 minutes with the port runs that it starts first; outside the sign-off and CI) |
 | `make doc-probes` | the probe runs behind the figures of the interface specification and the integration notes (`runs/doc_probes.rst`) |
 | `make signoff-1.3` | release 1.3's sign-off, as it was released, with its own and further checks (`own-checks-1.3`: latency, four-state, views check, spare check, scan exception proof, the comparisons with release 1.1, the rehearsal and every rejection case) |
 | `make place-1.3`, `cts-1.3`, `groute-1.3`, `route-1.3`, `final-1.3` | release 1.3's layout stages of both levels, each with its timing report; `-gbx_port-1.3` or `-klaipeda_gbx-1.3` for one level |
