@@ -335,6 +335,10 @@ alone, a fresh clone with an empty HOME and no other run on the machine (load 1.
 just before) ended with 20 passed, 0 failed in 1,093 s: the lanes took 1,091 s (top mutants), 884 s (port mutants),
 661 s and 651 s (top and port bench and coverage), and the flow lane's longest step was the port's early sign-off at
 180 s.
+On commit 84220cd, which adds the top's equal-traffic comparison outside CI, a fresh clone with an empty HOME and no
+other run on the machine (load 0.00 at the start) ended with 20 passed, 0 failed in 1,115 s: the lanes took 1,113 s
+(top mutants), 908 s (port mutants), 691 s and 678 s (top and port bench and coverage), and the port's early sign-off
+took 198 s.
 
 Failed or not checked
 ---------------------

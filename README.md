@@ -116,7 +116,7 @@ layouts; the spare plan on both levels; the block-wide core_clk skew (62.5 ps); 
 port's (0 on receive inputs, 456 in all); clock insertion, trunk, gate enables, SLVT share, standby power (2.4%), the
 scan shift through all 72 chains and the port's starting utilization by the own scripts; the latency count (11 core
 cycles), four-state check, equivalence of the port's netlist, views check, spare check, scan exception proof and every
-rejection case (`own-checks-1.4`); CI in a fresh clone of commit 2f24048 (20 passed, 0 failed). The document probes (`make doc-probes`, `runs/doc_probes.rst`) gave the
+rejection case (`own-checks-1.4`); CI in a fresh clone of commit 84220cd (20 passed, 0 failed). The document probes (`make doc-probes`, `runs/doc_probes.rst`) gave the
 documented figures on release 1.4's sources.
 
 Open:
@@ -188,8 +188,8 @@ keep-out and spare checks. The lanes run side by side, the bench and flow lanes 
 mutant runs, and `tests/ci.sh flow` runs the flow lane alone. It ends with a line `N passed, N failed`. The checks
 of releases 1.0 and 1.1 that no longer fit in the time run with `make ci-older`.
 
-In a fresh clone of commit 2f24048 with an empty HOME, with no other run on the machine, `.ci/run` ended with 20
-passed, 0 failed in 1,093 s (`runs/ci_time.rst`).
+In a fresh clone of commit 84220cd with an empty HOME, with no other run on the machine, `.ci/run` ended with 20
+passed, 0 failed in 1,115 s (`runs/ci_time.rst`).
 
 
 | Command | What it does |
